@@ -24,16 +24,24 @@ module montilla_rdo_tb;
   always #12.5 clk_reg = ~clk_reg;
   always #25 tck = ~tck;
 
-  // Resets, asserted just after time zero so that every start state sees a falling edge
+  // Resets, asserted just after time zero so that every start state sees a falling edge.
+  // The simulator clears a register on its reset's falling edge only, where silicon clears it on the level. From a
+  // start state in which the top's core reset synchronizer already holds its reset value, the partitions' reset pins
+  // would see no edge, and their registers would keep random values up to the first clock edge. test_mode is
+  // therefore high over the first nanosecond of the power-up reset, so that each synchronizer's test bypass passes
+  // the port's falling edge on; it falls before the first clock edge. Resets in functional mode are test=resets.
   logic rst_core_n = 1'b1;
   logic rst_reg_n = 1'b1;
   logic trst_n = 1'b1;
+  logic power_up_test_mode = 1'b1;
 
   initial begin
     #0.1;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     trst_n = 1'b0;
+    #1.0;
+    power_up_test_mode = 1'b0;
   end
 
   // Design ports
@@ -83,7 +91,7 @@ module montilla_rdo_tb;
     .trst_n(trst_n),
     .tdo(tdo),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(power_up_test_mode),
     .scan_in(20'd0),
     .scan_out(scan_out)
   );
