@@ -22,6 +22,12 @@ source /opt/signoff/sdc.tcl
 
 # Region ports, matrix side. In shift every port gets half the period.
 set outside [at_mean_arrival clk_core]
+
+# Outputs launched by the top's own registers hold 0.4 ns past the mean arrival, tighter than the specification's
+# 0.0. The mean here is over the top's registers, and the partitions' registers arrive later: flat timing at the
+# slow corner put the whole block's mean 0.37 ns after the top's, and the link words then missed hold by 0.066 ns.
+# The region outputs come from the partitions' own registers and keep 0.0.
+set own_register_lead -0.4
 set region_budget [expr {$shift ? 0.5 * $core_period : 2.7}]
 set region_inputs [get_ports {region_addr[*] region_valid[*] region_frame_end[*]}]
 set_input_delay {*}$outside -max $region_budget $region_inputs
@@ -41,7 +47,7 @@ set_input_delay {*}$outside -max $busy_budget [get_ports {link0_busy link1_busy}
 set_input_delay {*}$outside -min 0.0 [get_ports {link0_busy link1_busy}]
 set link_outputs [get_ports {link0_word[*] link1_word[*]}]
 set_output_delay {*}$outside -max $word_budget $link_outputs
-set_output_delay {*}$outside -min 0.0 $link_outputs
+set_output_delay {*}$outside -min $own_register_lead $link_outputs
 
 # Scan and test
 set scan_budget [expr {0.5 * $core_period}]
@@ -49,7 +55,7 @@ set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $own_register_lead [get_ports {scan_out[*]}]
 
 # Register port, half the register clock's period
 set outside [at_mean_arrival clk_reg]

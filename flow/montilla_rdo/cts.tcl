@@ -37,9 +37,14 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Repair setup at the slow corner
+# Repair setup at the slow corner. The margin covers what global routing adds to the frame builder's long
+# decision paths: 0.47 ns on the worst path at the RTL freeze, from -0.156 ns after the tree to -0.629 ns.
+# Weak gates on long wires read worse at sign-off than here, so the flow holds slews under 0.6 ns, a limit of its
+# own beside the constraints'.
 estimate_parasitics -placement
-repair_timing -setup
+set_max_transition 0.6 [current_design]
+repair_design
+repair_timing -setup -setup_margin 0.4
 
 # Repair setup again with test_mode held at 1, as in capture mode, where each reset port reaches its registers
 # straight through the synchronizer's bypass within half a period. The flow's constraints hold test_mode at 0.

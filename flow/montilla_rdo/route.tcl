@@ -66,8 +66,18 @@ estimate_parasitics -global_routing
 report_stage global_route
 report_fast_hold global_route
 
-# Repair hold on the global routes, which the tree's estimates left short, and route the changes
+# Repair setup and then hold on the global routes, which the tree's estimates left short, and route the changes.
+# Sign-off's extracted setup slack at the slow corner came out near the global routes' estimate (-0.620 against
+# -0.629 ns at the RTL freeze), so setup is repaired here, where the wires are known. The margin covers the rest:
+# with 0.1 ns the flow's extracted slack read +0.174 ns and sign-off's -0.078 ns, on the register read multiplexer,
+# since the flow's extraction counts less resistance in vias than sign-off's. The repair sizes no cell down and
+# takes no buffer out: with both allowed it traded slack for area and took the top to -0.153 ns, and its few-cell
+# steps alone stopped at the packet buffer's read registers, which no sizing helps. Slews are held under 0.6 ns
+# here too, as after the tree.
 global_route -start_incremental
+set_max_transition 0.6 [current_design]
+repair_design
+repair_timing -setup -setup_margin 0.3 -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
