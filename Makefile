@@ -191,6 +191,38 @@ $(foreach corner,$(CORNERS),$(call partition_lib,$(corner))): $(PARTITION_LEF)
 
 abstract: $(PARTITION_LEF)
 
+# Hand-off views of the block, from its final database: GDS, LEF, Liberty for each corner, the netlists and
+# extracted wires of the block and its partition, and the constraints of each mode. The flow extracts with the
+# kit's one rules model, so one SPEF serves every corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func mbist shift capture
+
+$(HANDOFF)/views.sum: $(BUILD)/$(TOP)/final.sum FORCE
+	$(call digest,$< $($(TOP)_FLOW) flow/$(TOP)/handoff.tcl,$(HANDOFF_MODES) $(CORNERS))
+
+$(HANDOFF)/MANIFEST: $(HANDOFF)/views.sum | $(BUILD)/$(TOP)/final.gds
+	@echo "handoff: $(TOP)"
+	@rm -rf $(HANDOFF)/views && mkdir -p $(HANDOFF)/views $(BUILD)/$(TOP)/logs
+	@for corner in $(CORNERS); do \
+	  $(layout_lock) env $($(TOP)_ENV) HANDOFF_DIR=$(HANDOFF)/views HANDOFF_VIEW=timing CORNERS=$$corner SDC_NO_DRIVERS=1 \
+	    $(PNR_RUN) -log $(BUILD)/$(TOP)/logs/handoff_$$corner.log flow/$(TOP)/handoff.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(TOP)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  $(layout_lock) env $($(TOP)_ENV) HANDOFF_DIR=$(HANDOFF)/views HANDOFF_VIEW=constraints CORNERS=slow SDC_MODE=$$mode \
+	    $(PNR_RUN) -log $(BUILD)/$(TOP)/logs/handoff_$$mode.log flow/$(TOP)/handoff.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(TOP)/logs/handoff_$$mode.log; exit 1; }; \
+	done
+	@cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/views/$(TOP).gds
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/views/$$level.v && cp $(BUILD)/$$level/final.spef $(HANDOFF)/views/$$level.spef; \
+	done
+	@cd $(HANDOFF)/views && sha256sum * > ../MANIFEST.new && mv ../MANIFEST.new ../MANIFEST
+	@cat $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST
+
 # Stage script of a layout target: the finishing stage's script is finish.tcl, and it writes final.odb
 stage_script = $(patsubst final,finish,$(basename $(@F)))
 

@@ -28,7 +28,7 @@ From the top edge down, the partition has these bands, measured from die edge to
      - Height (um)
      - Content
    * - Region band
-     - 426.25
+     - 467.83
      - The 76 region pins and the four region units, each under its own pins
    * - Upper SRAM pair
      - 136.97
@@ -48,15 +48,17 @@ at each side need 1,525.66 um, which rounds up to a core of 3,179 sites (1,525.9
 region-unit outputs reach the channel between the two upper SRAMs, and the margins carry them round the outer
 edges. With 2.88 um at each side for the pins, the die is 1,531.68 um wide.
 
-The height follows from the measured area at the planned 62%. Synthesis gives 21,016 cells of 325,057 um2
-beside the four SRAMs of 385,067 um2. Scan flops, the stitched chains and placement repair make the placed
+The height follows from the measured area at the planned 62%. Synthesis at the RTL freeze gives 23,042 cells of
+353,041 um2 (the floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four SRAMs of
+385,067 um2. Scan flops, the stitched chains and placement repair make the placed
 cells 1.19 times the synthesized area, and the clock tree and hold repair add more, so the core is sized for
 1.3 times the synthesized cells::
 
-   (325,057 um2 x 1.3 + 385,067 um2) / 0.62 / 1,525.92 um = 854.0 um
+   (353,041 um2 x 1.3 + 385,067 um2) / 0.62 / 1,525.92 um = 892.1 um
 
-This rounds up to 226 rows (854.28 um), and with a row above and below for the pins the die is 861.84 um tall.
-The placed partition reaches 59.3%, which leaves the clock tree and hold buffers room to bring it to 62%.
+This rounds up to 237 rows (895.86 um), and with a row above and below for the pins the die is 903.42 um tall.
+The placed partition reaches 58.9% (``make utilization``), and the clock tree and hold buffers bring it to 59.9%
+routed (full sign-off at the RTL freeze).
 
 Each SRAM's keep-out is 10 um on its pin side and 5 um on the others, as placement blockages, and the rows are
 cut 5 um round every SRAM. At placement the global router finds no overflow. The tightest place, at the mouth

@@ -6,7 +6,7 @@ Montilla-RDO is delivered as one hard block (``montilla_rdo``) that contains fou
 Views
 -----
 
-``make handoff`` builds the views in ``build/handoff/``: GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF for each corner and the SDC of every mode. Each view is built from the committed sources, and none of them is committed.
+``make handoff`` builds the views in ``build/handoff/views/``, with a list of their checksums in ``build/handoff/MANIFEST``: the block's GDS (the partitions' layout merged in), its LEF abstract, Liberty timing views for the slow, typical and fast corners (each written in a session of its own, the partitions timed by their own views), the final netlists of the block and of the readout group partition, their extracted wires as SPEF, and the constraints of each mode (func, mbist, shift, capture) with the port budgets resolved against the built clock tree. The kit's extraction rules hold one model, so the one SPEF of each level serves every corner; the sign-off command scales capacitance by corner itself. Each view is built from the committed sources, and none of them is committed.
 
 Placement and supply
 --------------------
