@@ -110,8 +110,10 @@ def main():
     if missing:
         sys.exit(f"merge_gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
 
+    # Write no time stamps, so that the same layout gives the same file
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"merge_gds: wrote {args.out} with {len(top.called_cells())} cells under {args.top}")
