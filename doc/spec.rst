@@ -141,15 +141,15 @@ The RTL is frozen at commit 53e7f8f. A later change needs a reason from a sign-o
    * - ``readout_group``
      - 1,531.68 x 903.42
      - 1,525.92 x 895.86
-     - 23,059
-     - 59.9%
+     - 23,042
+     - 59.8%
    * - ``montilla_rdo``
      - 6,186.72 x 1,238.06
      - 6,181.0 x 1,232.3
-     - 14,650 of its own
-     - 47.4% of its own area, 85.6% with the partitions
+     - 14,672 of its own
+     - 48.0% of its own area, 85.8% with the partitions
 
-The partition was sized for the specification's 62% with 1.3 times the synthesized cell area, and routes at 59.9% without fill. The top's strip is as tall as the packet buffer's 220 um banks, their pin keep-outs, the bottom band of DOUT registers and a channel need, which is more than 60% would give, so its figure is reported as measured. The figures come from the routed layouts of commit 357c5c4 and later (Runs, Top power grid, region port band and GDS merge).
+The partition was sized for the specification's 62% with 1.3 times the synthesized cell area, and routes at 59.9% without fill. The top's strip is as tall as the packet buffer's 220 um banks, their pin keep-outs, the bottom band of DOUT registers and a channel need, which is more than 60% would give, so its figure is reported as measured. The cell counts and the routed utilization with the partitions are the sign-off command's, from the full sign-off of commit 0b92170 rebuilt from a clean checkout (Runs, Full sign-off from a clean checkout); the top's own figure is the project's utilization count (``scripts/utilization.py``) on the same routed DEF, and it rose from 47.4% at the freeze as the top's setup was closed without an RTL change (Runs, Closing the top after the RTL freeze).
 
 Units and pipelines
 -------------------

@@ -197,5 +197,55 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 388,791, 14,672 cells
      - Full sign-off at the RTL freeze
+   * - Top closure, margins and slew limit
+     - montilla_rdo
+     - sign-off timing
+     - +0.125 sign-off
+     - 0
+     - +0.089 sign-off
+     - 
+     - 0
+     - 
+     - Closing the top after the RTL freeze
+   * - Top closure, output hold and no size-down
+     - montilla_rdo
+     - sign-off timing
+     - +0.106 sign-off
+     - 0
+     - +0.096 sign-off
+     - 
+     - 0
+     - 396,423
+     - Closing the top after the RTL freeze
+   * - Full sign-off from a clean checkout
+     - readout_group
+     - SIGNOFF PASS
+     - +0.900
+     - 0
+     - +0.086
+     - 
+     - 0
+     - 23,042 cells
+     - Full sign-off from a clean checkout
+   * - Full sign-off from a clean checkout
+     - montilla_rdo
+     - SIGNOFF FAIL (record only)
+     - +0.106
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 14,672 cells
+     - Full sign-off from a clean checkout
+   * - Full sign-off of the closed top, recorded
+     - both
+     - SIGNOFF PASS at both levels
+     - +0.900 / +0.106
+     - 0
+     - +0.086 / +0.096
+     - 
+     - 0
+     - 396,423 at the top
+     - Full sign-off from a clean checkout, section Full sign-off of the closed top
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
