@@ -160,3 +160,17 @@ The Murphi models of the frame protocol and of the frame builder's merge pipelin
      - serious
      - Such a region takes the open frame's number once it is 64 frames behind, and its old words are discarded as stale.
      - region unit unit tests ``test_fall_behind``
+
+Limits of the testbench
+-----------------------
+
+One weakness was found by reasoning while the gate-level runs from random starts were failing, and it is
+listed here because no test covers it.
+
+* The simulator clears a register with an asynchronous reset on the reset's falling edge only, where silicon
+  clears it on the level. From a random start in which the top's core reset synchronizer already holds its
+  reset value, the partitions' reset pins see no edge. The top-level testbench therefore holds ``test_mode``
+  high over the first nanosecond of the power-up reset, so that each synchronizer's test bypass passes the
+  port's edge on, and lowers it before the first clock edge. The functional path of a power-up reset, from a
+  random start through the top's synchronizer into the partitions, is therefore not simulated. The path of a
+  reset asserted later, in functional mode and in mid-traffic, is (``test=resets``).
