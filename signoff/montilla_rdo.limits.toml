@@ -87,3 +87,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_trailer_latency_cycles"  # FIGURE trailer_latency_cycles: last frame-end to trailer at the link output, uncontended
 max = 32
+
+# Outline at the RTL freeze
+
+[[goal]]
+figure = "die_area_um2"       # four partitions of at most 1,340,000 um2, and the top's own 396,423 um2 of routed cells and four 512x32 SRAMs (602,600 um2) at 60% of the rest of the core, with the pin margins
+max = 7070000

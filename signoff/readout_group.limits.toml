@@ -21,3 +21,9 @@ name = ["clk_core"]
 modes = ["func", "mbist", "capture"]
 period_ns = 7.692             # 130 MHz
 uncertainty_ns = [0.05, 0.23]
+
+# Outline at the RTL freeze
+
+[[goal]]
+figure = "die_area_um2"       # 62% utilization: 432,958 um2 of routed cells and four 256x32 SRAMs (385,067 um2) over the core, with the pin margins
+max = 1340000
