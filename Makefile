@@ -7,7 +7,7 @@ BUILD ?= build
 PARTITION := readout_group
 TOP := montilla_rdo
 LEVELS := $(PARTITION) $(TOP)
-STAGES := synth floorplan pdn place cts route finish
+STAGES := synth floorplan pdn place cts route eco finish
 CORNERS := slow typ fast
 
 RTL_FILES := rtl/rdo_pkg.sv $(filter-out rtl/rdo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -86,6 +86,7 @@ $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-finish: $(BUILD)/$(1)/final.gds
 $(1)-picture: $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/routed.png
 
@@ -116,7 +117,10 @@ $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.sum FORCE
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.sum FORCE
 	$$(call digest,$$< $$($(1)_FLOW) flow/$(1)/route.tcl,$(CLOSING_CORNERS))
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.sum FORCE
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.sum FORCE
+	$$(call digest,$$< $$($(1)_FLOW) flow/$(1)/eco.tcl,$(CLOSING_CORNERS))
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.sum FORCE
 	$$(call digest,$$< $$($(1)_FLOW) flow/$(1)/finish.tcl,$(CLOSING_CORNERS))
 
 # The digests alone decide a rebuild: the files that they cover are only needed in place
@@ -125,12 +129,13 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.sum | $(BUILD)/$(1)/floorplan.odb
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum | $(BUILD)/$(1)/pdn.odb
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum | $(BUILD)/$(1)/place.odb
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum | $(BUILD)/$(1)/cts.odb
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum | $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum | $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum | $(BUILD)/$(1)/eco.odb
 
 # Time the stages from the clock tree on at both corners. The setting is private, so the stages before keep one.
-$(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/final.odb: private STAGE_CORNERS := $(CLOSING_CORNERS)
+$(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/final.odb: private STAGE_CORNERS := $(CLOSING_CORNERS)
 
-$(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/pdn.odb $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/final.odb:
+$(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/pdn.odb $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/final.odb:
 	@echo "layout: $(1) $$(stage_script)"
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@$$(layout_lock) env $$($(1)_ENV) $$(if $$(STAGE_CORNERS),CORNERS="$$(STAGE_CORNERS)") $$(PNR_RUN) \

@@ -264,3 +264,42 @@ proc remove_tie_buffers {} {
   }
   puts "tie buffers: [llength $buffers] removed"
 }
+
+# Place, size and orientation of every cell, to find what an ECO round changed
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Take the detailed wires off every signal net that meets a cell added, resized, moved or turned since the
+# snapshot, so that the router lays them again from the incremental global routes. Nets of untouched cells keep
+# their wires.
+proc unroute_changed_nets {before} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: [dict size $nets] nets touched, $unrouted of them unrouted"
+  return [dict size $nets]
+}

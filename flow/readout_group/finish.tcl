@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $::env(FLOW_LIB) closing.tcl]
-load_clocked_stage route
+load_clocked_stage eco
 
 # Fill the rows with plain filler cells, since the decap cells break the kit's rule M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
