@@ -25,7 +25,20 @@ proc read_constraints {} {
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
+
+  # Keep the technology LEF's cut resistance (20 ohm a via on Metal1 to Metal5). The platform's wire values set
+  # every via to a ten-thousandth of it, so the flow's extraction counted about a quarter of sign-off's signal
+  # resistance and its setup slack ran 0.2 to 0.5 ns ahead of sign-off's on long wires with weak drivers.
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend cuts $layer [$layer getResistance]
+    }
+  }
   source $::env(RC_SETTINGS)
+  foreach {layer ohms} $cuts {
+    $layer setResistance $ohms
+  }
 }
 
 # Keep signals and clocks on Metal2 to Metal5, under the supply's TopMetal layers
