@@ -26,10 +26,12 @@ set channel 120.0
 set pin_keepout 10.0
 set edge_keepout 5.0
 
-# Size the core from the measured area. Scan, repair and the clock tree add about 30% to the
-# synthesized cells, and the core is sized for 62% once they are in.
-set utilization 0.62
-set cell_growth 1.3
+# Size the core from the measured area. Scan, repair, the clock tree and hold buffers made the routed cells 1.23
+# times the synthesized ones at the RTL freeze. The core is sized for 65% of that routed content, above the
+# specification's 62%, because the top's strip needs the height that the packet buffer's pins take to route, and
+# the block must stay within the specification's die area.
+set utilization 0.65
+set cell_growth 1.23
 lassign [cell_and_macro_area] cell_area sram_area
 set core_width [snap_up [expr {2 * $sram_width + $sram_gap + 2 * $side_margin}] $site_width]
 set needed_height [expr {($cell_area * $cell_growth + $sram_area) / $utilization / $core_width}]
