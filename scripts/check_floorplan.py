@@ -22,7 +22,7 @@ TARGETS = {
     },
     "montilla_rdo": {
         "own_utilization_pct": (60.0, 6.0),   # the top's cells and SRAMs over its core less the partitions
-        "stack_margin_um": 30.0,              # strip above the packet buffer when its height sets the strip
+        "stack_margin_um": 75.0,              # strip above the packet buffer when its pins' band sets the strip
         "sram": "RM_IHPSG13_2P_512x32_c2_bm_bist",
         "srams": 4,
         "partition": "readout_group",
@@ -32,7 +32,7 @@ TARGETS = {
         "supply_pins": 5,
         "scan_chains": 20,
         "link_ports": ["link0_word", "link1_word", "link0_busy", "link1_busy", "timing_cmd"],
-        "left_ports": ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "clk_reg", "rst_reg_n",
+        "control_ports": ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "clk_reg", "rst_reg_n",
                        "tck", "tms", "tdi", "tdo", "trst_n", "scan_en", "test_mode", "scan_in", "scan_out"],
     },
 }
@@ -274,7 +274,7 @@ def check_top(checks, design, library, targets, supply):
                 + (f" (first off {misplaced[0]})" if misplaced else ""))
 
     srams = sram_components(design, library, targets["sram"], targets["srams"], checks)
-    checks.item("packet buffer pins down", all(sram.orient == "N" for sram in srams),
+    checks.item("packet buffer pins up", all(sram.orient == "FS" for sram in srams),
                 ", ".join(f"{sram.name} {sram.orient}" for sram in srams))
     streams = []
     for block in blocks:
@@ -291,13 +291,14 @@ def check_top(checks, design, library, targets, supply):
     checks.item("packet buffer pairs", all(len(names) == 2 for names in pairs.values()),
                 f"clear of the group streams, between streams 0 and 1: {len(pairs[0])}, between 2 and 3: {len(pairs[2])}")
 
-    width = design.die[2] - design.die[0]
-    left_ports = [port for name in targets["left_ports"] for port in bus(design, name)]
-    far = [port for port in left_ports if edge_of(design, port) != "bottom"
-           or pin_centre(design.pins[port])[1] - design.die[0] > stream_x[0] - design.die[0]]
-    checks.item("register, TAP and test ports", not far,
-                f"{len(left_ports) - len(far)} of {len(left_ports)} on the bottom edge left of group 0's stream")
     link_ports = [port for name in targets["link_ports"] for port in bus(design, name)]
+    link_left = min(pin_centre(design.pins[port])[1] for port in link_ports)
+    control_ports = [port for name in targets["control_ports"] for port in bus(design, name)]
+    far = [port for port in control_ports if edge_of(design, port) != "bottom"
+           or not stream_x[1] <= pin_centre(design.pins[port])[1] < link_left]
+    checks.item("register, TAP and test ports", not far,
+                f"{len(control_ports) - len(far)} of {len(control_ports)} on the bottom edge between group 1's stream "
+                "and the link ports")
     far = [port for port in link_ports if edge_of(design, port) != "bottom"
            or not stream_x[1] <= pin_centre(design.pins[port])[1] <= stream_x[2]]
     checks.item("link and timing ports", not far,

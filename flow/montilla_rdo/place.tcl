@@ -3,7 +3,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage pdn
 
-# Hold the core reset's test bypass and the registers behind it at the middle of the bottom band, midway
+# Take out the buffers that synthesis put in without knowing where their loads would stand, so that repair
+# builds each buffer tree from the placement. The packet buffer BIST's check bit reached its 256 compare gates,
+# spread over 4.5 mm, through a chain of twenty buffers and missed sign-off setup by 0.09 ns.
+set synthesis_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+puts "synthesis buffers: [llength $synthesis_buffers] taken out"
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+
+# Hold the core reset's test bypass and the registers behind it at the bottom of the strip's middle, midway
 # between the outer partitions, whose reset pins must be reached within half a period
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +38,7 @@ foreach inst $held {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set x [expr {$x + [[$inst getMaster] getWidth]}]
-  puts "held [$inst getName] at the middle of the bottom band"
+  puts "held [$inst getName] at the bottom of the strip's middle"
 }
 
 # Buffer each region port in the band's upper row, straight under the port, and keep the buffers and their nets as
@@ -71,6 +85,61 @@ puts "region ports: $region_buffers buffers in the band"
 set density 0.70
 global_placement -density $density
 
+# Gather the frame builder's four group buffers beside its own logic in the middle of the strip. The grant
+# decision runs from every buffer's head to every buffer's pop, so the heads belong together, and the stream
+# pipelines, not the heads, then cover the millimetres from the partitions. Left to itself the placer put each
+# buffer where its stream enters the strip, 2.2 mm from the decision logic (sign-off setup -0.294 ns on the
+# group-0 head). Each buffer's cells are laid out at half density in a block of rows, held there through timed
+# placement, which would drift them back, and then freed for legalizing.
+proc gather_group_buffers {} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set builder_x 0.0
+  set builder_y 0.0
+  set builder_cells 0
+  set groups {{} {} {} {}}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_frame_builder\.g_group\\?\[(\d)\\?\]\.u_buffer\.} $name -> group]} {
+      lset groups $group [concat [lindex $groups $group] [list $inst]]
+    } elseif {[string match u_frame_builder.* $name]} {
+      lassign [$inst getLocation] x y
+      set builder_x [expr {$builder_x + $x}]
+      set builder_y [expr {$builder_y + $y}]
+      incr builder_cells
+    }
+  }
+  set centre_x [expr {$builder_x / $builder_cells}]
+  set centre_y [expr {$builder_y / $builder_cells}]
+  set block_width [expr {round(200.0 * [$block getDbUnitsPerMicron])}]
+  set places {}
+  for {set group 0} {$group < 4} {incr group} {
+    set left [expr {round($centre_x + ($group - 2) * 1.1 * $block_width)}]
+    set x $left
+    set y [expr {round($centre_y) - 16 * $row_height}]
+    foreach inst [lindex $groups $group] {
+      lappend places $inst $x $y
+      set x [expr {$x + 2 * [[$inst getMaster] getWidth]}]
+      if {$x > $left + $block_width} {
+        set x $left
+        set y [expr {$y + $row_height}]
+      }
+    }
+    puts "group buffer $group: [llength [lindex $groups $group]] cells gathered at x [expr {$left / 1000.0}] um"
+  }
+  return $places
+}
+
+proc lay_cells {places status} {
+  foreach {inst x y} $places {
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+}
+
+set group_places [gather_group_buffers]
+lay_cells $group_places FIRM
+
 # Stitch the scan chains by location, then place again with timing in view from where the cells stand
 run_flow_hook scan_stitch
 
@@ -83,6 +152,7 @@ set reset_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $reset_pins
 set_dont_touch $reset_buffer
 
 global_placement -incremental -timing_driven -density $density
+lay_cells $group_places PLACED
 
 # Put each SRAM output register at its pin, since clock to DOUT leaves no time for wire, just outside the
 # floorplan's keep-out on the pin side
