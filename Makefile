@@ -165,7 +165,7 @@ $(1)-check: $(BUILD)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --lef $(TECH_LEF) $(CELL_LEF) $$($(1)_LEFS) \
 	  --limits signoff/$(1).limits.toml --flow flow/$(1)
 
-$(1)-utilization: $(BUILD)/$(1)/placed.def
+$(1)-utilization: $(BUILD)/$(1)/final.def
 	$(PYTHON) scripts/utilization.py --def $$< --lef $(TECH_LEF) $(CELL_LEF) $$($(1)_LEFS)
 
 $(1)-early: $(BUILD)/$(1)/placed.def

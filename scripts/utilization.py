@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of a placed level"""
+"""Utilization, die area and partition channels of a placed or routed level"""
 
 import argparse
 import sys
@@ -16,6 +16,7 @@ def measure(design, library, partitions=()):
     """
     cells = taps = macros = blocks = 0.0
     cell_count = 0
+    outlines = []
     for component in design.components.values():
         master = library.macros.get(component.master)
         if master is None:
@@ -24,6 +25,7 @@ def measure(design, library, partitions=()):
         if master.kind == "BLOCK":
             if component.master in partitions:
                 blocks += size
+                outlines.append(macro_box(component, library))
             else:
                 macros += size
         elif master.kind == "CORE":
@@ -36,7 +38,7 @@ def measure(design, library, partitions=()):
     core = design.core()
     core_area = area(core)
     own_core = core_area - blocks
-    return {
+    figures = {
         "core_width_um": core[2] - core[0],
         "core_height_um": core[3] - core[1],
         "core_area_um2": core_area,
@@ -46,7 +48,15 @@ def measure(design, library, partitions=()):
         "partition_area_um2": blocks,
         "utilization_pct": 100.0 * (cells + taps + macros + blocks) / core_area,
         "own_utilization_pct": 100.0 * (cells + taps + macros) / own_core,
+        "die_area_um2": area(design.die),
     }
+
+    # Gaps between neighbouring partitions in a row
+    outlines.sort()
+    for index, (left, right) in enumerate(zip(outlines, outlines[1:])):
+        if right[1] < left[3] and left[1] < right[3]:
+            figures[f"channel_{index}_um"] = right[0] - left[2]
+    return figures
 
 
 def main():
