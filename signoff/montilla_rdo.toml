@@ -23,3 +23,9 @@ lib = { slow = "build/readout_group/views/readout_group_slow.lib", typical = "bu
 # out above 10,000 cells as well; the partition's runs keep them.
 [decks]
 extra_rules = false
+
+# Power, IR drop and current density over the central-collision burst of the workload run, where every region
+# takes a hit per cycle with full windows, every FIFO is active and both links send, not over its lead-in and drain
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

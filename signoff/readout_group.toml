@@ -13,3 +13,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # The packet buffer's macro stands in the rest of the design that the bench runs around the partition
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Power, IR drop and current density over the central-collision burst of the workload run, where every region
+# takes a hit per cycle with full windows, every FIFO is active and both links send, not over its lead-in and drain
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

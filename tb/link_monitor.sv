@@ -36,6 +36,10 @@ module link_monitor
   int idle_words;
   int progress_every = 8;
 
+  // Data words per link and cluster words per region and frame
+  int link_data_words [2];
+  int cluster_words [REGIONS][HISTORY];
+
   initial begin
     running[0] = 0;
     running[1] = 0;
@@ -43,6 +47,8 @@ module link_monitor
     state = WAIT_HEADER;
     previous_idle = 0;
     idle_words = 0;
+    link_data_words[0] = 0;
+    link_data_words[1] = 0;
   end
 
   // Decode one symbol on one link, updating its running disparity
@@ -90,8 +96,10 @@ module link_monitor
     truncation = '0;
     leading_disabled = 1;
     last_disabled_region = -1;
-    for (int r = 0; r < REGIONS; r++)
+    for (int r = 0; r < REGIONS; r++) begin
       section_count[r] = 0;
+      cluster_words[r][frame_number % HISTORY] = 0;
+    end
   endfunction
 
   // Orbit fields of a header against the timing commands sent
@@ -413,6 +421,7 @@ module link_monitor
             leading_disabled = 0;
           end
         end else begin
+          cluster_words[region][frame_number % HISTORY]++;
           leading_disabled = 0;
         end
       end
@@ -466,6 +475,10 @@ module link_monitor
       end
       kind0 = decode_word(0, link0_word, high);
       kind1 = decode_word(1, link1_word, low);
+      if (kind0 == 1)
+        link_data_words[0]++;
+      if (kind1 == 1)
+        link_data_words[1]++;
       if (kind0 != 2 && kind1 != 2) begin
         if (kind0 != kind1) begin
           fail($sformatf("links not bonded: %05h %05h", link0_word, link1_word));

@@ -1,5 +1,193 @@
 // Montilla-RDO testbench runs
 
+// Bounds that make the burst frame the peak for power
+localparam real PEAK_OFFERED_MIN = 0.95;
+localparam real PEAK_TAKEN_MIN = 0.95;
+localparam real PEAK_READY_MIN = 0.95;
+localparam real PEAK_FULL_MIN = 0.90;
+localparam real PEAK_LINK_MIN = 0.80;
+
+// Port activity by cycle, recorded over the workload
+localparam int ACTIVITY_CYCLES = 40000;
+bit [15:0] offered_at [ACTIVITY_CYCLES];
+bit [15:0] taken_at [ACTIVITY_CYCLES];
+bit [15:0] ready_at [ACTIVITY_CYCLES];
+bit [15:0] full_at [ACTIVITY_CYCLES];
+bit [15:0] cluster_word_at [ACTIVITY_CYCLES];
+bit [1:0] link_data_at [ACTIVITY_CYCLES];
+bit [1:0] busy_at [ACTIVITY_CYCLES];
+
+// Open clusters of each region's current frame, as the matrix's hits give them
+logic [15:0] open_base [REGIONS][rdo_pkg::WINDOW_DEPTH];
+int open_count [REGIONS];
+int model_frame [REGIONS];
+int burst_opened [REGIONS];
+
+// Apply the clustering rules to a hit that a region took
+function automatic void window_take(int region, logic [15:0] address);
+  // Absorb a hit at a base or inside an open cluster's hitmap
+  for (int k = 0; k < open_count[region]; k++)
+    if (address >= open_base[region][k] && int'(address) - int'(open_base[region][k]) <= 7)
+      return;
+
+  // Close the oldest cluster when the window is full, then open one
+  if (open_count[region] == rdo_pkg::WINDOW_DEPTH) begin
+    for (int k = 1; k < open_count[region]; k++)
+      open_base[region][k - 1] = open_base[region][k];
+    open_count[region]--;
+  end
+  open_base[region][open_count[region]] = address;
+  open_count[region]++;
+  if (model_frame[region] == 1)
+    burst_opened[region]++;
+endfunction
+
+// Record the ports and the monitor's word counts in every cycle.
+// Sample on the falling edge, where the port values are those of the coming rising edge and the monitor has
+// taken the words of the last one, so link words count one cycle back.
+task automatic record_activity();
+  longint at;
+  int link_words [2];
+  int cluster_words [REGIONS];
+  logic [15:0] address;
+  forever begin
+    @(negedge clk_core);
+    at = cycle;
+
+    // Count words the monitor took at the last rising edge
+    for (int link = 0; link < 2; link++) begin
+      if (u_monitor.link_data_words[link] > link_words[link] && at >= 1 && at <= ACTIVITY_CYCLES)
+        link_data_at[at - 1][link] = 1'b1;
+      link_words[link] = u_monitor.link_data_words[link];
+    end
+    for (int r = 0; r < REGIONS; r++) begin
+      if (u_monitor.cluster_words[r][1] > cluster_words[r] && at >= 1 && at <= ACTIVITY_CYCLES)
+        cluster_word_at[at - 1][r] = 1'b1;
+      cluster_words[r] = u_monitor.cluster_words[r][1];
+    end
+    if (at >= ACTIVITY_CYCLES)
+      continue;
+
+    // Record the transfers of the coming edge
+    busy_at[at] = {link1_busy, link0_busy};
+    if (!rst_core_n) begin
+      foreach (open_count[r]) begin
+        open_count[r] = 0;
+        model_frame[r] = 0;
+        burst_opened[r] = 0;
+      end
+      continue;
+    end
+    for (int r = 0; r < REGIONS; r++) begin
+      address = region_addr[16 * r +: 16];
+      ready_at[at][r] = region_ready[r];
+      offered_at[at][r] = region_valid[r] && !region_frame_end[r];
+      taken_at[at][r] = region_valid[r] && !region_frame_end[r] && region_ready[r];
+      // Drop a frame's clusters at its frame end, though the design closes them over the next cycles
+      if (region_valid[r] && region_frame_end[r] && region_ready[r]) begin
+        open_count[r] = 0;
+        model_frame[r]++;
+      end else if (taken_at[at][r])
+        window_take(r, address);
+      full_at[at][r] = open_count[r] == rdo_pkg::WINDOW_DEPTH;
+    end
+  end
+endtask
+
+// Check that the cycles from first to last hold the peak load, and report the figures
+task automatic check_peak(longint first, longint last);
+  int length = int'(last - first + 1);
+  int offered;
+  int taken;
+  int ready;
+  int full;
+  int window_words;
+  int link_words [2] = '{0, 0};
+  int busy = 0;
+  int packet_words = 0;
+  real fraction [4];
+  real lowest [4] = '{1.0, 1.0, 1.0, 1.0};
+  int fewest_words = -1;
+
+  check(first >= 0 && last < ACTIVITY_CYCLES && length > 0,
+        $sformatf("peak window from cycle %0d to %0d lies outside the recording", first, last));
+  if (first < 0 || last >= ACTIVITY_CYCLES || length <= 0)
+    return;
+
+  // Count both links over the window
+  for (longint c = first; c <= last; c++) begin
+    link_words[0] += link_data_at[c][0];
+    link_words[1] += link_data_at[c][1];
+    busy += busy_at[c] != 2'b00;
+    packet_words += link_data_at[c][0];
+  end
+
+  // Count each region's intake, window and words at the links
+  for (int r = 0; r < REGIONS; r++) begin
+    offered = 0;
+    taken = 0;
+    ready = 0;
+    full = 0;
+    window_words = 0;
+    for (longint c = first; c <= last; c++) begin
+      offered += offered_at[c][r];
+      taken += taken_at[c][r];
+      ready += ready_at[c][r];
+      full += full_at[c][r];
+      window_words += cluster_word_at[c][r];
+    end
+    fraction[0] = real'(offered) / real'(length);
+    fraction[1] = real'(taken) / real'(length);
+    fraction[2] = real'(ready) / real'(length);
+    fraction[3] = real'(full) / real'(length);
+    foreach (fraction[k])
+      if (fraction[k] < lowest[k])
+        lowest[k] = fraction[k];
+    if (fewest_words < 0 || window_words < fewest_words)
+      fewest_words = window_words;
+    note($sformatf("workload: region %0d offered %0.4f, taken %0.4f, ready %0.4f, window full %0.4f, %0d cluster words",
+                   r, fraction[0], fraction[1], fraction[2], fraction[3], window_words));
+
+    check(fraction[0] >= PEAK_OFFERED_MIN,
+          $sformatf("region %0d offered a hit on %0.4f of the peak window, at least %0.2f needed", r, fraction[0],
+                    PEAK_OFFERED_MIN));
+    check(fraction[1] >= PEAK_TAKEN_MIN,
+          $sformatf("region %0d took a hit on %0.4f of the peak window, at least %0.2f needed", r, fraction[1],
+                    PEAK_TAKEN_MIN));
+    check(fraction[2] >= PEAK_READY_MIN,
+          $sformatf("region %0d ready on %0.4f of the peak window, at least %0.2f needed", r, fraction[2],
+                    PEAK_READY_MIN));
+    check(burst_opened[r] == section_length(1, r) - 1,
+          $sformatf("region %0d: the window model opened %0d clusters in frame 1, the case has %0d", r,
+                    burst_opened[r], section_length(1, r) - 1));
+    check(fraction[3] >= PEAK_FULL_MIN,
+          $sformatf("region %0d window full on %0.4f of the peak window, at least %0.2f needed", r, fraction[3],
+                    PEAK_FULL_MIN));
+
+    // Every FIFO is read in the window, and round robin gives each at least half an even share
+    check(u_monitor.cluster_words[r][1] > 0 && u_monitor.cluster_words[r][1] == section_length(1, r) - 1,
+          $sformatf("region %0d sent %0d cluster words in frame 1, the case has %0d", r, u_monitor.cluster_words[r][1],
+                    section_length(1, r) - 1));
+    check(window_words * 2 * REGIONS >= packet_words,
+          $sformatf("region %0d sent %0d of the %0d words in the peak window", r, window_words, packet_words));
+  end
+
+  // Both links carry data through the window, and the bench holds busy low there
+  check(busy == 0, $sformatf("link busy high on %0d cycles of the peak window", busy));
+  for (int link = 0; link < 2; link++)
+    check(real'(link_words[link]) / real'(length) >= PEAK_LINK_MIN,
+          $sformatf("link %0d sent data on %0.4f of the peak window, at least %0.2f needed", link,
+                    real'(link_words[link]) / real'(length), PEAK_LINK_MIN));
+
+  note($sformatf("workload: peak window cycles %0d to %0d, %0d cycles, %0.1f ns", first, last, length,
+                 real'(length) * core_period_ns));
+  note($sformatf("workload: lowest region fractions of the window: offered %0.4f, taken %0.4f, ready %0.4f, window full %0.4f",
+                 lowest[0], lowest[1], lowest[2], lowest[3]));
+  note($sformatf("workload: fewest cluster words of a region in the window %0d of %0d", fewest_words, packet_words));
+  note($sformatf("workload: data on link 0 %0.4f, link 1 %0.4f of the window, busy on %0d cycles",
+                 real'(link_words[0]) / real'(length), real'(link_words[1]) / real'(length), busy));
+endtask
+
 // Peak load: every region offered a hit per cycle with full windows
 task automatic run_workload();
   real rate;
@@ -7,7 +195,10 @@ task automatic run_workload();
   int slowest_region = 0;
   longint burst_start;
   longint burst_end = 0;
-  watchdog_cycles = 40000;
+  watchdog_cycles = ACTIVITY_CYCLES;
+  fork
+    record_activity();
+  join_none
   start_traffic("workload");
   pacer_interval = 10;
   pacer_lead = 3;
@@ -37,6 +228,7 @@ task automatic run_workload();
   $display("FIGURE peak_start_ns %0d", longint'(real'(burst_start) * core_period_ns));
   $display("FIGURE peak_end_ns %0d", longint'(real'(burst_end) * core_period_ns));
   $display("FIGURE cycles %0d", cycle);
+  check_peak(burst_start, burst_end);
   check_counters();
 endtask
 
