@@ -362,6 +362,55 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 	  FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/$(PARTITION)/parasitics/$(call signoff_corner,$(word 2,$(subst -, ,$*))).spef \
 	  FLAT_TOP_REPORT=$(SIGNOFF_OUT)/$(TOP)/report.json $(PNR_RUN) scripts/flat_timing.tcl)
 
+# Memory BIST and TAP on the final netlists, with stuck-at faults forced on SRAM read data. The BIST length is
+# checked against the interface specification's figure (section Memory BIST); 512 cycles is one operation a word
+# on the longest memory. Each simulation runs on more than one thread, so the scenarios run one at a time.
+BIST_GATES_CYCLES := 10240
+BIST_GATES_TOLERANCE := 512
+
+.PHONY: check-bist-gates
+CHECK_TARGETS += check-bist-gates
+CHECK_LOGS += bist_gates
+
+check-bist-gates:
+	$(call run_check,bist_gates,$(PYTHON) scripts/check_bist_gates.py --top $(TOP) --partition $(PARTITION) \
+	  --netlist $(BUILD)/$(TOP)/final.v --block $(BUILD)/$(PARTITION)/final.v $(addprefix --model ,$(CHECK_MODELS)) \
+	  --bench tests/bist_gates/bist_gates_tb.sv --scenarios tests/bist_gates/scenarios.txt \
+	  --code-table tests/cases/code_8b10b.hex --spec-cycles $(BIST_GATES_CYCLES) --cycle-tolerance $(BIST_GATES_TOLERANCE) \
+	  --simulator "$(SIM)" $(CHECK_SIM_OPTIONS) --jobs 1 --out $(CHECKS)/bist_gates)
+
+# Hand-off views loaded as an integrator loads them, with the block timed in a wrapper at the slow corner
+HANDOFF_WRAPPER := tests/cases/handoff_wrapper.v
+
+.PHONY: check-handoff-views
+check-handoff-views: THREADS := 2
+check-handoff-views: $(HANDOFF)/MANIFEST
+	$(call run_check,handoff_views,$(GDS_PYTHON) scripts/check_handoff_views.py --handoff $(HANDOFF) \
+	  --top $(TOP) --partition $(PARTITION) --partition-count 4 \
+	  --sram $(SRAM_$(PARTITION))=16 --sram $(SRAM_$(TOP))=4 --modes $(HANDOFF_MODES) --corners $(CORNERS) \
+	  --timing-corner slow --timing-mode func --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --cell-lib $(CELL_LIB_slow) \
+	  --wrapper $(HANDOFF_WRAPPER) --pnr "$(PNR_RUN)" --timing-script scripts/check_handoff_timing.tcl \
+	  --out $(BUILD)/handoff_check/views)
+
+# Clock insertion delay and skew of the final layouts, flat with the partitions' netlists and parasitics
+CLOCK_INSERTION_RUNS := $(addprefix check-clock-insertion-,$(CLOSING_CORNERS))
+
+.PHONY: $(CLOCK_INSERTION_RUNS)
+$(CLOCK_INSERTION_RUNS): THREADS := 2
+$(CLOCK_INSERTION_RUNS): check-clock-insertion-%:
+	$(call run_check,clock_insertion_$*,env CLOCK_TOP=$(TOP) CLOCK_CORNER=$(call signoff_corner,$*) \
+	  CLOCK_RESULT=$(CHECKS)/clock_insertion_$*.txt CLOCK_NAMES="clk_core clk_reg tck" CLOCK_SHARED=clk_core \
+	  CLOCK_LIBS="$(CELL_LIB_$*) $(foreach sram,$(SRAM_$(PARTITION)) $(SRAM_$(TOP)),$(call sram_lib,$(sram),$*))" \
+	  CLOCK_NETLISTS="$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v $(SIGNOFF_OUT)/$(TOP)/layout/final.v" \
+	  CLOCK_INSTANCES="u_group0 u_group1 u_group2 u_group3" CLOCK_SDC="$(SDC_$(TOP))" \
+	  CLOCK_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP)/parasitics/$(call signoff_corner,$*).spef \
+	  CLOCK_BLOCK_SPEF=$(SIGNOFF_OUT)/$(PARTITION)/parasitics/$(call signoff_corner,$*).spef \
+	  $(PNR_RUN) scripts/clock_insertion.tcl)
+
+# The clock figures and the hand-off views join the own checks of make signoff
+CHECK_TARGETS += $(CLOCK_INSERTION_RUNS) check-handoff-views
+CHECK_LOGS += $(addprefix clock_insertion_,$(CLOSING_CORNERS)) handoff_views
+
 # Every check, each run even when another fails, then their result lines for the runs table
 checks:
 	@status=0; $(MAKE) --no-print-directory -k $(CHECK_TARGETS) || status=1; \

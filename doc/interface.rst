@@ -488,7 +488,7 @@ SRAMs 0 to 15 are the region FIFOs in region order, and SRAMs 16 to 19 the packe
 Memory BIST
 ~~~~~~~~~~~
 
-Memory BIST runs March C- on all 20 SRAMs at once, first through port A and then through port B: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0 up, with all-zero and all-one words. It takes about 16,000 ``clk_core`` cycles.
+Memory BIST runs March C- on all 20 SRAMs at once, first through port A and then through port B: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0 up, with all-zero and all-one words. Ten operations a word on each port of the 512-word banks take 10,240 ``clk_core`` cycles, about 79 us at 130 MHz, and the start and done handshakes add a few cycles.
 
 A rising start request starts BIST only while CONTROL bit 0 is set. Otherwise it is ignored, and you must drop the request and raise it again. BIST clears done when it starts and sets done and the fail bits when it ends. They stay until the next start. A running BIST ends even if the request drops or the TAP is reset. BIST overwrites the FIFOs and the packet buffer, so you must apply a core reset before taking data again.
 
