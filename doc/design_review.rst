@@ -161,6 +161,69 @@ The Murphi models of the frame protocol and of the frame builder's merge pipelin
      - Such a region takes the open frame's number once it is 64 frames behind, and its old words are discarded as stale.
      - region unit unit tests ``test_fall_behind``
 
+Strip review
+------------
+
+The strip of the top level was planned again for the outline of 62% in the partition and 60% at the top. The
+plan (the floorplan document's section Strip, as first written) was reviewed before it was built, by reading it
+against the requirements and the specification alone. The review stopped at five faults. The strip was then
+built and judged at placement and global routing, and at sign-off's slack, electrical and clock checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The band over each macro pair was 33.5 um (four rows) and offered about 140 horizontal tracks on Metal3
+       and Metal5, while about 270 nets run along the inner macro of a pair. A net that ends on a macro pin
+       cannot use Metal5 over the macro, since it cannot come down through Metal4 there.
+     - serious
+     - The band is 14 rows (52.92 um). Each pair spreads over the span between its streams, with a 66 um gap
+       kept free of cells as a channel down to the band, and the register, TAP and test ports moved from the
+       left end to the middle, which took the registers' wires out of the band over the first pair.
+     - Global routing at placement: 13,200 overflowing tracks with four rows, 4 with the final plan; routed
+       top with no router violation (runs/ section Strip)
+   * - SR-2
+     - The plan gave no supply path into the partitions, the free areas or the band over the partitions, and
+       no strap sizes to hold the IR budget and the current density to.
+     - serious
+     - The grid of the floorplan document's section Supply grid stands, sized again for the lower strip:
+       TopMetal2 straps across the strip, TopMetal1 straps up through it and the band, TopMetal2 risers over
+       every partition strap and a strap pair in each channel.
+     - Sign-off's ir check at both levels, and ``make checks``: IR summed over the levels, current density
+       and TopMetal2 spacing on the new grid
+   * - SR-3
+     - The plan's partition height (869.40 um) and die area contradicted the specification's outline at the
+       RTL freeze (903.42 um). The review also read the 60% bound as a lower bound on the strip's height.
+     - serious
+     - The specification's outline now gives the new partition (835.38 um, sized for 65%) and die
+       (1,139.78 um). The bound was checked and stands as an upper bound: more core lowers utilization. Since
+       SR-1 needs a taller strip than 60% allows, the top's own utilization is reported as measured.
+     - Sign-off's goals check of ``die_area_um2`` at both levels; ``make utilization``
+   * - SR-4
+     - No cell stands over a macro pair, so the streams of ``u_group0`` and ``u_group3`` run about 1.4 mm
+       unbuffered, and a pipeline stage placed at the wrong end leaves a segment longer than a cycle.
+     - serious
+     - The frame builder's group buffers stand at its decision logic in the middle, and the stream pipelines
+       cover the distance; repair buffers stand in the band and the free areas, and slews are held under
+       0.6 ns from the tree on.
+     - Sign-off's slack and electrical checks at the slow corner (every stream path meets setup)
+   * - SR-5
+     - The DOUT registers' clock runs in the crowded band, and the packet buffer's read path has about 0.2 ns
+       to spare, so a late register clock or a detour takes it.
+     - serious
+     - The ECO stage gives each macro its clock lead of 0.3 ns over its output registers again on the
+       extracted wires. Routing had taken the lead of the outer banks to -0.057 ns (bank 0).
+     - Sign-off's slack check on the packet buffer's read registers; the ECO stage's lead report
+
+The review also noted that its brief gave the region FIFO's clock to DOUT (5.25 ns) for the packet buffer's
+macro. The specification's 6.56 ns is the figure that the plan and the constraints use.
+
 Limits of the testbench
 -----------------------
 

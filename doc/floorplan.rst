@@ -28,7 +28,7 @@ From the top edge down, the partition has these bands, measured from die edge to
      - Height (um)
      - Content
    * - Region band
-     - 467.83
+     - 399.79
      - The 76 region pins and the four region units, each under its own pins
    * - Upper SRAM pair
      - 136.97
@@ -48,22 +48,23 @@ at each side need 1,525.66 um, which rounds up to a core of 3,179 sites (1,525.9
 region-unit outputs reach the channel between the two upper SRAMs, and the margins carry them round the outer
 edges. With 2.88 um at each side for the pins, the die is 1,531.68 um wide.
 
-The height follows from the measured area at the planned 62%. Synthesis at the RTL freeze gives 23,042 cells of
-353,041 um2 (the floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four SRAMs of
-385,067 um2. Scan flops, the stitched chains and placement repair make the placed
-cells 1.19 times the synthesized area, and the clock tree and hold repair add more, so the core is sized for
-1.3 times the synthesized cells::
+The height follows from the measured area. Synthesis at the RTL freeze gives 23,042 cells of 353,041 um2 (the
+floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four SRAMs of 385,067 um2. Scan
+flops, placement repair, the clock tree and hold buffers made the routed cells 1.23 times the synthesized area
+at the RTL freeze (432,958 um2). The core is sized for 65% of that routed content, above the specification's
+62%, because the top's strip needs more height than 60% would give it (section Strip), and the block must stay
+within the specification's die area of 7,070,000 um2::
 
-   (353,041 um2 x 1.3 + 385,067 um2) / 0.62 / 1,525.92 um = 892.1 um
+   (353,041 um2 x 1.23 + 385,067 um2) / 0.65 / 1,525.92 um = 826.0 um
 
-This rounds up to 237 rows (895.86 um), and with a row above and below for the pins the die is 903.42 um tall.
-The placed partition reaches 58.9% (``make utilization``), and the clock tree and hold buffers bring it to 59.9%
-routed (full sign-off at the RTL freeze).
+This rounds up to 219 rows (827.82 um), and with a row above and below for the pins the die is 835.38 um tall
+and 1,279,535 um2, under the specification's 1,340,000 um2. The routed partition reaches 64.9%
+(``make utilization`` on the final DEF).
 
 Each SRAM's keep-out is 10 um on its pin side and 5 um on the others, as placement blockages, and the rows are
-cut 5 um round every SRAM. At placement the global router finds no overflow. The tightest place, at the mouth
-of the gap between the upper SRAMs, asks 112% of what detailed routing can fill, and 0.1% of the die is above
-100%, so the keep-outs were left as they are. A region FIFO reads out in 5.25 ns at the slow corner, so each
+cut 5 um round every SRAM. At placement the global router finds one overflowing gcell edge. The tightest place,
+at the inner end of the lower left SRAM, asks 114% of what detailed routing can fill, and 0.6% of the die is
+above 100%, so the keep-outs were left as they are. A region FIFO reads out in 5.25 ns at the slow corner, so each
 DOUT register is moved to its pin after global placement and legalized there.
 
 Pins
@@ -120,12 +121,26 @@ Top level
 
 The four partitions lie in a row, 20 um apart, so the die is 4 x 1,531.68 + 3 x 20 = 6,186.72 um wide. Above
 them the top keeps a band of its own for the region ports' buffers, and each region port stands on the top edge
-straight above the partition pin that it drives or reads, with the same shape. The packet buffer's four 512x32
-macros (685.49 x 219.77 um) stand as two pairs, R0 with their pins facing down: one pair centred between the
-group streams of ``u_group0`` and ``u_group1``, one between ``u_group2`` and ``u_group3``, 20 um apart within a
-pair. Each pair then clears the streams on both sides by about 38 um.
+straight above the partition pin that it drives or reads, with the same shape. Below them lies the strip, which
+holds the packet buffer, the frame builder, the link encoders, the registers and the TAP.
 
-The strip under the partitions is set by the packet buffer's height, not by its area:
+Strip
+~~~~~
+
+The strip follows the data. Each group stream leaves its partition in the middle of the partition's bottom
+edge, within 42 um of its centre line, at about x = 766, 2,318, 3,869 and 5,421 um. The frame builder merges the
+four streams and writes the packet buffer, and the link encoders read it out through the link ports in the middle
+of the bottom edge. The packet buffer's four 512x32 macros (685.49 x 219.77 um, every signal pin on one long
+edge, on Metal2) stand as two pairs, one between the streams of ``u_group0`` and ``u_group1`` and one between
+those of ``u_group2`` and ``u_group3``. Each pair spreads over the whole span between its two streams, 15 um clear
+of their pins, so that its two macros stand 66.19 um apart. The wires to both macros of a pair can then come
+down between them as well as at the pair's ends, and the gap is kept free of cells as a channel for them. The
+strip keeps three areas free of macros: 823 um at the left end, 1,666 um in the middle and 823 um at the right
+end.
+
+The macros stand on the strip's bottom row, mirrored (MX) so that their pins face up, towards the partitions.
+Over the pins lies a band of rows that holds the DOUT registers and carries every wire to the macros' pins,
+since the macros block Metal1 to Metal4. The strip is the height of the macros plus this band:
 
 .. list-table::
    :header-rows: 1
@@ -135,26 +150,53 @@ The strip under the partitions is set by the packet buffer's height, not by its 
      - Height (um)
    * - Row for the pins
      - 3.78
-   * - Bottom band with the DOUT registers
-     - 60.48
-   * - Keep-out on the pin side
-     - 10.00
-   * - Packet buffer
+   * - Packet buffer, pins facing up
      - 219.77
-   * - Keep-out and channel under the partitions
-     - 27.68
-   * - Total, rounded up to rows
-     - 325.08
+   * - Keep-out on the pin side, to the next row boundary
+     - 10.81
+   * - Band of 14 rows over the pins
+     - 52.92
+   * - Keep-out under the partitions, to the row boundary
+     - 7.56
+   * - Total, 78 rows
+     - 294.84
 
-At 60% the top's own cells (268,382 um2 synthesized, times 1.3) and the four macros (602,601 um2) would need
-a strip of only 247.6 um, so the strip is as low as the stack allows and the top's own utilization is reported
-as measured: 46.2% at placement. The sign-off command counts the partitions as macros and gives 85.3%. With
-the band the die is 6,186.72 x 1,238.06 um.
+The band's height was set at placement, by the global routes over the pairs. Each macro has 208 signal nets at
+its pins besides the tied ones: the read and BIST data out of its DOUT registers, and the write word, addresses,
+enables and BIST requests in. About 300 nets cross the middle of each macro in the band. With four rows the
+routes overflowed by 13,200 tracks, with 8 by 3,300, with 10 by 495, with 12 by 124 and with 14 by 4 (runs/
+section Strip). At 60% of the top's own area the strip could have been only about 258 um tall, so the top's own
+utilization is reported as measured, and the partition is sized denser (section Readout group) to keep the die
+within the specification's area: 6,186.72 x 1,139.78 um, 7,051,500 um2.
 
-The bottom band was first 37.8 um. At that height global routing at placement overflowed under the packet
-buffer (272% of what detailed routing can fill at the worst place), where the DOUT registers, the bank
-multiplexer and the stream of ``u_group0`` all run. At 60.48 um, with a 22.68 um channel above the macros,
-the router finds 10 overflowing gcell edges and 127% at the worst place, with 1.0% of the die over 100%.
+Cells go where the data goes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Content
+   * - Middle, between the pairs
+     - Frame builder with its four group buffers, packet buffer control and bank multiplexer, link encoders,
+       registers, register port bridge, TAP, BIST sequencer and the packet buffer's BIST engine, timing command
+       decoder, core reset synchronizer, and the link, register, TAP and test ports
+   * - Left and right ends
+     - The streams of ``u_group0`` and ``u_group3`` where they enter the strip
+   * - Band over each pair
+     - DOUT registers at their pins, and the wires along the pair: the streams of ``u_group0`` and ``u_group3``,
+       each macro's write word, addresses, BIST requests and its read and BIST data
+
+The frame builder's grant path runs from every group buffer's head through the round-robin choice to the pop of
+every head. Left to itself the placer put each group buffer where its stream enters the strip, so that the path
+ran out to the outer heads and back, 2.2 mm each way, and missed sign-off setup by 0.294 ns. The placement stage
+therefore lays the four group buffers side by side at the frame builder's own logic, holds them there through
+timed placement and then lets them be legalized. The stream pipelines, two stages for ``u_group0`` and
+``u_group3`` and one for the inner groups, cover the distance from the partitions instead.
+
+The register port, TAP and test ports stand left of the link ports, also between the pairs. At the left end of
+the edge, where they stood before, the registers' status and counter wires to the frame builder crowded the band
+over the first pair (2,251 overflowing tracks at placement against 4 with the ports in the middle).
 
 Region band
 ~~~~~~~~~~~
@@ -183,14 +225,14 @@ Ports
      - ``region_addr``, ``region_valid``, ``region_frame_end``, ``region_ready``
    * - Bottom edge, centre, under the link encoders
      - ``link0_word``, ``link0_busy``, ``clk_core``, ``rst_core_n``, ``timing_cmd``, ``link1_busy``, ``link1_word``
-   * - Bottom edge, left end
+   * - Bottom edge, left of the link ports
      - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
    * - Bottom edge, TopMetal2
      - Five ``VDD`` and five ``VSS`` block pins, 20 x 25 um, one of each in every fifth of the width, the
        ``VDD`` pin at 0.4 and the ``VSS`` pin at 0.6 of the fifth
 
-The core reset's last synchronizer stage and its test-mode bypass are held at the middle of the bottom band,
+The core reset's last synchronizer stage and its test-mode bypass are held on the strip's bottom row, in the middle,
 and the partitions' reset pins get a branch of their own from there. From the centre the outer partitions'
 reset pins are about 2.3 mm away, which the constraints allow half a period for.
 
@@ -222,7 +264,7 @@ across the partitions, where the partitions' own TopMetal1 leaves the top only T
        34.2 um apart; a 3 um VSS and VDD pair on the sites of each channel, over the full height
    * - TopMetal2
      - 20 um, 10 um apart
-     - Nine straps across the strip, VDD and VSS in turn from 25 um up, the lowest VDD strap broken for the
+     - Eight straps across the strip, VDD and VSS in turn from 25 um up, the lowest VDD strap broken for the
        ``VSS`` pin columns
    * - TopMetal2
      - 20 um, over every partition supply strap
@@ -238,8 +280,8 @@ three of its SRAM columns. The riser of the nearest VDD strap, or over the chann
 left edge, a TopMetal1 strap of its own), is widened across to it, and the VSS riser beside it is narrowed to
 keep 5 um away while it still covers its own strap.
 
-The current at peak power is 130.6 mW / 1.2 V = 108.8 mA on each supply: 21.1 mA in each partition and
-24.4 mA in the top's own cells. Each pin carries about 21.8 mA. The top's budget is 1.0% of 1.2 V, 12 mV on
+The current at peak power, over the workload's central-collision burst, is 143.6 mW / 1.2 V = 119.7 mA on each
+supply: 23.6 mA in each partition and 24.9 mA in the top's own cells. Each pin carries about 23.9 mA. The top's budget is 1.0% of 1.2 V, 12 mV on
 each supply, its share of the 2% that the two levels together may drop at 1.25 times peak power. The widths
 follow from the drop along each part of the path:
 
@@ -255,16 +297,16 @@ follow from the drop along each part of the path:
      - 0.054 ohm
      - 21.8
      - 1.2
-   * - Strip straps of one net (4 or 5 x 20 um) across half a fifth, 619 um, with the current drawn evenly
+   * - Strip straps of one net (4 x 20 um) across half a fifth, 619 um, with the current drawn evenly
      - 0.18 mohm/um
      - 10.9
      - 0.6
-   * - TopMetal1 strap, 10 um, up to 260 um from the lowest strip strap to the risers
-     - 0.55 ohm
+   * - TopMetal1 strap, 10 um, up to 290 um from the lowest strip strap to the risers
+     - 0.61 ohm
      - 1.2
      - 0.7
-   * - Riser across a partition, 20 x 903 um, with the current drawn evenly
-     - 0.65 ohm
+   * - Riser across a partition, 20 x 835 um, with the current drawn evenly
+     - 0.60 ohm
      - 1.0
      - 0.3
    * - Sum
@@ -285,9 +327,10 @@ strap holds 50 TopVia2 cuts.
 
 The finishing stage analyzes the grid's static drop on both supplies, fed at the block pins, with each
 partition at 26 mW and the top's cells at the default switching activity, and prints it beside the timing
-report (0.34% on VDD and 0.37% on VSS). On the workload the sign-off command measures 0.19% and 0.22%, worst
-in the strip's own rows, and at 1.25 times that current no wire or via reaches a third of its LEF limit.
-``make check`` measures the TopMetal2 spacing in the placed DEF.
+report (0.31% on VDD and 0.47% on VSS for the final layout). Over the workload's peak burst the sign-off command
+measures 0.23% at the top and 0.054% in the partition, and at 1.25 times that current the worst Metal1 rail
+reaches 26.8% of its LEF limit at the top and 13.3% in the partition (``make checks``). ``make check`` measures
+the TopMetal2 spacing in the placed DEF.
 
 Checks
 ------

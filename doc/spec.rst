@@ -128,28 +128,33 @@ Modes
 RTL freeze
 ----------
 
-The RTL is frozen at commit 53e7f8f. A later change needs a reason from a sign-off or run report, a review finding or a failing test, and the same review as the plan. The outline at the freeze follows from the measured areas:
+The RTL is frozen at commit 53e7f8f. A later change needs a reason from a sign-off or run report, a review finding or a failing test, and the same review as the plan.
+
+Outline
+~~~~~~~
+
+The specification's outline, in its locked limits, holds each level's die area to what the areas measured at the RTL freeze give at 62% in the partition and 60% of the top's own area: at most 1,340,000 um2 for ``readout_group`` and 7,070,000 um2 for ``montilla_rdo``. The layout meets both:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Die (um)
-     - Core (um)
+     - Die area (um2)
      - Standard cells, synthesis
      - Utilization, routed
    * - ``readout_group``
-     - 1,531.68 x 903.42
-     - 1,525.92 x 895.86
+     - 1,531.68 x 835.38
+     - 1,279,535
      - 23,042
-     - 59.8%
+     - 64.9%
    * - ``montilla_rdo``
-     - 6,186.72 x 1,238.06
-     - 6,181.0 x 1,232.3
+     - 6,186.72 x 1,139.78
+     - 7,051,500
      - 14,672 of its own
-     - 48.0% of its own area, 85.8% with the partitions
+     - 52.6% of its own area, 87.2% with the partitions
 
-The partition was sized for the specification's 62% with 1.3 times the synthesized cell area, and routes at 59.9% without fill. The top's strip is as tall as the packet buffer's 220 um banks, their pin keep-outs, the bottom band of DOUT registers and a channel need, which is more than 60% would give, so its figure is reported as measured. The cell counts and the routed utilization with the partitions are the sign-off command's, from the full sign-off of commit 0b92170 rebuilt from a clean checkout (Runs, Full sign-off from a clean checkout); the top's own figure is the project's utilization count (``scripts/utilization.py``) on the same routed DEF, and it rose from 47.4% at the freeze as the top's setup was closed without an RTL change (Runs, Closing the top after the RTL freeze).
+The top's strip must be as tall as the packet buffer's 220 um macros and the band of rows over their pins, which carries every wire to them (Montilla-RDO floorplan, section Strip). That is 294.84 um where 60% of the top's own area would give about 258 um, so the top's own figure is reported as measured, and the partition is sized for 65% instead of 62% to keep the block within its die area. The die areas and the utilization with the partitions are the sign-off command's; the top's own figure is the project's count (``make utilization``) on the same routed DEF. Runs, Closing both levels on the specification's outline, gives the runs.
 
 Units and pipelines
 -------------------
