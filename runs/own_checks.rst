@@ -52,3 +52,72 @@ At the RTL freeze
    flat_timing: mode func corner fast_1p32V_m40C setup 3.097 top 3.115 hold 0.016 top 0.073 PASS
 
 Flat setup equals the top's own miss in the frame builder. Flat hold at the slow corner is -0.052 ns in every mode, where the top alone reads +0.287 ns, so a path across the partition boundary holds less than the partition's timing view gives. It has not been traced yet. Both stand in the pending list.
+
+On the specification's outline
+------------------------------
+
+``make checks`` ran on the layouts of the full sign-off on the specification's outline (flow of commit a1825b9),
+in 3 min 8 s at ``-j4``, with three checks added for the hand-off: memory BIST and the TAP on the final netlists,
+clock insertion at slow and fast, and the hand-off views. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Check
+     - Result
+     - Figures
+   * - Scan shift
+     - pass
+     - partition 4 chains, 3,406 flops; top 20 chains, 16,998 flops
+   * - Control outputs after reset
+     - pass
+     - 5 partition and 6 top outputs known from 150 ns on
+   * - IR drop, both levels at 1.25 times peak
+     - pass
+     - VDD 0.325%, VSS 0.339%, limit 2%, over the workload's peak burst
+   * - Current density
+     - pass
+     - worst Metal1 13.3% in the partition and 26.8% at the top, bar 70%
+   * - TopMetal2 spacing
+     - pass
+     - closest wide lines 5.00 um apart
+   * - Flat timing, 4 modes x 2 corners
+     - pass
+     - setup +0.284 ns at slow (func, mbist, capture), +10.522 ns in shift; hold +0.233 ns at slow, +0.082 ns at fast
+   * - Memory BIST and TAP
+     - pass
+     - 7 scenarios, 10,290 cycles each, every injected fault in its own fail bit (Memory BIST and TAP on the final netlists)
+   * - Clock insertion
+     - pass
+     - ``clk_core`` 1.872 to 3.076 ns at slow over 17,013 sinks, ``clk_reg`` 0.416 to 0.452 ns, ``tck`` 0.898 to 0.913 ns
+   * - Hand-off views
+     - pass
+     - 13 views against the manifest, 439 block pins timed in a wrapper (setup +1.152 ns, hold +0.283 ns), GDS with 422 unique cells
+
+The new checks were first seen to fail on bad inputs, each built aside in the build folder and thrown away:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - What the check reported
+   * - Hand-off: ``readout_group.spef`` missing
+     - the files and SPEF parts fail on the missing file
+   * - Hand-off: one byte edited in the capture constraints
+     - the files part fails: the hash is not the manifest's
+   * - Hand-off: typical Liberty cut short
+     - the Liberty part fails: the file ends inside a group
+   * - Hand-off: a cell copied twice into the GDS
+     - the GDS part fails: the cell is defined twice
+   * - Hand-off: input delays on ``region_addr`` removed, or one set to 6.0 ns
+     - the timing part fails on block pins without a check and unconstrained endpoints, or on setup -0.033 ns
+   * - Hand-off: the wrapper with the block's clock pins tied
+     - the timing part fails: no timed path reaches the block
+   * - Clock insertion: a wrong parasitics path
+     - fails on the missing file
+   * - Clock insertion: an extra clock with no sinks (``tests/cases/clock_insertion_idle_clock.sdc``)
+     - fails: the clock reaches no sinks
+   * - Clock insertion: the partition netlist left out
+     - fails: ``u_group0`` holds no cells

@@ -247,5 +247,100 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 396,423 at the top
      - Full sign-off from a clean checkout, section Full sign-off of the closed top
+   * - Partition sized from its routed content, 62.5%
+     - readout_group
+     - routed
+     - +0.409
+     - 0
+     - +0.092
+     - 0 at placement
+     - 0
+     - 434,015, 27,033 cells
+     - Closing both levels on the specification's outline, section Partition
+   * - Partition at 65%
+     - readout_group
+     - routed, ECO
+     - +0.405
+     - 0
+     - +0.093
+     - 1 edge at placement
+     - 0
+     - 435,124, 26,965 cells
+     - Closing both levels on the specification's outline, section Partition
+   * - Strip with a 4-row band over the packet buffer's pins
+     - montilla_rdo
+     - placement
+     - -0.209
+     - -0.571
+     - -0.025
+     - 13,221 tracks
+     - 
+     - 373,605
+     - Closing both levels on the specification's outline, section Strip
+   * - Strip with a 14-row band, free channels
+     - montilla_rdo
+     - routed, sign-off timing
+     - -0.294 (sign-off)
+     - 
+     - 
+     - 37 tracks at placement
+     - 0
+     - 397,501
+     - Closing both levels on the specification's outline, sections Strip and Timing
+   * - Group buffers gathered, register ports in the middle
+     - montilla_rdo
+     - routed, sign-off timing
+     - -0.227 (sign-off)
+     - 
+     - 
+     - 4 tracks at placement
+     - 0
+     - 394,841
+     - Closing both levels on the specification's outline, section Timing
+   * - Via resistance of the technology LEF kept, ECO clock lead
+     - montilla_rdo
+     - routed, sign-off timing
+     - -0.089 (sign-off)
+     - 
+     - 
+     - 4 tracks at placement
+     - 0
+     - 392,121
+     - Closing both levels on the specification's outline, section Timing
+   * - Synthesis buffers taken out before placement
+     - montilla_rdo
+     - routed, ECO
+     - +0.323
+     - 0
+     - +0.094
+     - 17 tracks at placement
+     - 0
+     - 392,685, 21,886 cells
+     - Closing both levels on the specification's outline, sections Timing and ECO stage
+   * - Full sign-off on the specification's outline, recorded
+     - both
+     - SIGNOFF PASS at both levels
+     - +0.423 / +0.284
+     - 0
+     - +0.082 / +0.093
+     - 
+     - 0
+     - 435,124 / 392,685
+     - Closing both levels on the specification's outline; Power over the peak burst
+   * - Memory BIST and TAP on the final netlists
+     - montilla_rdo
+     - gate-level, 7 scenarios pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Memory BIST and TAP on the final netlists
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
+
+The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
+which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
+is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off on
+the specification's outline.

@@ -4,34 +4,34 @@ montilla_rdo,bench_peak_end_ns,15899
 montilla_rdo,bench_peak_start_ns,515
 montilla_rdo,bench_region_hit_rate,1
 montilla_rdo,bench_trailer_latency_cycles,30
-montilla_rdo,cell_area_um2,396423
-montilla_rdo,core_area_um2,7.61667e+06
-montilla_rdo,die_area_um2,7.65953e+06
+montilla_rdo,cell_area_um2,392685
+montilla_rdo,core_area_um2,7.00921e+06
+montilla_rdo,die_area_um2,7.0515e+06
 montilla_rdo,excepted_endpoints,6382
 montilla_rdo,exceptions,11
-montilla_rdo,hold_slack_ns,0.095695
+montilla_rdo,hold_slack_ns,0.092749
 montilla_rdo,max_delays_ns,109.038
 montilla_rdo,period_ns,7.692
-montilla_rdo,power_mw,131.159
-montilla_rdo,setup_slack_ns,0.106191
+montilla_rdo,power_mw,143.583
+montilla_rdo,setup_slack_ns,0.284461
 montilla_rdo,synth_cells,14672
 montilla_rdo,timed_endpoints,37010
-montilla_rdo,wire_length_um,1.94838e+06
+montilla_rdo,wire_length_um,2.09694e+06
 readout_group,bench_cycles,4627
 readout_group,bench_peak_end_ns,15899
 readout_group,bench_peak_start_ns,515
 readout_group,bench_region_hit_rate,1
 readout_group,bench_trailer_latency_cycles,30
-readout_group,cell_area_um2,432958
-readout_group,core_area_um2,1.36701e+06
-readout_group,die_area_um2,1.38375e+06
+readout_group,cell_area_um2,435124
+readout_group,core_area_um2,1.26319e+06
+readout_group,die_area_um2,1.27953e+06
 readout_group,excepted_endpoints,3324
 readout_group,exceptions,6
-readout_group,hold_slack_ns,0.086115
+readout_group,hold_slack_ns,0.081973
 readout_group,max_delays_ns,23.846
 readout_group,period_ns,7.692
-readout_group,power_mw,25.319
-readout_group,setup_slack_ns,0.900323
+readout_group,power_mw,28.324
+readout_group,setup_slack_ns,0.422858
 readout_group,synth_cells,23042
 readout_group,timed_endpoints,32922
-readout_group,wire_length_um,1.30099e+06
+readout_group,wire_length_um,1.26356e+06
