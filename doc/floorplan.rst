@@ -281,7 +281,7 @@ left edge, a TopMetal1 strap of its own), is widened across to it, and the VSS r
 keep 5 um away while it still covers its own strap.
 
 The current at peak power, over the workload's central-collision burst, is 143.6 mW / 1.2 V = 119.7 mA on each
-supply: 23.6 mA in each partition and 24.9 mA in the top's own cells. Each pin carries about 23.9 mA. The top's budget is 1.0% of 1.2 V, 12 mV on
+supply: 23.6 mA in each partition and 25.2 mA in the top's own cells and the packet buffer. Each pin carries about 23.9 mA. The top's budget is 1.0% of 1.2 V, 12 mV on
 each supply, its share of the 2% that the two levels together may drop at 1.25 times peak power. The widths
 follow from the drop along each part of the path:
 

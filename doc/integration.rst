@@ -1,24 +1,68 @@
 Integration notes
 =================
 
-Montilla-RDO is delivered as one hard block (``montilla_rdo``) that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads.
+Montilla-RDO is delivered as one hard block (``montilla_rdo``), 6,186.72 x 1,139.78 um, that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv (Runs, Closing both levels on the specification's outline) and the project's own checks on the same layouts (``make checks``), unless it names another run.
 
 Views
 -----
 
-``make handoff`` builds the views in ``build/handoff/views/``, with a list of their checksums in ``build/handoff/MANIFEST``: the block's GDS (the partitions' layout merged in), its LEF abstract, Liberty timing views for the slow, typical and fast corners (each written in a session of its own, the partitions timed by their own views), the final netlists of the block and of the readout group partition, their extracted wires as SPEF, and the constraints of each mode (func, mbist, shift, capture) with the port budgets resolved against the built clock tree. The kit's extraction rules hold one model, so the one SPEF of each level serves every corner; the sign-off command scales capacitance by corner itself. Each view is built from the committed sources, and none of them is committed.
+``make handoff`` builds the views in ``build/handoff/views/``, with a list of their checksums in ``build/handoff/MANIFEST``:
 
-Placement and supply
---------------------
+.. list-table::
+   :header-rows: 1
 
-Region ports enter on the top edge from left to right in region order, and within a region in bit order (address bits 0 to 15, valid, frame end, ready). Link, timing, register, TAP and test ports use the bottom edge. Signals use Metal1 to Metal5 only.
+   * - View
+     - Files
+   * - Layout
+     - ``montilla_rdo.gds``, with the partitions' and the SRAMs' layout merged in
+   * - Abstract
+     - ``montilla_rdo.lef``
+   * - Timing
+     - ``montilla_rdo_slow.lib``, ``montilla_rdo_typ.lib``, ``montilla_rdo_fast.lib``, each written in a session of its own, with the partitions timed by their own views
+   * - Netlists
+     - ``montilla_rdo.v`` and ``readout_group.v``, the final routed netlists
+   * - Parasitics
+     - ``montilla_rdo.spef`` and ``readout_group.spef``. The kit's extraction rules hold one model, so one SPEF of each level serves every corner, and the sign-off command scales capacitance by 1.12 at slow and 0.88 at fast
+   * - Constraints
+     - ``montilla_rdo_func.sdc``, ``_mbist.sdc``, ``_shift.sdc`` and ``_capture.sdc``, with the port budgets resolved against the built clock tree
 
-Supply enters on five ``VDD`` and five ``VSS`` block pins on TopMetal2 along the bottom edge. Connect each to its own supply pad directly below the block, because the grid's drop budget assumes current enters at those pins. The block draws its peak current in a central-collision burst, with every region taking a hit per cycle.
+Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +1.152 ns and hold +0.283 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
+
+Pins and supply
+---------------
+
+Region ports enter on the top edge, each straight above the partition pin that it feeds, from left to right in region order, and within a region in bit order (address bits 0 to 15, valid, frame end, ready). Link, timing and clock ports stand in the middle of the bottom edge, and the register, TAP and test ports just left of them. Signals use Metal1 to Metal5 only.
+
+Supply enters on five ``VDD`` and five ``VSS`` block pins on TopMetal2, 20 x 25 um, along the bottom edge, one of each in every fifth of the width. Connect each to its own supply pad directly below the block, because the grid was sized and its drop measured with the current entering at those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at peak, the workload's central-collision burst (515 to 15,899 ns)
+     - 143.6 mW: 28.3 mW in each partition, 30.3 mW in the top's own cells and the packet buffer
+     - Full sign-off
+   * - Power at idle, clocks running and the links sending idle words, no hits (160 to 510 ns of the workload run)
+     - 135.6 mW: 27.0 mW in each partition, 27.7 mW in the top's own cells and the packet buffer. Clocks run ungated but for the BIST engines, so idle is close to peak
+     - Runs, Closing both levels on the specification's outline, section Power over the peak burst
+   * - Static IR drop at peak
+     - 0.23% at the top, 0.054% in each partition
+     - Full sign-off
+   * - IR drop at 1.25 times peak, both levels added up
+     - 0.325% on VDD and 0.339% on VSS, against 2%
+     - ``make checks``
+   * - Current density at 1.25 times peak
+     - worst 26.8% of the technology LEF's limit at the top and 13.3% in a partition, both on Metal1 rails, against 70%
+     - ``make checks``
+
+Power comes from activity without cell delays, so glitch power is left out.
 
 Timing at the boundary
 ----------------------
 
-All ports are registered inside the block. The block was closed with the external delays below, counted from the mean clock arrival at the block's registers, at the slow corner (1.08 V, 125 C) with 0.23 ns setup and 0.05 ns hold uncertainty.
+All ports are registered inside the block. The block was closed with the external delays below, counted from the mean clock arrival at the block's registers, at the slow corner (1.08 V, 125 C) with 0.23 ns setup and 0.05 ns hold uncertainty, in ``func``, ``mbist`` and ``capture`` at the functional periods (7.692 ns ``clk_core``, 25 ns ``clk_reg``, 50 ns ``tck``):
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +81,7 @@ All ports are registered inside the block. The block was closed with the externa
      - 3.5 ns
    * - ``link0_word``, ``link1_word``
      - ``clk_core``
-     - 3.1 ns
+     - 3.1 ns, and held 0.4 ns past the block's mean clock arrival
    * - ``reg_*``
      - ``clk_reg``
      - 12.5 ns (half the period)
@@ -46,15 +90,77 @@ All ports are registered inside the block. The block was closed with the externa
      - 10 ns, with ``tdo`` launched on the falling edge
    * - ``scan_in``, ``scan_out``
      - shift clock
-     - half the period
+     - half the period, checked in ``shift`` only
 
-The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF.
+In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.284 ns and hold by +0.093 ns in every mode, and flat across the hierarchy by +0.284 ns and +0.082 ns.
+
+Clock insertion
+---------------
+
+Each clock's insertion delay from its port to the register and SRAM clock pins, flat with the partitions' netlists and both levels' extracted wires, with the sign-off command's input driver on the port and no derate (``make check-clock-insertion-slow`` and ``-fast``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Count
+     - Slow, min to max (mean)
+     - Fast, min to max (mean)
+   * - ``clk_core``
+     - top's own
+     - 3,349
+     - 2.251 to 3.076 ns (2.682)
+     - 1.003 to 1.295 ns (1.208)
+   * - ``clk_core``
+     - partitions
+     - 13,664
+     - 1.872 to 2.729 ns (2.619)
+     - 0.834 to 1.258 ns (1.182)
+   * - ``clk_core``
+     - all
+     - 17,013
+     - 1.872 to 3.076 ns (2.631)
+     - 0.834 to 1.295 ns (1.187)
+   * - ``clk_reg``
+     - all
+     - 51
+     - 0.416 to 0.452 ns (0.422)
+     - 0.176 to 0.183 ns (0.178)
+   * - ``tck``
+     - all
+     - 92
+     - 0.898 to 0.913 ns (0.903)
+     - 0.375 to 0.389 ns (0.384)
+
+The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers. The Liberty views give the block's own figures without the port driver, on the flow's extraction, and read up to about 0.25 ns earlier.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_core_n``
+     - Everything in the ``clk_core`` domain
+     - 150 ns
+   * - ``rst_reg_n``
+     - The ``clk_reg`` side of the register port
+     - 75 ns
+   * - ``trst_n``
+     - The TAP and its start request
+     - 150 ns
+
+Each reset is asserted asynchronously and released synchronously in its own domain, with its clocks running (Montilla-RDO interface, section Resets).
 
 Bring-up
 --------
 
 1. Start all three clocks and hold ``scan_en`` and ``test_mode`` low.
-2. Assert ``rst_core_n``, ``rst_reg_n`` and ``trst_n`` for at least their minimum lengths (150 ns, 75 ns and 150 ns).
+2. Assert ``rst_core_n``, ``rst_reg_n`` and ``trst_n`` for at least their minimum lengths.
 3. Read ID (0x00) through the register port and expect 0x52D0, and read IDCODE through the TAP and expect 0x1052D001.
 4. Set THROTTLE_HIGH and THROTTLE_LOW if the defaults (1536 and 1024 words) don't suit the serializers' busy pattern.
 5. Send strobe 0 and start the matrix. Frames leave in order from frame 0.
@@ -66,5 +172,15 @@ Memory BIST
 
 1. Stop data taking, then set CONTROL bit 0 through the register port.
 2. Load MBIST_CTRL (1000) into the TAP's instruction register and shift a 1 into its data register.
-3. Poll MBIST_STATUS (1001) until bit 0 (done) is set. Bit 1 is set when all 20 SRAMs passed, and bits 21 to 2 name the SRAMs that failed.
+3. Poll MBIST_STATUS (1001) until bit 0 (done) is set, after about 10,300 ``clk_core`` cycles. Bit 1 is set when all 20 SRAMs passed, and bits 21 to 2 name the SRAMs that failed: SRAMs 0 to 15 are the region FIFOs in region order, 16 to 19 the packet buffer's banks.
 4. Shift a 0 into MBIST_CTRL, clear CONTROL bit 0 and apply a core reset before taking data again, because BIST overwrites every FIFO and the packet buffer.
+
+``make check-bist-gates`` runs this procedure on the final netlists without delays: BIST passes on fault-free memories in 10,290 cycles from the start request to the first poll that reads done, and with one read data bit of a region FIFO in ``u_group0``, one in ``u_group2`` or packet buffer bank 0 stuck at 0 or at 1 it ends done, not passed, with exactly that memory's fail bit, and data taking resumes after a core reset (Runs, Memory BIST and TAP on the final netlists).
+
+Known limits
+------------
+
+* The top's own utilization is 52.6%, against the specification's 60%, because the strip must carry the wires to the packet buffer's pins in a band over them. The block stays within the specification's die area (listed open in the sign-off pending list).
+* The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
+* The BIST check runs without delays and injects only stuck read data bits in three of the 20 memories; address, coupling and write-path faults and faults in the BIST engines were not injected.
+* The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).

@@ -154,3 +154,43 @@ were taken out, the outer banks had lost their lead (bank 0 at -0.057 ns, bank 3
 0.3 ns set at the tree), and their read registers missed the flow's setup by up to 0.026 ns; the ECO stage added
 46 delay buffers on their clock leaves and brought every bank to 0.305 ns or more. In the final layout bank 0
 came out of routing at 0.277 ns and bank 3 at 0.103 ns; 18 buffers brought them to 0.376 and 0.303 ns.
+
+Power over the peak burst
+-------------------------
+
+Both levels' sign-off configurations now take the power window from the workload run's ``peak_start_ns`` and
+``peak_end_ns`` (515 to 15,899 ns of the run's 43,612 ns). The bench checks that the window is the peak: every
+region offered and taking a hit on at least 99.95% of its 2,001 cycles, its window of open clusters full on at
+least 93.2%, cluster words of all 16 regions at the links, and both links sending data on 94.7%. For the power
+before the window, the same layouts were run with the configurations without the ``[power]`` window, and for
+the power at idle with a window from 160 to 510 ns, after the resets and before the first hit (the sign-off
+command's power and IR checks only, output ``build/signoff_nowin/LEVEL`` and ``build/signoff_idle/LEVEL``).
+The top's power check counts a partition with the power of the partition's own full sign-off run, so in those
+two runs the top's figure holds its own cells and the packet buffer only, and the block's is their sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power (mW)
+     - Whole run
+     - Peak burst
+     - Idle
+   * - ``readout_group``
+     - 25.53
+     - 28.32
+     - 26.98
+   * - ``montilla_rdo``, own cells and packet buffer
+     - 28.99
+     - 30.30
+     - 27.65
+   * - Block, four partitions and the top
+     - 131.1 (sum)
+     - 143.6
+     - 135.6 (sum)
+
+Clocks take most of it: at the peak a partition's clock tree draws 7.6 mW and its registers 17.5 mW, and no
+register is clock-gated but the BIST engines'. The partition's IR drop rose from 0.052% over the whole run to
+0.054% over the burst; the top's, which counts the partitions' current only with their full run's power, is
+0.230% over the burst. The own checks' IR drop at 1.25 times peak summed over the levels is 0.325% on VDD and
+0.339% on VSS, and the worst current density 26.8% of the LEF's limit, both over the burst.

@@ -1,0 +1,57 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Montilla-RDO: the triggerless readout periphery of a 1,024 x 512 pixel sensor, at 130 MHz in IHP SG13G2, as one hard block ``montilla_rdo`` of 6,186.72 x 1,139.78 um with four copies of the hardened partition ``readout_group`` and 20 SRAMs. Its RTL is that of the freeze (commit 53e7f8f), and its layout is built by the flow of commit a1825b9.
+
+It contains:
+
+* The RTL, the top-level testbench with its procedural bus-functional models, the unit tests, the reference model and the protocol models.
+* The constraints of each mode (``func``, ``mbist``, ``shift``, ``capture``) and the layout flow of both levels, from synthesis through an ECO round on the routed database to GDS.
+* The sign-off configuration of both levels, with the specification's locked limits.
+* The hand-off views that ``make handoff`` builds (Montilla-RDO integration notes, section Views), and the project's own checks of them.
+* The specification, the interface, the floorplan, the design review, these notes and the integration notes, and the records of the runs.
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``readout_group``
+     - ``montilla_rdo``
+   * - Sign-off verdict, lock compared
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup at slow, every mode
+     - +0.423 ns
+     - +0.284 ns
+   * - Hold, every corner and mode
+     - +0.082 ns
+     - +0.093 ns
+   * - Die area
+     - 1,279,535 um2
+     - 7,051,500 um2
+   * - Utilization, routed
+     - 64.9%
+     - 52.6% of its own area, 87.2% with the partitions
+   * - Power at peak
+     - 28.3 mW
+     - 143.6 mW
+   * - Static IR drop at peak
+     - 0.054%
+     - 0.230%
+
+Across both levels, flat timing meets setup by +0.284 ns and hold by +0.082 ns in every mode at slow and fast, the IR drop at 1.25 times peak adds up to 0.325% on VDD and 0.339% on VSS, and the worst current density at 1.25 times peak is 26.8% of the technology LEF's limit. Memory BIST and the TAP work on the final netlists, and each injected stuck read data bit is found in its own memory's fail bit. The release run of both levels from a clean checkout is recorded in runs/ (Release 1.0).
+
+Limits
+------
+
+* The top's own utilization is 52.6%, against the specification's 60% (listed open in the sign-off pending list). The block stays within the specification's die area, with the partition at 64.9% instead of 62%.
+* The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells.
+* Power comes from activity without cell delays, so glitch power is left out.
+* The BIST check runs without delays, and injects only stuck read data bits in three of the 20 memories.
+* The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated.
