@@ -187,7 +187,7 @@ built and judged at placement and global routing, and at sign-off's slack, elect
        kept free of cells as a channel down to the band, and the register, TAP and test ports moved from the
        left end to the middle, which took the registers' wires out of the band over the first pair.
      - Global routing at placement: 13,200 overflowing tracks with four rows, 4 with the final plan; routed
-       top with no router violation (runs/ section Strip)
+       top with no router violation (Runs, Closing both levels on the specification's outline, section Strip)
    * - SR-2
      - The plan gave no supply path into the partitions, the free areas or the band over the partitions, and
        no strap sizes to hold the IR budget and the current density to.

@@ -164,8 +164,9 @@ since the macros block Metal1 to Metal4. The strip is the height of the macros p
 The band's height was set at placement, by the global routes over the pairs. Each macro has 208 signal nets at
 its pins besides the tied ones: the read and BIST data out of its DOUT registers, and the write word, addresses,
 enables and BIST requests in. About 300 nets cross the middle of each macro in the band. With four rows the
-routes overflowed by 13,200 tracks, with 8 by 3,300, with 10 by 495, with 12 by 124 and with 14 by 4 (runs/
-section Strip). At 60% of the top's own area the strip could have been only about 258 um tall, so the top's own
+routes overflowed by 13,200 tracks, and with 8, 12 and 14 rows by 3,300, 434 and 37. With the register ports
+moved to the middle (below), 10, 12 and 14 rows gave 495, 124 and 4, and the final placement 17 (Runs, Closing
+both levels on the specification's outline, section Strip). At 60% of the top's own area the strip could have been only about 258 um tall, so the top's own
 utilization is reported as measured, and the partition is sized denser (section Readout group) to keep the die
 within the specification's area: 6,186.72 x 1,139.78 um, 7,051,500 um2.
 
