@@ -338,6 +338,26 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 
      - Memory BIST and TAP on the final netlists
 
+   * - make signoff from a clean checkout of commit 4917579
+     - both
+     - SIGNOFF PASS at both levels, own checks pass
+     - +0.423 / +0.284
+     - 0
+     - +0.082 / +0.093
+     - 
+     - 0
+     - 435,124 / 392,685
+     - Release 1.0, section Rebuild and full sign-off
+   * - Release runs, --release
+     - both
+     - SIGNOFF PASS at both levels
+     - +0.423 / +0.284
+     - 0
+     - +0.082 / +0.093
+     - 
+     - 0
+     - 435,124 / 392,685
+     - Release 1.0, section Release runs
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
