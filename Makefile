@@ -196,16 +196,21 @@ $(foreach corner,$(CORNERS),$(call partition_lib,$(corner))): $(PARTITION_LEF)
 
 abstract: $(PARTITION_LEF)
 
-# Hand-off views of the block, from its final database: GDS, LEF, Liberty for each corner, the netlists and
-# extracted wires of the block and its partition, and the constraints of each mode. The flow extracts with the
-# kit's one rules model, so one SPEF serves every corner.
+# Hand-off views of the block and its partition, from their final databases: GDS, LEF, Liberty for each corner,
+# the netlists, extracted wires for each corner and the constraints of each mode. The flow extracts with the
+# kit's one rules model, so each corner's SPEF is that extraction with its capacitance scaled.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift capture
 
-$(HANDOFF)/views.sum: $(BUILD)/$(TOP)/final.sum FORCE
-	$(call digest,$< $($(TOP)_FLOW) flow/$(TOP)/handoff.tcl,$(HANDOFF_MODES) $(CORNERS))
+# Capacitance of each corner's SPEF against the nominal extraction, as the sign-off command's corners take it
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1.0
+SPEF_SCALE_fast := 0.88
 
-$(HANDOFF)/MANIFEST: $(HANDOFF)/views.sum | $(BUILD)/$(TOP)/final.gds
+$(HANDOFF)/views.sum: $(BUILD)/$(TOP)/final.sum FORCE
+	$(call digest,$< $($(TOP)_FLOW) flow/$(TOP)/handoff.tcl scripts/scale_spef.py,$(HANDOFF_MODES) $(CORNERS) $(foreach corner,$(CORNERS),$(SPEF_SCALE_$(corner))))
+
+$(HANDOFF)/MANIFEST: $(HANDOFF)/views.sum | $(BUILD)/$(TOP)/final.gds $(BUILD)/$(PARTITION)/final.gds
 	@echo "handoff: $(TOP)"
 	@rm -rf $(HANDOFF)/views && mkdir -p $(HANDOFF)/views $(BUILD)/$(TOP)/logs
 	@for corner in $(CORNERS); do \
@@ -219,10 +224,15 @@ $(HANDOFF)/MANIFEST: $(HANDOFF)/views.sum | $(BUILD)/$(TOP)/final.gds
 	    || { tail -30 $(BUILD)/$(TOP)/logs/handoff_$$mode.log; exit 1; }; \
 	done
 	@cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/views/$(TOP).gds
-	@for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/views/$$level.v && cp $(BUILD)/$$level/final.spef $(HANDOFF)/views/$$level.spef; \
-	done
-	@cd $(HANDOFF)/views && sha256sum * > ../MANIFEST.new && mv ../MANIFEST.new ../MANIFEST
+	@cp $(BUILD)/$(PARTITION)/final.gds $(HANDOFF)/views/$(PARTITION).gds
+	@cp $(PARTITION_LEF) $(HANDOFF)/views/$(PARTITION).lef
+	@for corner in $(CORNERS); do cp $(call partition_lib,$$corner) $(HANDOFF)/views/$(PARTITION)_$$corner.lib; done
+	@for level in $(LEVELS); do cp $(BUILD)/$$level/final.v $(HANDOFF)/views/$$level.v || exit 1; done
+	@$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(PYTHON) scripts/scale_spef.py \
+	  --spef $(BUILD)/$(level)/final.spef --scale $(SPEF_SCALE_$(corner)) --out $(HANDOFF)/views/$(level)_$(corner).spef &&)) true
+	@state=$$(git diff --quiet HEAD -- && echo clean || echo modified) && \
+	  (echo "commit $$(git rev-parse HEAD) $$state" && cd $(HANDOFF)/views && sha256sum *) > $(HANDOFF)/MANIFEST.new && \
+	  mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
 	@cat $@
 
 .PHONY: handoff
@@ -388,6 +398,7 @@ check-handoff-views: $(HANDOFF)/MANIFEST
 	$(call run_check,handoff_views,$(GDS_PYTHON) scripts/check_handoff_views.py --handoff $(HANDOFF) \
 	  --top $(TOP) --partition $(PARTITION) --partition-count 4 \
 	  --sram $(SRAM_$(PARTITION))=16 --sram $(SRAM_$(TOP))=4 --modes $(HANDOFF_MODES) --corners $(CORNERS) \
+	  --spef-scale $(foreach corner,$(CORNERS),$(corner)=$(SPEF_SCALE_$(corner))) \
 	  --timing-corner slow --timing-mode func --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --cell-lib $(CELL_LIB_slow) \
 	  --wrapper $(HANDOFF_WRAPPER) --pnr "$(PNR_RUN)" --timing-script scripts/check_handoff_timing.tcl \
 	  --out $(BUILD)/handoff_check/views)

@@ -6,7 +6,8 @@ Montilla-RDO is delivered as one hard block (``montilla_rdo``), 6,186.72 x 1,139
 Views
 -----
 
-``make handoff`` builds the views in ``build/handoff/views/``, with a list of their checksums in ``build/handoff/MANIFEST``:
+``make handoff`` builds the views of the block and of its partition in ``build/handoff/views/``, with a list of
+their checksums in ``build/handoff/MANIFEST`` whose first line names the commit they were built from:
 
 .. list-table::
    :header-rows: 1
@@ -14,19 +15,19 @@ Views
    * - View
      - Files
    * - Layout
-     - ``montilla_rdo.gds``, with the partitions' and the SRAMs' layout merged in
+     - ``montilla_rdo.gds``, with the partitions' and the SRAMs' layout merged in, and ``readout_group.gds``
    * - Abstract
-     - ``montilla_rdo.lef``
+     - ``montilla_rdo.lef`` and ``readout_group.lef``
    * - Timing
-     - ``montilla_rdo_slow.lib``, ``montilla_rdo_typ.lib``, ``montilla_rdo_fast.lib``, each written in a session of its own, with the partitions timed by their own views
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib`` and ``LEVEL_fast.lib`` for both levels, each written in a session of its own, the block's with the partitions timed by their own views
    * - Netlists
      - ``montilla_rdo.v`` and ``readout_group.v``, the final routed netlists
    * - Parasitics
-     - ``montilla_rdo.spef`` and ``readout_group.spef``. The kit's extraction rules hold one model, so one SPEF of each level serves every corner, and the sign-off command scales capacitance by 1.12 at slow and 0.88 at fast
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef`` and ``LEVEL_fast.spef`` for both levels. The kit's extraction rules hold one model, so each corner's file is that extraction with its capacitance scaled by 1.12 at slow and 0.88 at fast, as the sign-off command's corners take it
    * - Constraints
      - ``montilla_rdo_func.sdc``, ``_mbist.sdc``, ``_shift.sdc`` and ``_capture.sdc``, with the port budgets resolved against the built clock tree
 
-Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +1.152 ns and hold +0.283 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
+Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +1.152 ns and hold +0.283 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
 
 Pins and supply
 ---------------

@@ -121,3 +121,7 @@ The new checks were first seen to fail on bad inputs, each built aside in the bu
      - fails: the clock reaches no sinks
    * - Clock insertion: the partition netlist left out
      - fails: ``u_group0`` holds no cells
+   * - Hand-off: the partition's slow SPEF replaced by its typical one
+     - the SPEF part fails: the typical capacitance is 1.0000 of the slow one's, not 0.8929
+   * - Hand-off: the manifest's commit line removed, and the partition's fast Liberty view removed
+     - the files part fails on the missing commit and file, and the Liberty part on the missing view

@@ -122,13 +122,19 @@ def check_files(args, expected):
     if not os.path.isfile(manifest):
         raise Fault(f"missing file {manifest}")
     listed = {}
+    commit = None
     with open(manifest) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
+            if number == 1 and len(words) == 3 and words[0] == "commit" and re.fullmatch(r"[0-9a-f]{40}", words[1]):
+                commit = f"{words[1][:12]} ({words[2]})"
+                continue
             if len(words) != 2 or not re.fullmatch(r"[0-9a-f]{64}", words[0]):
                 raise Fault(f"{manifest} line {number} not read: {line.strip()!r}")
             listed[words[1].lstrip("*")] = words[0]
     faults = []
+    if commit is None:
+        faults.append(f"{manifest} names no commit on its first line")
     for name in expected:
         if name not in listed:
             faults.append(f"{name} not in the MANIFEST")
@@ -153,20 +159,26 @@ def check_files(args, expected):
         checked += 1
     if faults:
         raise Fault("; ".join(faults))
-    return f"{len(listed)} views listed, {len(expected)} expected, {checked} hashes match"
+    return f"{len(listed)} views of commit {commit} listed, {len(expected)} expected, {checked} hashes match"
 
 
 # Part: Liberty at every corner
 
 def check_liberty(args, views, found):
+    partition_pins = read_liberty_level(args, views, args.partition)
+    pins = read_liberty_level(args, views, args.top, found)
+    return f"{len(args.corners)} corners read, {len(pins)} pins of {args.top} and {len(partition_pins)} of {args.partition}"
+
+
+def read_liberty_level(args, views, level, found=None):
     pin_sets = {}
     for corner in args.corners:
-        path = os.path.join(views, f"{args.top}_{corner}.lib")
+        path = os.path.join(views, f"{level}_{corner}.lib")
         start = time.monotonic()
         library = parse_liberty(path)
-        cells = [cell for cell in library.children("cell") if cell.args[0] == args.top]
+        cells = [cell for cell in library.children("cell") if cell.args[0] == level]
         if len(cells) != 1:
-            raise Fault(f"{path}: {len(cells)} cells named {args.top}")
+            raise Fault(f"{path}: {len(cells)} cells named {level}")
         pins = liberty_pins(cells[0])
         clocks = sorted(name for name, pin in pins.items() if pin.attributes.get("clock") == "true")
         checks = sum(1 for pin in pins.values() for timing in pin.children("timing")
@@ -175,17 +187,18 @@ def check_liberty(args, views, found):
                    if timing.attributes.get("timing_type", "") in ("rising_edge", "falling_edge"))
         if not clocks or not checks or not arcs:
             raise Fault(f"{path}: {len(clocks)} clock pins, {checks} setup or hold checks, {arcs} clock-to-output arcs")
-        say(f"liberty {corner}: {library.args[0]}, {len(pins)} pins, clocks {' '.join(clocks)}, "
+        say(f"liberty {level} {corner}: {library.args[0]}, {len(pins)} pins, clocks {' '.join(clocks)}, "
             f"{checks} checks, {arcs} output arcs, read in {time.monotonic() - start:.1f} s")
         pin_sets[corner] = set(pins)
-        if corner == args.timing_corner:
+        if found is not None and corner == args.timing_corner:
             found["clock_pins"] = {name: pins[name] for name in clocks}
     reference = pin_sets[args.corners[0]]
     for corner, pins in pin_sets.items():
         if pins != reference:
-            raise Fault(f"{corner} pins differ from {args.corners[0]}: {sorted(pins ^ reference)[:10]}")
-    found["liberty_pins"] = reference
-    return f"{len(args.corners)} corners read, {len(reference)} pins each"
+            raise Fault(f"{level} {corner} pins differ from {args.corners[0]}: {sorted(pins ^ reference)[:10]}")
+    if found is not None:
+        found["liberty_pins"] = reference
+    return reference
 
 
 # Part: LEF abstract
@@ -265,32 +278,48 @@ def check_netlists(args, views, found):
 def check_spef(args, views, found):
     results = []
     for level in (args.top, args.partition):
-        path = os.path.join(views, f"{level}.spef")
-        design = divider = None
-        nets = ends = 0
-        last = ""
-        with open(path, errors="replace") as handle:
-            first = handle.readline()
-            if not first.startswith("*SPEF"):
-                raise Fault(f"{path}: no *SPEF header")
-            for line in handle:
-                keyword = line.split(maxsplit=1)[0] if line.startswith("*") else ""
-                if keyword == "*D_NET":
-                    nets += 1
-                elif keyword == "*END":
-                    ends += 1
-                elif keyword == "*DESIGN":
-                    design = line.split()[1].strip('"')
-                elif keyword == "*DIVIDER":
-                    divider = line.split()[1]
-                if line.strip():
-                    last = line.strip()
-        if design != level or divider != "/":
-            raise Fault(f"{path}: design {design}, divider {divider}")
-        if nets == 0 or nets != ends or last != "*END":
-            raise Fault(f"{path}: {nets} nets, {ends} closed, last line {last[:40]!r}")
-        results.append(f"{level} {nets} nets")
-    return ", ".join(results)
+        totals = {}
+        for corner in args.corners:
+            nets, totals[corner] = read_spef(os.path.join(views, f"{level}_{corner}.spef"), level)
+        # Each corner's capacitance must stand to the others as the corners' factors do
+        base = args.corners[0]
+        for corner in args.corners[1:]:
+            wanted = args.spef_scale[corner] / args.spef_scale[base]
+            ratio = totals[corner] / totals[base]
+            if abs(ratio / wanted - 1.0) > 0.005:
+                raise Fault(f"{level}: {corner} capacitance is {ratio:.4f} of {base}'s, not {wanted:.4f}")
+        results.append(f"{level} {nets} nets, " + ", ".join(f"{corner} {totals[corner]:.1f} pF" for corner in args.corners))
+    return "; ".join(results)
+
+
+def read_spef(path, level):
+    """Nets and total capacitance in pF of a level's SPEF, which must be complete."""
+    design = divider = None
+    nets = ends = 0
+    total = 0.0
+    last = ""
+    with open(path, errors="replace") as handle:
+        first = handle.readline()
+        if not first.startswith("*SPEF"):
+            raise Fault(f"{path}: no *SPEF header")
+        for line in handle:
+            keyword = line.split(maxsplit=1)[0] if line.startswith("*") else ""
+            if keyword == "*D_NET":
+                nets += 1
+                total += float(line.split()[2])
+            elif keyword == "*END":
+                ends += 1
+            elif keyword == "*DESIGN":
+                design = line.split()[1].strip('"')
+            elif keyword == "*DIVIDER":
+                divider = line.split()[1]
+            if line.strip():
+                last = line.strip()
+    if design != level or divider != "/":
+        raise Fault(f"{path}: design {design}, divider {divider}")
+    if nets == 0 or nets != ends or last != "*END":
+        raise Fault(f"{path}: {nets} nets, {ends} closed, last line {last[:40]!r}")
+    return nets, total
 
 
 # Part: constraints by mode
@@ -519,6 +548,8 @@ def main():
     parser.add_argument("--sram", action="append", default=[], help="macro cell and its placements, NAME=COUNT")
     parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+    parser.add_argument("--spef-scale", dest="spef_scale_list", nargs="+", required=True,
+                        help="capacitance factor of each corner's SPEF, CORNER=FACTOR")
     parser.add_argument("--timing-corner", default="slow")
     parser.add_argument("--timing-mode", default="func")
     parser.add_argument("--tech-lef", required=True)
@@ -533,10 +564,17 @@ def main():
     args = parser.parse_args()
 
     views = os.path.join(args.handoff, "views")
-    expected = [f"{args.top}.gds", f"{args.top}.lef"]
-    expected += [f"{args.top}_{corner}.lib" for corner in args.corners]
-    expected += [f"{level}.{kind}" for level in (args.top, args.partition) for kind in ("v", "spef")]
+    levels = (args.top, args.partition)
+    expected = [f"{level}.{kind}" for level in levels for kind in ("gds", "lef", "v")]
+    expected += [f"{level}_{corner}.{kind}" for level in levels for corner in args.corners for kind in ("lib", "spef")]
     expected += [f"{args.top}_{mode}.sdc" for mode in args.modes]
+    args.spef_scale = {}
+    for entry in args.spef_scale_list:
+        corner, _, factor = entry.partition("=")
+        args.spef_scale[corner] = float(factor)
+    if sorted(args.spef_scale) != sorted(args.corners):
+        say(f"FAILED no capacitance factor for every corner: {args.spef_scale_list}")
+        return 1
     for path in (args.tech_lef, args.cell_lef, args.cell_lib, args.wrapper, args.timing_script):
         if not os.path.isfile(path):
             say(f"FAILED missing file {path}")
@@ -545,10 +583,12 @@ def main():
     # Run every part, each on the views it needs
     parts = [
         ("files", lambda found: check_files(args, expected), []),
-        ("liberty", lambda found: check_liberty(args, views, found), [f"{args.top}_{c}.lib" for c in args.corners]),
+        ("liberty", lambda found: check_liberty(args, views, found),
+         [f"{level}_{c}.lib" for level in levels for c in args.corners]),
         ("lef", lambda found: check_lef(args, views, found), [f"{args.top}.lef"]),
         ("netlists", lambda found: check_netlists(args, views, found), [f"{args.top}.v", f"{args.partition}.v"]),
-        ("spef", lambda found: check_spef(args, views, found), [f"{args.top}.spef", f"{args.partition}.spef"]),
+        ("spef", lambda found: check_spef(args, views, found),
+         [f"{level}_{c}.spef" for level in levels for c in args.corners]),
         ("sdc", lambda found: check_sdc(args, views, found), [f"{args.top}_{mode}.sdc" for mode in args.modes]),
         ("gds", lambda found: check_gds(args, views, found), [f"{args.top}.gds"]),
         ("timing", lambda found: check_timing(args, views, found),
