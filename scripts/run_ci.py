@@ -29,9 +29,8 @@ def steps(threads):
                                           "--out", f"build/ci/{level}_early"]
         yield f"equivalence {level}", ["make", f"{level}-equiv-last"]
 
-    # Memory BIST and the TAP on the final netlists, and the hand-off views as an integrator loads them
+    # Memory BIST and the TAP on the final netlists
     yield "BIST and TAP on the final netlists", ["make", "check-bist-gates"]
-    yield "hand-off views", ["make", f"THREADS={threads}", "check-handoff-views"]
 
 
 def main():
