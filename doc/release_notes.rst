@@ -45,7 +45,7 @@ Sign-off figures
      - 0.054%
      - 0.230%
 
-Across both levels, flat timing meets setup by +0.284 ns and hold by +0.082 ns in every mode at slow and fast, the IR drop at 1.25 times peak adds up to 0.325% on VDD and 0.339% on VSS, and the worst current density at 1.25 times peak is 26.8% of the technology LEF's limit. Memory BIST and the TAP work on the final netlists, and each injected stuck read data bit is found in its own memory's fail bit. Both levels passed ``signoff run --release`` from a clean checkout of commit 4917579, after ``make signoff`` had rebuilt every result there with the same figures (Runs, Release 1.0).
+Across both levels, flat timing meets setup by +0.284 ns and hold by +0.082 ns in every mode at slow and fast, the IR drop at 1.25 times peak adds up to 0.325% on VDD and 0.339% on VSS, and the worst current density at 1.25 times peak is 26.8% of the technology LEF's limit. Memory BIST and the TAP work on the final netlists, and each injected stuck read data bit is found in its own memory's fail bit. Both levels passed ``signoff run --release`` from a clean checkout of commit 52deb80, after ``make signoff`` had rebuilt every result there with the same figures (Runs, Release 1.0).
 
 Limits
 ------

@@ -1,14 +1,15 @@
 Release 1.0
 ===========
 
-The release was built and judged from a clean checkout of commit 4917579 with an empty build folder. The later
-commits change documents and records only.
+The release was built and judged from a clean checkout of commit 52deb80 with an empty build folder. The later
+commits change documents and records only. A first release run on a clean checkout of commit 4917579, before
+the partition's views and the corners' SPEF joined the hand-off, gave the same verdicts and figures.
 
 Rebuild and full sign-off
 -------------------------
 
 ``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
-then the project's own checks, in 25 min 26 s. The final DEFs of both levels are identical to those of the
+then the project's own checks, in 25 min 4 s. The final DEFs of both levels are identical to those of the
 working tree whose full sign-off is recorded in runs/signoff.csv, and the sign-off command's record check
 compared every figure with that record:
 
@@ -17,7 +18,8 @@ compared every figure with that record:
    SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-Every own check passed, with the same figures as in the working tree (Runs, First run of the project's own
+Every own check passed, with the same figures as in the working tree, and the hand-off's manifest names commit
+52deb80 with a clean tree (Runs, First run of the project's own
 checks, section On the specification's outline). The sign-off command finds no lock to compare in a checkout
 of its own, so the lock reads not applicable there; in the working tree's full sign-off both levels compared the
 lock and passed it.
@@ -26,7 +28,7 @@ Release runs
 ------------
 
 ``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
-(output ``build/release/LEVEL``), from 19:36:48 to 19:45:36:
+(output ``build/release/LEVEL``), from 20:32:19 to 20:41:38:
 
 .. code-block:: text
 

@@ -338,7 +338,7 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 
      - Memory BIST and TAP on the final netlists
 
-   * - make signoff from a clean checkout of commit 4917579
+   * - make signoff from a clean checkout of commit 52deb80
      - both
      - SIGNOFF PASS at both levels, own checks pass
      - +0.423 / +0.284
