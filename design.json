@@ -92,7 +92,9 @@
       "+test=resets",
       "+test=tap",
       "+test=window",
-      "+test=random"
+      "+test=random",
+      "+test=bist",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,9 @@
       "+test=resets",
       "+test=tap",
       "+test=window",
-      "+test=random"
+      "+test=random",
+      "+test=bist",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_group0"

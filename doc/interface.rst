@@ -515,6 +515,30 @@ Each reset is asserted asynchronously and released synchronously in its own cloc
 
 The minimum lengths cover three periods of the slowest clock that has to see the reset: ``tck`` for ``rst_core_n`` (the BIST handshake) and ``trst_n``, ``clk_reg`` for ``rst_reg_n``.
 
+The release passes through the reset synchronizers of its domain, so the logic behind each port starts at a fixed edge of its clock. Edges are counted from the first rising edge after the reset port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset released
+     - First action
+     - Functional modes
+     - Test mode
+   * - ``rst_core_n``
+     - ``region_ready`` rises
+     - as stated in Region ports
+     - first ``clk_core`` edge
+   * - ``rst_reg_n``, or ``rst_core_n`` if it is released later
+     - the register port samples ``reg_req``
+     - third ``clk_reg`` edge
+     - first ``clk_reg`` edge
+   * - ``trst_n``
+     - the TAP samples ``tms``
+     - third ``tck`` edge
+     - first ``tck`` edge
+
+The register port keeps its request and acknowledge in reset while either ``rst_reg_n`` or ``rst_core_n`` is asserted, so its release counts from the later of the two. A request that you hold high across the release is taken at that edge and acknowledged after the same time as any other access. While ``test_mode`` is high, in the shift and capture modes, every reset synchronizer passes its port straight through, so that scan controls the resets.
+
 A reset of one domain alone behaves as follows.
 
 * ``rst_core_n`` alone: regions drop ready and the links send idle words. Data in flight are lost, and frames start again from 0. A register access that is pending waits and is performed once the core has left reset. A running BIST stops, and the TAP reads done as zero.

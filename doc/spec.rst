@@ -241,7 +241,7 @@ All signal pins of both macros lie on one long edge, on Metal2. Their supply pin
 Latency budget
 --------------
 
-With nothing else queued and the links free, a region-end word takes 11 cycles from its frame-end transfer to the link pins:
+With nothing else queued and the links free, a region-end word of ``u_group0`` or ``u_group3`` takes 11 cycles from its frame-end transfer to the link pins, and one of ``u_group1`` or ``u_group2``, whose streams have one pipeline stage, takes 10:
 
 .. list-table::
    :header-rows: 1

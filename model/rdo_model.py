@@ -225,6 +225,25 @@ class RegionModel:
         if enable:
             self.discarding = True
 
+    def realign(self, frame):
+        """Bring a disabled region that is 64 or more frames behind up to frame.
+
+        The open clusters leave as stale words, which no frame shows, and the
+        frames in between get the frame builder's disabled word. Return the
+        number of stale clusters.
+        """
+        if self.enabled or frame - self.frame < 64:
+            raise ValueError(f"region {self.region} at frame {self.frame} can't realign to {frame}")
+        stale, _ = cluster_frame(self.hits, self.depth)
+        if len(stale) > self.depth:
+            raise ValueError(f"region {self.region} wrote clusters of frame {self.frame} before it fell behind")
+        for number in range(self.frame, frame):
+            self.sections.append(Section(self.region, number, DISABLED))
+        self.hits = []
+        self.frame = frame
+        self.disabled_in_frame = True
+        return len(stale)
+
     def frame_end(self):
         clusters, duplicates = cluster_frame(self.hits, self.depth)
         mode = DISABLED if self.disabled_in_frame else NORMAL

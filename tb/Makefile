@@ -7,9 +7,10 @@ BUILD := $(ROOT)/build/tb
 RTL := $(ROOT)/rtl/rdo_pkg.sv $(filter-out $(ROOT)/rtl/rdo_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 BENCH := $(addprefix $(ROOT)/tb/,rdo_tb_pkg.sv region_bfm.sv timing_bfm.sv busy_bfm.sv register_bfm.sv \
   jtag_bfm.sv link_monitor.sv montilla_rdo_tb.sv)
-MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+# SRAM macros as the sign-off configuration gives them: the bench's fault-injecting wrappers around the kit's core
+MODELS := $(ROOT)/tb/sram_fault_pkg.sv $(ROOT)/tb/sram_models.sv \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(dir $(CELL_MODELS))sg13g2_udp.v $(CELL_MODELS)
-RUNS := workload latency backpressure enables strobes registers resets tap window random
+RUNS := workload latency backpressure enables strobes registers resets tap window random bist fill
 PERIOD_NS := 7.692
 SEED ?= 1
 BINARY := $(BUILD)/verilator/montilla_rdo_tb
@@ -25,13 +26,13 @@ cases:
 model:
 	cd $(ROOT) && python3 -m pytest -q tests/model
 
-$(BUILD)/files.f: $(RTL) $(BENCH) Makefile
+$(BUILD)/files.f: $(RTL) $(BENCH) $(MODELS) Makefile
 	mkdir -p $(BUILD)
 	printf '%s\n' +define+FUNCTIONAL +incdir+$(ROOT)/tb $(MODELS) $(RTL) $(BENCH) > $@
 
 build: $(BINARY)
 
-$(BINARY): $(BUILD)/files.f $(RTL) $(BENCH) $(ROOT)/tb/montilla_rdo_tests.svh
+$(BINARY): $(BUILD)/files.f $(RTL) $(BENCH) $(wildcard $(ROOT)/tb/*.svh) $(filter $(ROOT)/tb/%,$(MODELS))
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module montilla_rdo_tb \
 	  -f $(BUILD)/files.f -Mdir $(BUILD)/verilator -o montilla_rdo_tb > $(BUILD)/verilator.log 2>&1 \
 	  || (tail -40 $(BUILD)/verilator.log; false)

@@ -19,6 +19,7 @@ module link_monitor
 
   bit running [2];
   int since_reset;
+  bit leaving_reset [2];
   frame_state_t state;
   bit previous_idle;
   int frame_number;
@@ -40,9 +41,15 @@ module link_monitor
   int link_data_words [2];
   int cluster_words [REGIONS][HISTORY];
 
+  // Symbols sent, by link, position in the word, running disparity before the symbol and byte
+  bit data_sent [2][2][2][256];
+  bit control_sent [2][2][2][256];
+
   initial begin
     running[0] = 0;
     running[1] = 0;
+    leaving_reset[0] = 0;
+    leaving_reset[1] = 0;
     since_reset = 0;
     state = WAIT_HEADER;
     previous_idle = 0;
@@ -52,7 +59,7 @@ module link_monitor
   end
 
   // Decode one symbol on one link, updating its running disparity
-  function automatic bit decode(int link, logic [9:0] symbol, output logic [7:0] value, output bit control);
+  function automatic bit decode(int link, int where, logic [9:0] symbol, output logic [7:0] value, output bit control);
     logic [12:0] entry;
     entry = code_table[{running[link], symbol}];
     value = entry[7:0];
@@ -64,8 +71,33 @@ module link_monitor
         fail($sformatf("link %0d symbol %010b is not a code group", link, symbol));
       return 0;
     end
+    if (control)
+      control_sent[link][where][running[link]][value] = 1'b1;
+    else
+      data_sent[link][where][running[link]][value] = 1'b1;
     running[link] = entry[10];
     return 1;
+  endfunction
+
+  // Count the bytes that a link never sent as data at one running disparity, in either position
+  function automatic int data_missing(int link, bit disparity, output int first_missing);
+    int missing = 0;
+    first_missing = -1;
+    for (int value = 0; value < 256; value++)
+      if (!data_sent[link][0][disparity][value] && !data_sent[link][1][disparity][value]) begin
+        if (missing == 0)
+          first_missing = value;
+        missing++;
+      end
+    return missing;
+  endfunction
+
+  // Count the bytes that one symbol position of a link carried as data at either disparity
+  function automatic int position_values(int link, int where);
+    int count = 0;
+    for (int value = 0; value < 256; value++)
+      count += data_sent[link][where][0][value] | data_sent[link][where][1][value];
+    return count;
   endfunction
 
   // Decode a link word: 0 idle, 1 data, 2 fault
@@ -76,8 +108,8 @@ module link_monitor
     bit low_control;
     bit ok;
     half = '0;
-    ok = decode(link, word[19:10], high, high_control);
-    ok &= decode(link, word[9:0], low, low_control);
+    ok = decode(link, 0, word[19:10], high, high_control);
+    ok &= decode(link, 1, word[9:0], low, low_control);
     if (!ok)
       return 2;
     if (high_control && high == 8'hBC && !low_control && low == 8'hB5)
@@ -462,17 +494,24 @@ module link_monitor
             $sformatf("links send %05h %05h during reset", link0_word, link1_word));
       running[0] = 0;
       running[1] = 0;
+      leaving_reset[0] = 1;
+      leaving_reset[1] = 1;
       since_reset = 0;
       state = WAIT_HEADER;
       previous_idle = 1;
     end else begin
-      if (since_reset < 16) begin
+      // Take reset words after the release only until the first other word. From then on every
+      // symbol is decoded with the running disparity that the one before left.
+      if (since_reset < 16)
         since_reset++;
-        if (link0_word == RESET_IDLE_WORD)
-          running[0] = 0;
-        if (link1_word == RESET_IDLE_WORD)
-          running[1] = 0;
-      end
+      if (link0_word != RESET_IDLE_WORD || since_reset >= 16)
+        leaving_reset[0] = 0;
+      if (link1_word != RESET_IDLE_WORD || since_reset >= 16)
+        leaving_reset[1] = 0;
+      if (leaving_reset[0])
+        running[0] = 0;
+      if (leaving_reset[1])
+        running[1] = 0;
       kind0 = decode_word(0, link0_word, high);
       kind1 = decode_word(1, link1_word, low);
       if (kind0 == 1)

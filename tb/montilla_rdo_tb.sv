@@ -271,6 +271,7 @@ module montilla_rdo_tb;
     logic [63:0] out;
     tap_run(TAP_SHIFT_IR, 4, {60'd0, code}, out);
     captured = out[3:0];
+    check(captured == 4'b0001, $sformatf("instruction register captured %04b before %04b", captured, code));
   endtask
 
   task automatic tap_data(int length, logic [63:0] value, output logic [63:0] captured);
@@ -446,6 +447,8 @@ module montilla_rdo_tb;
       "tap": run_tap();
       "window": run_window();
       "random": run_random();
+      "bist": run_bist();
+      "fill": run_fill();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     note($sformatf("bench: %0d frames checked, %0d packet words, %0d checks, %0d errors", frames_seen, data_words,

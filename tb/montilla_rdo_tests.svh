@@ -236,8 +236,12 @@ endtask
 localparam int TAG_LEAD_LIMIT = 120;
 localparam int TAG_LEAD_STROBES = 130;
 
-// Frame end to the first trailer word in three uncontended cases, then the tag-lead limit
+// Frame end to the first trailer word in three uncontended cases, each region's end word alone,
+// then the tag-lead limit
 task automatic run_latency();
+  // Frames 5 to 20 of the case hold one region-end word each, and frame 21 is held for the tag lead
+  localparam int SINGLE_END_FIRST = 5;
+  localparam int TAG_LEAD_FRAME = SINGLE_END_FIRST + REGIONS;
   logic [15:0] data;
   longint last_end;
   int latency [3];
@@ -295,27 +299,81 @@ task automatic run_latency();
   cycles(100);
   check_counters();
 
-  // Region 0 holds frame 5 open while the others send only frame ends
+  // Every region's end word alone
+  region_end_latencies(SINGLE_END_FIRST);
+  cycles(100);
+  check_counters();
+
+  // Region 0 holds the next frame open while the others send only frame ends
   wait_paused(0, 4);
+  check(region_frame[0] == TAG_LEAD_FRAME && next_frame == TAG_LEAD_FRAME,
+        $sformatf("region 0 holds frame %0d after frame %0d closed, the run expects frame %0d", region_frame[0],
+                  next_frame - 1, TAG_LEAD_FRAME));
   for (int k = 0; k < TAG_LEAD_STROBES; k++)
     strobe();
   cycles(400);
   reg_read(REG_FRAME_NUMBER, data);
-  check(data == 16'd5, $sformatf("frame %0d open while region 0 holds frame 5", data));
-  check(region_frame[0] == 5, $sformatf("region 0 at frame %0d, expected 5", region_frame[0]));
+  check(data == 16'(TAG_LEAD_FRAME), $sformatf("frame %0d open while region 0 holds frame %0d", data, TAG_LEAD_FRAME));
+  check(region_frame[0] == TAG_LEAD_FRAME, $sformatf("region 0 at frame %0d, expected %0d", region_frame[0],
+                                                     TAG_LEAD_FRAME));
   for (int r = 1; r < REGIONS; r++) begin
-    check(region_frame[r] == 5 + TAG_LEAD_LIMIT - 1,
-          $sformatf("region %0d took frame ends up to frame %0d with frame 5 open, expected %0d", r, region_frame[r],
-                    5 + TAG_LEAD_LIMIT - 1));
+    check(region_frame[r] == TAG_LEAD_FRAME + TAG_LEAD_LIMIT - 1,
+          $sformatf("region %0d took frame ends up to frame %0d with frame %0d open, expected %0d", r, region_frame[r],
+                    TAG_LEAD_FRAME, TAG_LEAD_FRAME + TAG_LEAD_LIMIT - 1));
     check(!region_ready[r], $sformatf("region %0d ready at the tag-lead limit", r));
   end
-  note($sformatf("latency: regions 1 to 15 stopped at frame %0d with frame 5 open", region_frame[1]));
+  note($sformatf("latency: regions 1 to 15 stopped at frame %0d with frame %0d open", region_frame[1], TAG_LEAD_FRAME));
 
   // Release the held frame and let the queued frames out
   regions_resume(16'h0001);
   wait_frames(frames_released, 20000);
   cycles(100);
   check_counters();
+endtask
+
+// Each region in turn ends a frame of its own last, with an empty window, after every other
+// region's end word of that frame has left the link pins
+task automatic region_end_latencies(int first_frame);
+  // The budget of 11 cycles counts the two top pipeline stages of the longest streams. The streams of
+  // u_group1 and u_group2 have one stage, so their regions' end words arrive one cycle earlier.
+  localparam int REGION_END_LATENCY = 11;
+  localparam int LONGEST_STREAM_STAGES = 2;
+  int stream_stages [4] = '{2, 1, 1, 2};
+  int frame;
+  int waited;
+  bit others_out;
+  int measured;
+  int wanted;
+  for (int r = 0; r < REGIONS; r++) begin
+    frame = first_frame + r;
+    wanted = REGION_END_LATENCY - (LONGEST_STREAM_STAGES - stream_stages[r / 4]);
+    strobe();
+    wait_paused(r, frame);
+    check(region_frame[r] == frame,
+          $sformatf("region %0d paused in frame %0d, the run expects frame %0d", r, region_frame[r], frame));
+
+    // Wait for the other sections of the frame to end at the pins
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      others_out = 1;
+      for (int q = 0; q < REGIONS; q++)
+        if (q != r && (region_frame[q] != frame + 1 || end_word_cycle[q] <= region_end_cycle[q][frame]))
+          others_out = 0;
+    end while (!others_out && waited < 400);
+    check(others_out, $sformatf("frame %0d: the other regions' end words not out after %0d cycles", frame, waited));
+    cycles(20);
+
+    regions_resume(16'(1) << r);
+    wait_frames(frame + 1, 400);
+    measured = int'(end_word_cycle[r] - region_end_cycle[r][frame]);
+    note($sformatf("latency: region %0d end word of frame %0d at the pins %0d cycles after its frame end", r, frame,
+                   measured));
+    check(measured == wanted,
+          $sformatf("region %0d: region-end word at the pins %0d cycles after its frame end, expected %0d", r, measured,
+                    wanted));
+  end
 endtask
 
 // Link busy, one busy line, throttle, full FIFOs and the frame builder's room check
@@ -420,8 +478,15 @@ endtask
 
 // Region enables: a dead region, words in flight, re-enable behind queued frames
 task automatic run_enables();
+  logic [15:0] stale_before;
+  logic [15:0] late_before;
+  int stale_expected = 0;
+  int open_at_disable;
   watchdog_cycles = 100000;
   discards_allowed = 1;
+  fork
+    track_ports();
+  join_none
   start_traffic("enables");
   pacer_interval = 30;
   pacer_lead = 4;
@@ -445,26 +510,82 @@ task automatic run_enables();
   reg_write(REG_REGION_ENABLE, region_enable_shadow | 16'h0200);
   regions_resume(16'h0200);
 
+  // Regions 0 to 3 disabled with clusters open in frame 20, then silent
+  for (int r = 0; r < 4; r++)
+    wait_paused(r, 200 + r);
+  for (int r = 0; r < 4; r++)
+    stale_expected += port_open[r];
+  reg_write(REG_REGION_ENABLE, region_enable_shadow & ~16'h000F);
+  regions_resume(16'h000F);
+  for (int r = 0; r < 4; r++)
+    wait_paused(r, 210 + r);
+  note($sformatf("enables: regions 0 to 3 silent in frame 20 with %0d clusters open", stale_expected));
+
   // Region 12 disabled in mid-frame
   wait_paused(12, 120);
   reg_write(REG_REGION_ENABLE, region_enable_shadow & ~16'h1000);
   regions_resume(16'h1000);
 
-  // Region 0 holds frame 101 while the others queue frames, then region 12 comes back in frame 104
-  wait_paused(0, 1);
+  // Region 13 holds frame 83, 63 frames ahead of regions 0 to 3, then frame 84
+  wait_paused(13, 130);
+  wait_frames(83);
+  cycles(100);
+  reg_read(REG_STALE_WORDS, stale_before);
+  reg_read(REG_LATE_WORDS, late_before);
+  regions_resume(16'h2000);
+  wait_paused(13, 131);
+  wait_frames(84);
+  cycles(200);
+  check(next_frame == 84, $sformatf("frame %0d open, expected 84", next_frame));
+  reg_expect(REG_STALE_WORDS, stale_before + 16'(stale_expected), "stale words after regions 0 to 3 fell 64 frames behind");
+  reg_expect(REG_LATE_WORDS, late_before, "late words after regions 0 to 3 fell 64 frames behind");
+  note($sformatf("enables: regions 0 to 3 realigned at frame 84, stale words %0d to %0d", stale_before,
+                 stale_before + 16'(stale_expected)));
+
+  // Release every frame first, so that none opens on the realigned regions' data before its strobe
+  pacer_on = 0;
+  while (frames_released < case_frames)
+    strobe();
+
+  // Regions 0 to 3 end three frames while disabled, then come back
+  regions_resume(16'h000F);
+  for (int r = 0; r < 4; r++)
+    wait_paused(r, 220 + r);
+  reg_write(REG_REGION_ENABLE, region_enable_shadow | 16'h000F);
+  regions_resume(16'h000F);
+  regions_resume(16'h2000);
+
+  // Region 14 holds frame 101 while the others queue frames, then region 12 comes back in frame 104
+  wait_paused(14, 1);
   wait_paused(12, 121);
   for (int k = 0; k < 2000 && next_frame < 101; k++)
     cycles(1);
   cycles(50);
-  note($sformatf("enables: frame %0d next, regions at frame %0d", next_frame, region_frame[1]));
+  note($sformatf("enables: frame %0d next, regions at frame %0d", next_frame, region_frame[4]));
   check(next_frame == 101, $sformatf("frame %0d open, expected 101", next_frame));
   reg_write(REG_REGION_ENABLE, region_enable_shadow | 16'h1000);
   regions_resume(16'h1000);
   cycles(100);
-  regions_resume(16'h0001);
+
+  // Region 1 disabled with clusters open in the open frame, which it is not behind
+  wait_paused(1, 230);
+  open_at_disable = port_open[1];
+  reg_read(REG_STALE_WORDS, stale_before);
+  reg_read(REG_LATE_WORDS, late_before);
+  reg_write(REG_REGION_ENABLE, region_enable_shadow & ~16'h0002);
+  regions_resume(16'h0002);
+  wait_paused(1, 231);
+  cycles(200);
+  reg_expect(REG_STALE_WORDS, stale_before, "stale words while disabled region 1 waits in the open frame");
+  reg_expect(REG_LATE_WORDS, late_before, "late words while disabled region 1 keeps its clusters open");
+  regions_resume(16'h0002);
+  cycles(100);
+  reg_expect(REG_LATE_WORDS, late_before + 16'(open_at_disable),
+             $sformatf("late words after region 1 closed %0d clusters in a section already ended", open_at_disable));
+  regions_resume(16'h4000);
 
   finish_case();
-  check(resynchronized_sections == 2, $sformatf("%0d resynchronized sections, expected 2", resynchronized_sections));
+  check(resynchronized_sections == 6, $sformatf("%0d resynchronized sections, expected 6", resynchronized_sections));
   note($sformatf("enables: %0d sections in flight at a disable were cut, %0d came whole, %0d disabled sections",
                  in_flight_cut, in_flight_whole, disabled_sections));
   check_counters(0);
@@ -576,7 +697,7 @@ task automatic run_registers();
                                  REG_STATUS, REG_BUFFER_LEVEL, REG_ORBIT_FLAGGED, REG_STROBES, REG_ORBIT,
                                  REG_CLUSTERS, REG_CLUSTERS + 8'd15, REG_DROPPED, REG_DROPPED + 8'd15};
   watchdog_cycles = 80000;
-  load_case("traffic");
+  load_case("links");
   cycles(4);
   apply_resets(150.0, 75.0, 150.0);
   cycles(8);
@@ -637,6 +758,7 @@ task automatic run_registers();
   pacer_interval = 30;
   finish_case();
   check_counters();
+  check_link_coverage();
   reg_read(REG_STROBES, data);
   apply_resets(0.0, 75.0, 0.0);
   reg_expect(REG_STROBES, data, "STROBES after a register port reset");
@@ -747,6 +869,10 @@ task automatic run_resets();
                                                       edges, READY_AFTER_RESET_EDGES));
   end
   note($sformatf("resets: region_ready rises at clk_core edge %0d after the release of rst_core_n", edges));
+
+  // Exact release of the register port, then every release in capture mode
+  check_register_release(3, "functional mode");
+  check_capture_mode();
 
   // Each reset in each cycle of a register transfer, a core reset in each core cycle
   for (int kind = RESET_CORE; kind <= RESET_TAP; kind++) begin
@@ -958,20 +1084,41 @@ endtask
 
 // Clustering corners at one hit per cycle
 task automatic run_window();
+  // Frames of the window case whose first hit follows the frame end before it at once. In the
+  // first two the window never fills, so their region ports must not lose an intake cycle.
+  int straddling [8] = '{1, 2, 4, 5, 36, 37, 39, 40};
+  int unfilled_frames = 2;
   int worst = 0;
-  watchdog_cycles = 40000;
+  longint start_delay;
+  watchdog_cycles = 60000;
   start_traffic("window");
   pacer_interval = 20;
   pacer_lead = 3;
   finish_case();
-  for (int f = 1; f <= 8; f++)
+
+  // Check intake at every frame end. The case never fills a FIFO, throttles or runs ahead by the
+  // tag lead, so ready may drop only where the write port is needed twice.
+  for (int f = 1; f < case_frames; f++)
     for (int r = 0; r < REGIONS; r++) begin
       check(region_stalls[r][f] <= 1, $sformatf("region %0d lost %0d intake cycles after frame %0d ended",
                                                 r, region_stalls[r][f], f - 1));
       if (region_stalls[r][f] > worst)
         worst = region_stalls[r][f];
     end
-  note($sformatf("window: at most %0d lost intake cycles per frame end", worst));
+  note($sformatf("window: at most %0d lost intake cycles per frame end in %0d frames", worst, case_frames));
+
+  // Check that the straddling frames met the clusters of the frame before while they drained
+  foreach (straddling[k])
+    for (int r = 0; r < REGIONS; r++) begin
+      start_delay = region_start_cycle[r][straddling[k]] - region_end_cycle[r][straddling[k] - 1];
+      check(start_delay >= 1 && start_delay <= 2,
+            $sformatf("region %0d took its first hit of frame %0d %0d cycles after the frame end", r, straddling[k],
+                      start_delay));
+      if (k < unfilled_frames)
+        check(region_stalls[r][straddling[k]] == 0,
+              $sformatf("region %0d lost an intake cycle in frame %0d with a window that never fills", r,
+                        straddling[k]));
+    end
   check_counters();
 
   // One frame of more words than the trailer's word count holds
@@ -1003,3 +1150,7 @@ task automatic run_random();
   cycles(300);
   check_counters();
 endtask
+
+`include "montilla_rdo_bist.svh"
+`include "montilla_rdo_fill.svh"
+`include "montilla_rdo_links.svh"
