@@ -372,9 +372,10 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 	  FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/$(PARTITION)/parasitics/$(call signoff_corner,$(word 2,$(subst -, ,$*))).spef \
 	  FLAT_TOP_REPORT=$(SIGNOFF_OUT)/$(TOP)/report.json $(PNR_RUN) scripts/flat_timing.tcl)
 
-# Memory BIST and TAP on the final netlists, with stuck-at faults forced on SRAM read data. The BIST length is
-# checked against the interface specification's figure (section Memory BIST); 512 cycles is one operation a word
-# on the longest memory. Each simulation runs on more than one thread, so the scenarios run one at a time.
+# Memory BIST and TAP on the final netlists, with stuck-at faults forced on SRAM read-data and address pins. The
+# BIST length is checked against the interface specification's figure (section Memory BIST); 512 cycles is one
+# operation a word on the longest memory. Each simulation runs on more than one thread, so the scenarios run one at
+# a time.
 BIST_GATES_CYCLES := 10240
 BIST_GATES_TOLERANCE := 512
 

@@ -125,3 +125,37 @@ The new checks were first seen to fail on bad inputs, each built aside in the bu
      - the SPEF part fails: the typical capacitance is 1.0000 of the slow one's, not 0.8929
    * - Hand-off: the manifest's commit line removed, and the partition's fast Liberty view removed
      - the files part fails on the missing commit and file, and the Liberty part on the missing view
+
+Memory BIST with faults in every memory
+---------------------------------------
+
+The memory BIST check now also forces a stuck read-data bit in all 20 memories at once, and one stuck address bit on a region FIFO (SRAM 13) and on a packet buffer bank (SRAM 18). It ran on the working tree of commit fc0b055 with the final netlists of the layout at commit fad411e, and all ten scenarios passed in 21 s (Memory BIST and TAP on the final netlists). The scenario file and the new scenarios were first seen to fail on bad inputs, each a copy in the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - What the check reported
+   * - Scenario of kind ``coupling``
+     - fails before simulating: unknown kind 'coupling', expected one of none, data, address
+   * - Fault written ``13:4`` or ``13:4=2``
+     - fails before simulating: not SRAM:BIT=VALUE
+   * - A line with a name and no kind
+     - fails before simulating: expected a name and a kind
+   * - Fault on SRAM 20
+     - fails before simulating: SRAM 20 out of range, 0 to 19
+   * - Data bit 32, and address bit 8 on SRAM 13
+     - fails before simulating: bit 32 out of range, and pin A_ADDR (B_ADDR, A_BIST_ADDR, B_BIST_ADDR) has 8 bits, no bit 8
+   * - SRAM 13 twice in one line, and a fault on a scenario of kind none
+     - fails before simulating on each
+   * - Bank 2's macro renamed out of ``g_bank[2]`` in a copy of the top's netlist
+     - fails before simulating: SRAM 18 is missing or found twice in the netlists
+   * - Script copy that forces ``A_BIST_ADR``
+     - fails before simulating: SRAM 13 and SRAM 18 have no pin A_BIST_ADR
+   * - The same pin written by hand into a force include
+     - simulator exit 1: A_BIST_ADR is not declared in the scope that the path reaches
+   * - Script copy that forces only ``A_ADDR`` and ``B_ADDR`` for an address fault
+     - both address scenarios fail: passed is 1, fail bits 00000 where 02000 and 40000 were expected
+   * - Script copy that expects fail bits 7FFFF from every_sram_data
+     - the bench and the script both fail: fail bits fffff, expected 7ffff

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Memory BIST and TAP on the final netlists, with stuck-at faults on the SRAMs' read data."""
+"""Memory BIST and TAP on the final netlists, with stuck-at faults on the SRAMs' read data and address pins."""
 
 import argparse
 import os
@@ -9,6 +9,7 @@ import subprocess
 import sys
 import threading
 import time
+from collections import namedtuple
 from concurrent.futures import ThreadPoolExecutor
 
 PREFIX = "bist_gates"
@@ -18,7 +19,17 @@ WORD_BITS = 32
 REGION_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 BANK_MACRO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Macro pins forced by each kind of fault, the same bit on every pin
+PINS = {
+    "none": (),
+    "data": ("A_DOUT", "B_DOUT"),
+    "address": ("A_ADDR", "B_ADDR", "A_BIST_ADDR", "B_BIST_ADDR"),
+}
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+CONNECTION = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(([^()]*)\)")
+NAME = re.compile(r"[A-Za-z][A-Za-z0-9_]*")
+FAULT = re.compile(r"(\d+):(\d+)=([01])")
 RESULT = re.compile(r"cycles (-?\d+) done (\d) passed (\d) fail ([0-9a-fA-Fx]+) resume (\w+) checks (\d+) errors (\d+)$")
 
 output_lock = threading.Lock()
@@ -34,25 +45,54 @@ def fail(text):
     sys.exit(1)
 
 
+Scenario = namedtuple("Scenario", "name kind faults place")
+
+
+def connection_width(expression):
+    """Bits in one port connection of a netlist: a net, a part select, a constant or a concatenation."""
+    expression = expression.strip()
+    if not expression:
+        return 0
+    if expression.startswith("{") and expression.endswith("}"):
+        return sum(connection_width(item) for item in expression[1:-1].split(","))
+    constant = re.fullmatch(r"(\d+)'[bodhBODH][0-9a-fA-FxzXZ_]+", expression)
+    if constant:
+        return int(constant.group(1))
+    select = re.search(r"\[(\d+):(\d+)\]$", expression)
+    if select:
+        return abs(int(select.group(1)) - int(select.group(2))) + 1
+    return 1
+
+
 def module_instances(path, module, masters):
-    """Instances of the given masters inside one module of a netlist: name -> master."""
+    """Instances of the given masters inside one module of a netlist: name -> (master, width of each pin)."""
     found = {}
     inside = False
+    current = None
     with open(path) as netlist:
         for line in netlist:
             if not inside:
                 inside = re.match(rf"^\s*module\s+{module}\b", line) is not None
                 continue
-            if re.match(r"^\s*endmodule\b", line):
-                break
-            match = INSTANCE.match(line)
-            if match and match.group(1) in masters:
-                found[match.group(2)] = match.group(1)
+            if current is None:
+                if re.match(r"^\s*endmodule\b", line):
+                    break
+                match = INSTANCE.match(line)
+                if not match or match.group(1) not in masters:
+                    continue
+                current = (match.group(1), match.group(2), [line[match.end():]])
+            else:
+                current[2].append(line)
+            if line.rstrip().endswith(";"):
+                master, name, parts = current
+                pins = {pin: connection_width(net) for pin, net in CONNECTION.findall("".join(parts))}
+                found[name] = (master, pins)
+                current = None
     return found
 
 
 def find_memories(top, partition, netlist, block):
-    """Hierarchical path below the top of every SRAM, by its number in MBIST_STATUS."""
+    """Hierarchical place below the top of every SRAM, by its number in MBIST_STATUS: (group, macro, pins)."""
     groups = module_instances(netlist, top, {partition})
     regions = module_instances(block, partition, {REGION_MACRO})
     banks = module_instances(netlist, top, {BANK_MACRO})
@@ -61,41 +101,75 @@ def find_memories(top, partition, netlist, block):
         group = re.fullmatch(r"u_group(\d+)", group_name)
         if not group:
             continue
-        for macro in regions:
+        for macro, (_, pins) in regions.items():
             region = re.search(r"u_region(\d+)\.", macro)
             if region:
                 number = 4 * int(group.group(1)) + int(region.group(1))
-                memories.setdefault(number, []).append((group_name, macro))
-    for macro in banks:
+                memories.setdefault(number, []).append((group_name, macro, pins))
+    for macro, (_, pins) in banks.items():
         bank = re.search(r"g_bank\[(\d+)\]\.", macro)
         if bank:
-            memories.setdefault(REGION_SRAMS + int(bank.group(1)), []).append((None, macro))
+            memories.setdefault(REGION_SRAMS + int(bank.group(1)), []).append((None, macro, pins))
     return groups, regions, banks, memories
 
 
 def read_scenarios(path):
+    """One scenario a line: name, kind, then SRAM:BIT=VALUE for each faulted memory."""
     scenarios = []
     with open(path) as listing:
         for number, line in enumerate(listing, 1):
             words = line.split("#")[0].split()
             if not words:
                 continue
-            if len(words) != 4:
-                raise ValueError(f"{path}:{number}: expected name, SRAM, bit and value")
-            name, sram, bit, value = words
-            if sram == "-":
-                if bit != "-" or value != "-":
-                    raise ValueError(f"{path}:{number}: a scenario without an SRAM forces nothing")
-                scenarios.append((name, None, None, None))
-                continue
-            sram, bit, value = int(sram), int(bit), int(value)
-            if not 0 <= bit < WORD_BITS or value not in (0, 1):
-                raise ValueError(f"{path}:{number}: bit {bit} or value {value} out of range")
-            scenarios.append((name, sram, bit, value))
-    names = [scenario[0] for scenario in scenarios]
+            place = f"{path}:{number}"
+            if len(words) < 2:
+                raise ValueError(f"{place}: expected a name and a kind")
+            name, kind, tokens = words[0], words[1], words[2:]
+            if not NAME.fullmatch(name):
+                raise ValueError(f"{place}: scenario name {name!r} is not a plain identifier")
+            if kind not in PINS:
+                raise ValueError(f"{place}: unknown kind {kind!r}, expected one of {', '.join(PINS)}")
+            if kind == "none" and tokens:
+                raise ValueError(f"{place}: a scenario of kind none forces nothing")
+            if kind != "none" and not tokens:
+                raise ValueError(f"{place}: a scenario of kind {kind} needs at least one SRAM:BIT=VALUE")
+            faults = []
+            for token in tokens:
+                match = FAULT.fullmatch(token)
+                if not match:
+                    raise ValueError(f"{place}: {token!r} is not SRAM:BIT=VALUE")
+                sram, bit, value = (int(field) for field in match.groups())
+                if not 0 <= sram < REGION_SRAMS + BANKS:
+                    raise ValueError(f"{place}: SRAM {sram} out of range, 0 to {REGION_SRAMS + BANKS - 1}")
+                if bit >= WORD_BITS:
+                    raise ValueError(f"{place}: bit {bit} out of range, 0 to {WORD_BITS - 1}")
+                if sram in (fault[0] for fault in faults):
+                    raise ValueError(f"{place}: SRAM {sram} is faulted twice")
+                faults.append((sram, bit, value))
+            scenarios.append(Scenario(name, kind, tuple(faults), place))
+    if not scenarios:
+        raise ValueError(f"{path}: no scenarios")
+    names = [scenario.name for scenario in scenarios]
     if len(set(names)) != len(names):
         raise ValueError(f"{path}: scenario names repeat")
     return scenarios
+
+
+def check_pins(scenario, memories):
+    """Problems with the pins a scenario forces, against each macro's connections in the netlist."""
+    problems = []
+    for sram, bit, _ in scenario.faults:
+        _, macro, pins = memories[sram][0]
+        for pin in PINS[scenario.kind]:
+            if pin not in pins:
+                problems.append(f"SRAM {sram} ({macro.lstrip(chr(92))}) has no pin {pin}")
+            elif bit >= pins[pin]:
+                problems.append(f"SRAM {sram} pin {pin} has {pins[pin]} bits, no bit {bit}")
+    return problems
+
+
+def place_name(group, macro):
+    return f"{group}/{macro.lstrip(chr(92))}" if group else macro.lstrip(chr(92))
 
 
 def pin_path(group, macro, pin, bit):
@@ -103,36 +177,57 @@ def pin_path(group, macro, pin, bit):
     return f"{scope}{macro} .{pin}[{bit}]"
 
 
-def write_fault(path, scenario, location, code_table, spec_cycles, tolerance, cycle_limit):
-    name, sram, bit, value = scenario
-    lines = [f"// Scenario {name}", ""]
-    if sram is None:
-        text = "no fault"
-        expected_fail = 0
-    else:
-        group, macro = location
-        where = f"{group}/{macro.lstrip(chr(92))}" if group else macro.lstrip(chr(92))
-        text = f"SRAM {sram} ({where}) A_DOUT[{bit}] and B_DOUT[{bit}] stuck at {value}"
-        expected_fail = 1 << sram
-    lines.append(f"localparam string SCENARIO = \"{name}\";")
+def pin_list(pins, bit=None):
+    names = [pin if bit is None else f"{pin}[{bit}]" for pin in pins]
+    return names[0] if len(names) == 1 else f"{', '.join(names[:-1])} and {names[-1]}"
+
+
+def describe(scenario, memories):
+    if not scenario.faults:
+        return "no fault"
+    pins = PINS[scenario.kind]
+    if len(scenario.faults) == 1:
+        sram, bit, value = scenario.faults[0]
+        group, macro, _ = memories[sram][0]
+        return f"SRAM {sram} ({place_name(group, macro)}) {pin_list(pins, bit)} stuck at {value}"
+    faults = " ".join(f"{sram}:{bit}={value}" for sram, bit, value in scenario.faults)
+    return f"{len(scenario.faults)} SRAMs with one bit of {pin_list(pins)} stuck, SRAM:BIT=VALUE {faults}"
+
+
+def expected_fail(scenario):
+    mask = 0
+    for sram, _, _ in scenario.faults:
+        mask |= 1 << sram
+    return mask
+
+
+def write_fault(path, scenario, memories, code_table, spec_cycles, tolerance, cycle_limit):
+    text = describe(scenario, memories)
+    clean = not scenario.faults
+    lines = [f"// Scenario {scenario.name}", ""]
+    lines.append(f"localparam string SCENARIO = \"{scenario.name}\";")
     lines.append(f"localparam string FAULT_TEXT = \"{text}\";")
     lines.append(f"localparam string CODE_TABLE = \"{code_table}\";")
-    lines.append(f"localparam bit EXPECTED_PASSED = 1'b{int(sram is None)};")
-    lines.append(f"localparam logic [19:0] EXPECTED_FAIL = 20'h{expected_fail:05x};")
-    lines.append(f"localparam bit CHECK_LENGTH = 1'b{int(sram is None)};")
+    lines.append(f"localparam bit EXPECTED_PASSED = 1'b{int(clean)};")
+    lines.append(f"localparam logic [19:0] EXPECTED_FAIL = 20'h{expected_fail(scenario):05x};")
+    lines.append(f"localparam bit CHECK_LENGTH = 1'b{int(clean)};")
     lines.append(f"localparam int SPEC_CYCLES = {spec_cycles};")
     lines.append(f"localparam int CYCLE_TOLERANCE = {tolerance};")
     lines.append(f"localparam int CYCLE_LIMIT = {cycle_limit};")
     lines.append("")
-    pins = [] if sram is None else [pin_path(*location, pin, bit) for pin in ("A_DOUT", "B_DOUT")]
+    forces = []
+    for sram, bit, value in scenario.faults:
+        group, macro, _ = memories[sram][0]
+        forces += [(pin_path(group, macro, pin, bit), value) for pin in PINS[scenario.kind]]
     lines.append("task automatic apply_fault();")
-    for pin in pins:
+    for pin, value in forces:
         lines.append(f"  force {pin} = 1'b{value};")
     lines.append("endtask")
     lines.append("")
     lines.append("function automatic bit fault_in_place();")
-    if pins:
-        lines.append(f"  return {' && '.join(f'{pin} === 1{chr(39)}b{value}' for pin in pins)};")
+    if forces:
+        held = [f"{pin} === 1'b{value}" for pin, value in forces]
+        lines.append(f"  return {(chr(10) + '    && ').join(held)};")
     else:
         lines.append("  return 1'b1;")
     lines.append("endfunction")
@@ -142,7 +237,7 @@ def write_fault(path, scenario, location, code_table, spec_cycles, tolerance, cy
 
 
 def run_scenario(scenario, args, files, work):
-    name = scenario[0]
+    name = scenario.name
     command = shlex.split(args.simulator) + ["-f", files, "--top", "bist_gates_tb", f"+incdir+{work}", *args.option]
     log_path = os.path.join(work, "sim.log")
     say(f"{name}: simulating, log {log_path}")
@@ -150,7 +245,8 @@ def run_scenario(scenario, args, files, work):
     bench_lines = []
     try:
         with open(log_path, "w") as log:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            # Run in the work folder, because the simulator looks for the include there before +incdir
+            process = subprocess.Popen(command, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             try:
                 for line in process.stdout:
                     log.write(line)
@@ -182,6 +278,12 @@ def run_scenario(scenario, args, files, work):
         problems.append(f"simulator exit {process.returncode}")
     if result is None:
         problems.append("no result line")
+    else:
+        _, done, passed, fail_bits, resume, _, _ = result
+        clean = not scenario.faults
+        expected = f"{expected_fail(scenario):05x}"
+        if (done, passed, fail_bits.lower(), resume) != ("1", str(int(clean)), expected, "yes"):
+            problems.append(f"expected done 1 passed {int(clean)} fail {expected} resume yes")
     if verdict != "PASS":
         errors = [text.split(" ERROR ", 1)[1] for text in bench_lines if " ERROR " in text]
         if errors:
@@ -192,7 +294,7 @@ def run_scenario(scenario, args, files, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run memory BIST through the TAP on the final netlists, with and without stuck-at faults.")
+    parser = argparse.ArgumentParser(description="Run memory BIST through the TAP on the final netlists, with and without stuck-at faults on SRAM pins.")
     parser.add_argument("--top", required=True, help="module of the top level")
     parser.add_argument("--partition", required=True, help="module of the hardened partition")
     parser.add_argument("--netlist", required=True, help="final netlist of the top")
@@ -224,41 +326,51 @@ def main():
     except ValueError as error:
         fail(str(error))
     if args.only:
-        unknown = set(args.only) - {scenario[0] for scenario in scenarios}
+        unknown = set(args.only) - {scenario.name for scenario in scenarios}
         if unknown:
             fail(f"no scenario {', '.join(sorted(unknown))}")
-        scenarios = [scenario for scenario in scenarios if scenario[0] in args.only]
+        scenarios = [scenario for scenario in scenarios if scenario.name in args.only]
 
     # Find every SRAM in the netlists
     groups, regions, banks, memories = find_memories(args.top, args.partition, args.netlist, args.block)
     say(f"{args.top}: {len(groups)} instances of {args.partition} ({', '.join(sorted(groups))}), {len(banks)} packet buffer macros")
     say(f"{args.partition}: {len(regions)} region FIFO macros ({', '.join(sorted(name.lstrip(chr(92)) for name in regions))})")
     for number in sorted(memories):
-        for group, macro in memories[number]:
-            say(f"SRAM {number}: {group + '/' if group else ''}{macro.lstrip(chr(92))}")
+        for group, macro, _ in memories[number]:
+            say(f"SRAM {number}: {place_name(group, macro)}")
     missing = [number for number in range(REGION_SRAMS + BANKS) if len(memories.get(number, [])) != 1]
     if missing:
-        fail(f"SRAMs {', '.join(map(str, missing))} are missing or found twice in the netlists")
-    for name, sram, _, _ in scenarios:
-        if sram is not None and sram not in memories:
-            fail(f"{name}: SRAM {sram} has no macro in the netlists")
+        listed = ", ".join(map(str, missing))
+        fail(f"SRAMs {listed} are missing or found twice in the netlists" if len(missing) > 1
+             else f"SRAM {listed} is missing or found twice in the netlists")
+
+    # Every forced pin and bit on its macro
+    problems = [f"{scenario.place}: {scenario.name}: {problem}"
+                for scenario in scenarios for problem in check_pins(scenario, memories)]
+    for problem in problems:
+        say(problem)
+    if problems:
+        fail(f"{len(problems)} forced pins are not on their macros in the netlists")
 
     # Bench, fault and file list of each scenario
     code_table = os.path.abspath(args.code_table)
     cycle_limit = 5 * args.spec_cycles // 2
     jobs = []
     for scenario in scenarios:
-        name, sram = scenario[0], scenario[1]
+        name = scenario.name
         work = os.path.abspath(os.path.join(args.out, name))
         os.makedirs(work, exist_ok=True)
-        location = memories[sram][0] if sram is not None else None
-        text = write_fault(os.path.join(work, "bist_gates_fault.svh"), scenario, location, code_table,
+        text = write_fault(os.path.join(work, "bist_gates_fault.svh"), scenario, memories, code_table,
                            args.spec_cycles, args.cycle_tolerance, cycle_limit)
         files = os.path.join(work, "files.f")
         with open(files, "w") as listing:
             for path in [*args.model, args.block, args.netlist, args.bench]:
                 listing.write(os.path.abspath(path) + "\n")
-        say(f"{name}: {text}, expecting {'passed' if sram is None else f'fail bit {sram} alone'}")
+        if scenario.faults:
+            expecting = f"done, not passed, fail bits {expected_fail(scenario):05x}"
+        else:
+            expecting = "passed"
+        say(f"{name}: {scenario.kind}, {text}, expecting {expecting}")
         jobs.append((scenario, files, work))
 
     # Simulate, up to four at once
@@ -284,7 +396,7 @@ def main():
     if failed:
         say(f"FAILED {len(failed)} of {len(outcomes)} scenarios: {', '.join(failed)}")
         return 1
-    say(f"PASSED {len(outcomes)} scenarios: BIST through the TAP finds every injected fault in its own fail bit, and data taking resumes")
+    say(f"PASSED {len(outcomes)} scenarios: BIST through the TAP finds every injected fault in its own memory's fail bit, and data taking resumes")
     return 0
 
 
