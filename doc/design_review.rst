@@ -224,6 +224,141 @@ built and judged at placement and global routing, and at sign-off's slack, elect
 The review also noted that its brief gave the region FIFO's clock to DOUT (5.25 ns) for the packet buffer's
 macro. The specification's 6.56 ns is the figure that the plan and the constraints use.
 
+Mutant survivors
+----------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
+Release 1.0 met the bars with the default draw, and left the survivors below without a better test. The bench was
+then strengthened, and the mutants were run again at both levels with the default draw and with ``--seed 2``
+(Runs, Mutant survivors). The partition's draw mutates only ``u_group0``. Each survivor of either draw, before or
+after, is listed with the test that now catches it, or with the reason why no port can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Level, draw, number
+     - Mutant
+     - What it changes
+     - Answer
+   * - partition, default, 4
+     - rtl/memory_bist.sv:122, ``has_read && has_write && !second_op`` inverted
+     - The group engines never read, so BIST passes on any memory
+     - ``test=bist``, a stuck read bit in all 20 SRAMs: fail bits F0000 instead of FFFFF
+   * - partition, default, 90
+     - rtl/memory_bist.sv:155, ``check_valid[1:0] != '0`` inverted in ``request_enable``
+     - The macros' BIST enable falls two cycles early after the last BIST read and then stays high until start
+       drops
+     - No port can show it. The last read is taken by the macro at the edge before the enable falls, and the
+       engine drives no access while the enable differs. The functional ports are idle then, because BIST
+       overwrites the FIFOs and the interface specification (section Memory BIST) requires a core reset before
+       data taking, which clears the enable. The macro pins were logged with and without the mutant: the
+       accesses the macro performed were identical, and so was every output of all 12 runs.
+   * - partition, default, 12
+     - rtl/region_unit.sv:187, ``u_region3.claimed[6]`` stuck at 1
+     - Ready drops for a cycle after a frame end taken at a fill of 191 words
+     - ``test=fill``: ready checked in every cycle against the specification's list ("region 3 not ready at
+       192 words")
+   * - partition, default, 17; seed 2, 100
+     - rtl/region_fifo.sv:146, ``load`` stuck at 1 in the queue load
+     - Writes the FIFO's output queue slot ``queue_count - head_pop`` when nothing is loaded
+     - No port can show it. That slot is the first empty slot after the cycle, and it is written again before it
+       holds a word. The group arbiter uses ``head_word`` only while ``head_valid`` is high, and loads its output
+       register only on a grant.
+   * - partition, default, 104
+     - rtl/region_window.sv:157, ``~hold`` stuck at 1 in ``append``
+     - Appends while the window is held
+     - No port can show it. Hold needs a full window whose head is a blocked end marker, so nothing is removed,
+       every entry is used and the append finds no free slot.
+   * - top, default, 1; partition, seed 2, 92; top, seed 2, 4 and 14
+     - ``reading`` in rtl/region_fifo.sv:87, ``staged_valid`` in rtl/region_fifo.sv:33, ``active`` in
+       rtl/memory_bist.sv:107 and ``parity_error`` in rtl/timing_decoder.sv:46 never reset
+     - Each register keeps its value through a reset until the first clock edge
+     - No port can show it under the specified resets. In reset each register loads zero at the first clock
+       edge, because every register that feeds it is reset (``read``, ``write_valid``, the engine's ``issuing``
+       and ``check_valid``, the registered command). The interface specification (section Resets) requires each
+       reset to last at least 150 ns with its clocks running, which holds at least 19 edges of ``clk_core``, and
+       the engine's clock gate is open while ``active`` is high.
+   * - top, default, 8
+     - rtl/encoder_8b10b.sv:81, ``!six_disparity`` stuck at 1 in ``alternate``, lane 0
+     - The alternate code D.x.A7 for D.17.7, D.18.7 and D.20.7 after positive disparity
+     - No port can show it on lane 0, which carries packet bits 31 to 24. The frame builder sends there only
+       0x00 to 0x7F, 0x80, 0xA0, 0xC0, 0xE0 or K28.5, never 0xF1, 0xF2 or 0xF4. The same fault on lanes 1 to 3
+       is caught by ``test=registers``, whose new links case sends every data byte at both running disparities
+       on both links and fails when one is missing.
+   * - top, default, 15
+     - rtl/reset_synchronizer.sv:13, ``u_bridge.u_reg_reset.stage1`` stuck at 1
+     - The register port's ``u_reg_reset`` releases one ``clk_reg`` edge early
+     - No port can show it. That synchronizer resets only ``ack_observed``, the acknowledge synchronizer and
+       ``reg_rdata``. The request and ``reg_ack`` are held by the handshake reset, which has its own two stages,
+       and the core's acknowledge is low about 31 ns into any reset of 75 ns or more, so the early release
+       samples only zeros. ``test=resets`` now checks the register port's first sampling edge after the release,
+       as the interface specification states it, and fails on a stage removed from the handshake reset.
+   * - top, default, 92; partition, seed 2, 111
+     - rtl/memory_bist.sv:103, ``address_last`` stuck at 1; rtl/memory_bist.sv:127, the descending elements'
+       start address inverted
+     - Each March element ends after one address
+     - ``test=bist``: fail bits 0000F on fault-free memories (92); stuck cell and stuck address bit read as
+       passed (111)
+   * - partition, seed 2, 30
+     - rtl/memory_bist.sv:213, ``mismatch[0]`` stuck at 0
+     - An engine never fails its first memory
+     - ``test=bist``: fail bits FEEEE instead of FFFFF
+   * - partition, seed 2, 4, 15 and 29
+     - The disabled region's ``behind`` flag, ``realign_load`` and ``window_empty`` in rtl/region_unit.sv and
+       rtl/rdo_pkg.sv:90
+     - A disabled region 64 frames behind does not realign, or realigns early
+     - ``test=enables``, now with regions of group 0 falling behind: STALE_WORDS and LATE_WORDS counted exactly
+   * - partition, seed 2, 5
+     - rtl/region_fifo.sv:63, ``level[8]`` stuck at 1 in ``room_end``
+     - A region-end word after an empty window passes through the window, one cycle later
+     - ``test=latency``, each region's region-end word alone: "region 0: 12 cycles, expected 11"
+   * - partition, seed 2, 8; top, seed 2, 18
+     - rtl/reset_synchronizer.sv:25, the partition's test bypass input stuck at 0
+     - In test mode the partition stays in reset
+     - ``test=resets``, capture mode: ready at the first ``clk_core`` edge after the release, and traffic
+   * - partition, seed 2, 11 and 25; top, seed 2, 27
+     - rtl/region_window.sv:88 and 68, the lowest address block's guard; rtl/region_window.sv:258, the ninth
+       entry's equal compare
+     - A hit at 0x0000 to 0x0007 merges across the wrap; a hit with only address bit 7 set is taken as in the
+       lowest block; a hit equal to the ninth entry's base opens a cluster
+     - ``test=window``, every corner in every region: wrap, every block boundary, every window position
+   * - partition, seed 2, 20 and 94; top, seed 2, 90
+     - rtl/region_unit.sv:158 and 189-192, ``accept_end`` in ``owed`` and ``room_after_end``
+     - Ready wrong near a full FIFO, or after every frame end
+     - ``test=fill`` ("region 0 not ready at 158 words") and ``test=window`` (no lost intake cycle in frames 1
+       and 2)
+   * - partition, seed 2, 23
+     - rtl/region_unit.sv:74, ``hit_disabled`` loaded during hold
+     - The port register's disabled flag changes while the update stage holds
+     - No port can show it. It matters only if the port register holds a frame end during a hold, and ready
+       prevents that: taking a transfer behind the held one needs at most 254 words claimed, and a blocked end
+       marker needs 256 a cycle later, which one cluster write cannot reach. A probe in a private copy found the
+       port register never valid in 1,972 cycles of hold over 14 regions in all runs.
+   * - top, seed 2, 11
+     - rtl/orbit_table.sv:60, entry 6's bit 23 stuck at 0
+     - Bit 23 of a recorded orbit
+     - Not caught, a long counter. The orbit count reaches bit 23 only after 8,388,608 heartbeats, over 64 ms of
+       ``clk_core``, far beyond the bench's 40 s of simulation. The lower bits of the table are checked in every
+       header.
+   * - top, seed 2, 17
+     - rtl/clock_gate.sv:10, the BIST engine's clock gate test pin inverted
+     - The packet buffer's engine is clocked always in functional mode, and gated in test mode
+     - No port can show it. While the gate's enable is low (engine idle, start equal to done), every register of
+       the engine loads its own value: no launch, no issue, ``check_valid`` empty, done held.
+   * - top, seed 2, 26
+     - rtl/region_window.sv:151, ``~hold`` stuck at 1 in ``end_taken``
+     - Clears the frame's duplicate count while its frame end waits in a held window, so the region-end word
+       shows no duplicates
+     - Not caught, a listed weakness. ``test=fill`` holds a frame end in the window in 14 regions, but only
+       for frames without duplicates: a duplicate hit is one more transfer, and the frame end then comes after
+       the region has dropped ready for the full FIFO, so the hold never forms. Seven layouts of the fill frames
+       were tried.
+   * - top, seed 2, 108
+     - rtl/jtag_tap.sv:107, the Capture-IR arm never taken
+     - The instruction register shifts out the last instruction in place of 0001
+     - Every instruction load now checks the captured 0001 (``test=tap``)
+
 Limits of the testbench
 -----------------------
 

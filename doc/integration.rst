@@ -176,12 +176,12 @@ Memory BIST
 3. Poll MBIST_STATUS (1001) until bit 0 (done) is set, after about 10,300 ``clk_core`` cycles. Bit 1 is set when all 20 SRAMs passed, and bits 21 to 2 name the SRAMs that failed: SRAMs 0 to 15 are the region FIFOs in region order, 16 to 19 the packet buffer's banks.
 4. Shift a 0 into MBIST_CTRL, clear CONTROL bit 0 and apply a core reset before taking data again, because BIST overwrites every FIFO and the packet buffer.
 
-``make check-bist-gates`` runs this procedure on the final netlists without delays: BIST passes on fault-free memories in 10,290 cycles from the start request to the first poll that reads done, and with one read data bit of a region FIFO in ``u_group0``, one in ``u_group2`` or packet buffer bank 0 stuck at 0 or at 1 it ends done, not passed, with exactly that memory's fail bit, and data taking resumes after a core reset (Runs, Memory BIST and TAP on the final netlists).
+``make check-bist-gates`` runs this procedure on the final netlists without delays: BIST passes on fault-free memories in 10,290 cycles from the start request to the first poll that reads done, and with one read data bit of a region FIFO in ``u_group0``, one in ``u_group2`` or packet buffer bank 0 stuck at 0 or at 1, with a read data bit stuck in all 20 memories at once, or with one BIST address pin stuck in a region FIFO of ``u_group3`` or in bank 2, it ends done, not passed, with exactly the faulty memories' fail bits, and data taking resumes after a core reset (Runs, Memory BIST and TAP on the final netlists). The top-level testbench runs the same procedure on the RTL with stuck read bits, stuck cells and stuck address bits in its SRAM models (run ``test=bist``), where done comes between 10,221 and 10,265 cycles after the start request.
 
 Known limits
 ------------
 
 * The top's own utilization is 52.6%, against the specification's 60%, because the strip must carry the wires to the packet buffer's pins in a band over them. The block stays within the specification's die area (listed open in the sign-off pending list).
 * The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
-* The BIST check runs without delays and injects only stuck read data bits in three of the 20 memories; address, coupling and write-path faults and faults in the BIST engines were not injected.
+* The BIST check runs without delays and injects stuck read data bits (in all 20 memories) and stuck address pins (in two); coupling and write-path faults and faults in the BIST engines were not injected.
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).

@@ -1,6 +1,27 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 strengthens the verification of release 1.0 and changes nothing else: the RTL (frozen at commit
+53e7f8f), the constraints, the layout flow, the layouts and every sign-off figure are those of release 1.0.
+
+Changes against 1.0:
+
+* Testbench. SRAM models that inject stuck read bits, stuck cells and stuck address bits, and two new runs:
+  ``test=bist`` (BIST on the RTL, its length and its result with faults in every memory) and ``test=fill`` (every
+  region's FIFO filled to its last word, with ready checked in every cycle). Every clustering corner now runs in
+  every region, disabled regions of every group fall behind and realign, each region's region-end latency is
+  checked alone, the links must carry every data byte at both running disparities, and the first sampling edge
+  after each reset is checked, in functional and in capture mode. Each mutant survivor of the default draw and of
+  a second draw is answered in the design review (section Mutant survivors).
+* Checks. ``make check-bist-gates`` also injects a stuck read bit in all 20 memories at once and stuck address pins
+  in a region FIFO and a packet buffer bank.
+* Documents. The interface specification states the first sampling edge after each reset; the specification's
+  latency budget gives 10 cycles for the groups whose streams have one pipeline stage. The partition's
+  utilization of 64.9% against the specification's 62% is listed open in the sign-off pending list.
+
 Release 1.0
 -----------
 

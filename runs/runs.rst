@@ -358,6 +358,46 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,124 / 392,685
      - Release 1.0, section Release runs
+   * - Mutants with the default draw and --seed 2, release 1.0 bench
+     - both
+     - mutants: default passes; seed 2 fails at both levels (20 and 23 of 30)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Mutant survivors
+   * - Mutants with the default draw and --seed 2, strengthened bench
+     - both
+     - mutants: default passes; seed 2 passes at the partition, top 25 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Mutant survivors
+   * - Memory BIST with faults in every memory and stuck address pins
+     - montilla_rdo
+     - gate-level, 10 scenarios pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Memory BIST and TAP on the final netlists
+   * - Full sign-off with the strengthened bench, recorded, and make checks
+     - both
+     - SIGNOFF PASS at both levels (29 and 30 passed), own checks pass
+     - +0.423 / +0.284
+     - 0
+     - +0.082 / +0.093
+     - 
+     - 0
+     - 435,124 / 392,685
+     - Mutant survivors
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
