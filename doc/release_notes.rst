@@ -22,6 +22,13 @@ Changes against 1.0:
   latency budget gives 10 cycles for the groups whose streams have one pipeline stage. The partition's
   utilization of 64.9% against the specification's 62% is listed open in the sign-off pending list.
 
+Both levels passed ``signoff run --release`` from a clean checkout of commit d116e70, after ``make signoff`` had
+rebuilt every result there with final layouts identical to release 1.0's and the same figures, and every own check
+had passed (Runs, Release 1.0.1). The mutant check passes its bars with the default draw at both levels. With a
+second draw the top catches 25 of 30, one under the bar: two survivors have no catching test and are listed in the
+design review as weaknesses (bit 23 of the orbit table, and the duplicate count of a frame end that waits in a
+held window).
+
 Release 1.0
 -----------
 

@@ -76,3 +76,7 @@ on both netlists, and every recorded figure equal to release 1.0's (setup +0.423
    PASS  gatesim      24 of 24 items passed, 175 s
    PASS  mutants      2 of 2 items passed, 362 s
    SIGNOFF PASS montilla_rdo: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The ``--seed 2`` draw was repeated at both levels in the clean checkout of commit d116e70 after the release runs
+(Runs, Release 1.0.1): the same survivors, partition 23, 92 and 100 (29 of 30 and 18 of 20), top 4, 11, 14, 17 and
+26 (25 of 30 and 20 of 20).

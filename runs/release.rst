@@ -1,3 +1,48 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 was built and judged from a clean checkout of commit d116e70 with an empty build folder. It
+differs from release 1.0 in the testbench, the BIST check on the final netlists, the documents and the records
+(Runs, Mutant survivors). The later commits change documents and records only.
+
+Rebuild and full sign-off
+-------------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
+then the project's own checks, in 29 min 37 s. The final DEFs of both levels are identical to the working tree's,
+and so to release 1.0's, and the record check compared every figure with runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   bist_gates: every_sram_data: PASS cycles 10290 done 1 passed 0 fail fffff resume yes, 50 checks, 0 errors, 2 s
+   bist_gates: sram13_address_low: PASS cycles 10290 done 1 passed 0 fail 02000 resume yes, 50 checks, 0 errors, 3 s
+   bist_gates: sram18_address_high: PASS cycles 10290 done 1 passed 0 fail 40000 resume yes, 50 checks, 0 errors, 2 s
+
+Every own check passed with the release's figures, the ten BIST scenarios among them, and the hand-off's
+manifest names commit d116e70 with a clean tree.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
+(output ``build/release/LEVEL``), from 00:48 to 01:03:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 396 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 504 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+59 checks passed over the two levels and 9 had nothing to judge; none failed. The mutant survivors of the default
+draw are those the design review answers (partition 17, 90, 104; top 1, 8, 15). Every figure equals release
+1.0's and the README's: setup +0.423 and +0.284 ns, hold +0.082 and +0.093 ns, die areas 1,279,535 and
+7,051,500 um2, power 28.32 and 143.58 mW, 23,042 and 14,672 cells after synthesis. The sign-off pending list
+holds the two rows of the project's own, the top's and the partition's utilization, which no check of the
+sign-off command judges.
+
 Release 1.0
 ===========
 

@@ -398,6 +398,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,124 / 392,685
      - Mutant survivors
+   * - make signoff from a clean checkout of commit d116e70, then --release
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes
+     - +0.423 / +0.284
+     - 0
+     - +0.082 / +0.093
+     - 
+     - 0
+     - 435,124 / 392,685
+     - Release 1.0.1
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
