@@ -345,7 +345,7 @@ after, is listed with the test that now catches it, or with the reason why no po
      - rtl/clock_gate.sv:10, the BIST engine's clock gate test pin inverted
      - The packet buffer's engine is clocked always in functional mode, and gated in test mode
      - No port can show it. While the gate's enable is low (engine idle, start equal to done), every register of
-       the engine loads its own value: no launch, no issue, ``check_valid`` empty, done held.
+       the engine loads its own value: no launch, nothing issued, ``check_valid`` empty, done held.
    * - top, seed 2, 26
      - rtl/region_window.sv:151, ``~hold`` stuck at 1 in ``end_taken``
      - Clears the frame's duplicate count while its frame end waits in a held window, so the region-end word
