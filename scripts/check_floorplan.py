@@ -244,7 +244,17 @@ def check_partition(checks, design, library, targets, flow):
     checks.item("other ports on bottom", not wrong, f"{len(others) - len(wrong)} of {len(others)} (first off {wrong[:1]})")
 
 
-def check_top(checks, design, library, targets, supply):
+def bottom_pin_names(component, library):
+    """Signal pins on the bottom edge of a macro in R0, such as the partition's stream and control pins."""
+    master = library.macros[component.master]
+    names = [name for name, (use, shapes) in master.pins.items()
+             if use not in ("POWER", "GROUND") and shapes and min(box[1] for _, box in shapes) < 0.01]
+    if not names:
+        raise LayoutReadError(f"{component.master} has no signal pin on its bottom edge")
+    return names
+
+
+def check_top(checks, design, library, targets, supply, flow):
     blocks = sorted((component for component in design.components.values()
                      if component.master == targets["partition"]), key=lambda component: component.x)
     checks.item("partitions", len(blocks) == targets["partitions"], f"{len(blocks)} of {targets['partitions']}")
@@ -274,22 +284,32 @@ def check_top(checks, design, library, targets, supply):
                 + (f" (first off {misplaced[0]})" if misplaced else ""))
 
     srams = sram_components(design, library, targets["sram"], targets["srams"], checks)
-    checks.item("packet buffer pins up", all(sram.orient == "FS" for sram in srams),
-                ", ".join(f"{sram.name} {sram.orient}" for sram in srams))
     streams = []
     for block in blocks:
         xs = [instance_pin_centre(block, library, pin)[1] for name in ("grp_valid", "grp_credit")
               for pin in [name]] + [instance_pin_centre(block, library, f"grp_word[{bit}]")[1] for bit in range(34)]
         streams.append((min(xs), max(xs)))
     stream_x = [(low + high) / 2 for low, high in streams]
-    pairs = {0: [], 2: []}
-    for sram in srams:
-        box = macro_box(sram, library)
-        for first in pairs:
-            if streams[first][1] <= box[0] and box[2] <= streams[first + 1][0]:
-                pairs[first].append(sram.name)
-    checks.item("packet buffer pairs", all(len(names) == 2 for names in pairs.values()),
-                f"clear of the group streams, between streams 0 and 1: {len(pairs[0])}, between 2 and 3: {len(pairs[2])}")
+
+    # The banks stand at the strip's ends, one on each side of each outer partition's stream: the outer bank on the
+    # bottom row with its pins up, the inner one at the strip's top with its pins down, clear of every bottom pin
+    # of the partition above the gap
+    by_x = sorted(srams, key=lambda sram: macro_box(sram, library)[0])
+    boxes_x = [macro_box(sram, library) for sram in by_x]
+    if len(by_x) != 4:
+        raise LayoutReadError(f"the top has {len(by_x)} packet buffer banks, planned 4")
+    wanted = ["FS", "N", "N", "FS"]
+    checks.item("packet buffer orientation", [sram.orient for sram in by_x] == wanted,
+                ", ".join(f"{sram.name} {sram.orient}" for sram in by_x) + f", planned {' '.join(wanted)} left to right")
+    bottom_pins = [[instance_pin_centre(block, library, pin)[1] for pin in bottom_pin_names(block, library)]
+                   for block in (blocks[0], blocks[-1])]
+    placed = (boxes_x[0][2] <= streams[0][0] and max(bottom_pins[0]) <= boxes_x[1][0]
+              and boxes_x[2][2] <= min(bottom_pins[1]) and streams[-1][1] <= boxes_x[3][0]
+              and boxes_x[1][2] <= streams[1][0] and streams[2][1] <= boxes_x[2][0])
+    checks.item("packet buffer at the strip's ends", placed,
+                "banks at x " + ", ".join(f"{box[0]:.2f}-{box[2]:.2f}" for box in boxes_x)
+                + f"; streams at {', '.join(f'{low:.0f}-{high:.0f}' for low, high in streams)}")
+    check_keepouts(checks, design, library, srams, flow)
 
     link_ports = [port for name in targets["link_ports"] for port in bus(design, name)]
     link_left = min(pin_centre(design.pins[port])[1] for port in link_ports)
@@ -363,7 +383,7 @@ def main():
         check_utilization(checks, design, library, args.level, targets)
         supply = check_layers(checks, design, library, limits, args.flow.parent / "lib")
         if args.level == "montilla_rdo":
-            check_top(checks, design, library, targets, supply)
+            check_top(checks, design, library, targets, supply, args.flow)
         else:
             check_partition(checks, design, library, targets, args.flow)
         check_scan(checks, design, library, targets["scan_chains"])

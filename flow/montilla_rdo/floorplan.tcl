@@ -20,20 +20,21 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# Set the strip under the partitions from the bottom up, in microns: the packet buffer on the bottom row with its
-# pins up, a keep-out on the pin side, a band of rows over the pins and the keep-out under the partitions. The band
-# holds the DOUT registers and carries every wire to the banks' pins, since the banks block Metal1 to Metal4. At
-# placement the global routes overflowed by 13,200 tracks with 4 rows in the band, 3,300 with 8, 430 with 12 and
-# 37 with 14.
+# Set the strip from the bottom up, in microns: a row for the pins, the packet buffer, a keep-out on the pins' side,
+# a band of rows along the pins and a keep-out under the partitions. The outer banks stand on the bottom row with
+# their pins up, and the inner banks at the top with their pins down, so each bank's band lies on the side of its
+# pins (the arrangement below). A band holds the bank's DOUT registers and carries every wire to its pins, since the
+# banks block Metal1 to Metal4. Detailed routing closed with bands of 7 and 8 rows, and left 6,500, 3,100 and 2,600
+# violations with 4, 5 and 6 rows (Runs, Area recovery). The specification's 60% of the top's own area would allow
+# about 4 rows; the figure is printed beside the strip. The die must stay within the specification's area.
 set site_width 0.48
 set row_height 3.78
 set partition_gap 20.0
 set stream_clearance 10.0
 set pin_keepout 10.0
 set edge_keepout 5.0
-set pin_band_rows 14
+set pin_band_rows 7
 
-# The stack sets the strip. The area figure is printed beside it: 60% of the top's own cells and banks.
 set utilization 0.60
 set cell_growth 1.48
 lassign [cell_and_macro_area] cell_area macro_area
@@ -41,18 +42,24 @@ set bank_area [expr {4 * $bank_width * $bank_height}]
 set die_width [expr {4 * $partition_width + 3 * $partition_gap}]
 set channel_area [expr {3 * $partition_gap * $partition_height}]
 set margin_y $row_height
-set pin_band_bottom [snap_up [expr {$margin_y + $bank_height + $pin_keepout}] $row_height]
-set stack [snap_up [expr {$pin_band_bottom + $pin_band_rows * $row_height + $edge_keepout}] $row_height]
 set needed [expr {(($cell_area * $cell_growth + $bank_area) / $utilization - $channel_area) / $die_width}]
-set strip $stack
+set pin_band_bottom [snap_up [expr {$margin_y + $bank_height + $pin_keepout}] $row_height]
+set strip [snap_up [expr {$pin_band_bottom + $pin_band_rows * $row_height + $edge_keepout}] $row_height]
 
 # Keep a band of two rows above the partitions for the region port buffers, and room above its top rail for the
 # region ports and the vias that feed the rail
 set band [expr {2 * $row_height}]
 set margin_top 2.0
+set die_area_limit 7070000.0
+set widest [expr {$die_area_limit / $die_width - $partition_height - $band - $margin_top}]
+if {$strip > $widest} {
+  error [format "the strip of %.2f um leaves the die over the specification's area (at most %.2f um)" $strip $widest]
+}
+
 set die_height [expr {$partition_height + $strip + $band + $margin_top}]
-puts [format "floorplan: cells %.0f um2, banks %.0f um2, strip %.2f um (area at %.0f%% %.2f), band %.2f um,\
-  die %.2f x %.2f um" $cell_area $bank_area $strip [expr {100 * $utilization}] $needed $band $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, banks %.0f um2, strip %.2f um (area at %.0f%% %.2f), %d rows over the\
+  banks' pins, band %.2f um, die %.2f x %.2f um" $cell_area $bank_area $strip [expr {100 * $utilization}] $needed \
+  $pin_band_rows $band $die_width $die_height]
 
 # Rows run from the bottom margin to the band, so that the channels between the partitions have rows too
 set margin_x [expr {6 * $site_width}]
@@ -86,26 +93,62 @@ foreach partition $partitions {
   lappend stream_spans [list [expr {[$first xMin] / double($dbu)}] [expr {[$last xMax] / double($dbu)}]]
 }
 
-# Place the packet buffer as two pairs on the bottom row, one between the first two group streams and one between
-# the last two, mirrored so that their pins face up to the DOUT registers. Each pair spreads over the whole span
-# between its streams, so that the wires to both banks come down between them as well as at the pair's ends.
-foreach {first second} {0 1 2 3} {
-  set left_x [snap_up [expr {[lindex $stream_spans $first 1] + $stream_clearance + $edge_keepout}] $site_width]
-  set right_x [snap_down [expr {[lindex $stream_spans $second 0] - $stream_clearance - $edge_keepout - $bank_width}] \
-    $site_width]
-  place_fixed [lindex $banks $first] $left_x $margin_y MX
-  place_fixed [lindex $banks $second] $right_x $margin_y MX
-
-  # Keep the gap between the two banks free of cells, as a channel for the wires that come down to their pins
-  odb::dbBlockage_create [ord::get_db_block] [expr {round(($left_x + $bank_width) * $dbu)}] [expr {round($margin_y * $dbu)}] \
-    [expr {round($right_x * $dbu)}] [expr {round(($margin_y + $bank_height) * $dbu)}]
-  puts [format "floorplan: banks %d and %d at x %.2f and %.2f um, %.2f um apart" $first $second $left_x $right_x \
-    [expr {$right_x - $left_x - $bank_width}]]
+# Find the span of every pin on each partition's bottom edge, from open_frame to scan_out
+set pin_spans {}
+foreach partition $partitions {
+  set bottom [[$partition getBBox] yMin]
+  set left ""
+  set right ""
+  foreach iterm [$partition getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMin] == $bottom} {
+      set left [expr {$left eq "" ? [$box xMin] : min($left, [$box xMin])}]
+      set right [expr {$right eq "" ? [$box xMax] : max($right, [$box xMax])}]
+    }
+  }
+  lappend pin_spans [list [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
 }
+
+# Place the packet buffer's banks at the ends of the strip, two on each side of the outer partitions' bottom pins,
+# which come down between them. The middle of the strip, between the inner banks, is left to the logic at the strip's
+# full height, and the inner partitions' streams enter it directly. Each bank faces its pins away from the other
+# bank's pins, so that no bank's wires run along another bank's pins:
+# - the outer bank of each end stands on the bottom row, mirrored, with its pins up under its band of rows;
+# - the inner bank stands at the top of the strip with its pins down, over a band of rows of its own at the bottom.
+# The wires to the outer bank then cross over the inner bank on Metal5, level with the outer bank's band, and come
+# down in the gap under the partition's pins, and the inner bank's wires reach its pins along the bottom rows. The
+# outer bank needs only the stream clear above it, since its band lies between; the inner bank, directly under the
+# partition, clears every pin of the partition's bottom edge.
+set core [[ord::get_db_block] getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set inner_y [expr {$strip - $edge_keepout - $bank_height}]
+set clearance [expr {$stream_clearance + $edge_keepout}]
+lassign $banks bank0 bank1 bank2 bank3
+set places [list \
+  $bank0 [snap_down [expr {[lindex $stream_spans 0 0] - $clearance - $bank_width}] $site_width] $margin_y MX \
+  $bank1 [snap_up [expr {[lindex $pin_spans 0 1] + $clearance}] $site_width] $inner_y R0 \
+  $bank2 [snap_down [expr {[lindex $pin_spans 3 0] - $clearance - $bank_width}] $site_width] $inner_y R0 \
+  $bank3 [snap_up [expr {[lindex $stream_spans 3 1] + $clearance}] $site_width] $margin_y MX]
+foreach {bank x y orient} $places {
+  if {$x < $core_left || $x + $bank_width > $core_right} {
+    error "bank [$bank getName] does not fit between the die's edge and the partition's pins"
+  }
+  place_fixed $bank $x $y $orient
+}
+puts [format "floorplan: banks at x %.2f, %.2f, %.2f and %.2f um; the inner banks at y %.2f um with their pins down" \
+  [lindex $places 1] [lindex $places 5] [lindex $places 9] [lindex $places 13] $inner_y]
 
 # Keep cells off the banks, wider on the pin side, and take the rows from under the partitions and banks
 foreach bank $banks {
-  macro_keepout $bank $edge_keepout $edge_keepout $edge_keepout $pin_keepout
+  if {[$bank getOrient] eq "MX"} {
+    macro_keepout $bank $edge_keepout $edge_keepout $edge_keepout $pin_keepout
+  } else {
+    macro_keepout $bank $edge_keepout $pin_keepout $edge_keepout $edge_keepout
+  }
 }
 set block [ord::get_db_block]
 set band_y [expr {round(($die_height - $margin_top - $row_height) * $dbu)}]
@@ -113,6 +156,17 @@ set band_rows [lmap row [$block getRows] {expr {[lindex [$row getOrigin] 1] == $
 set band_site [[lindex $band_rows 0] getSite]
 set band_orient [[lindex $band_rows 0] getOrient]
 cut_rows -halo_width_x $edge_keepout -halo_width_y $edge_keepout
+
+# Take the rows out of the margins between the outer banks and the die's edges, which keep no cells and no supply
+# strap: they are channels for the wires that come round the banks' outer ends to their pins
+set outer_left [[lindex $banks 0] getBBox]
+set outer_right [[lindex $banks 3] getBBox]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [$outer_left yMax] + round($pin_keepout * $dbu) && ([$box xMax] <= [$outer_left xMin] || [$box xMin] >= [$outer_right xMax])} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # Lay the band's upper row again over the whole width, since the cut takes every row between a partition and the
 # die's edge. Its lower row stays cut, so that no rail of the top touches a partition.

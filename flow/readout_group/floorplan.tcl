@@ -27,16 +27,16 @@ set pin_keepout 10.0
 set edge_keepout 5.0
 
 # Size the core from the measured area. Scan, repair, the clock tree and hold buffers made the routed cells 1.23
-# times the synthesized ones at the RTL freeze. The core is sized for 65% of that routed content, above the
-# specification's 62%, because the top's strip needs the height that the packet buffer's pins take to route, and
-# the block must stay within the specification's die area.
-set utilization 0.65
+# times the synthesized ones at the RTL freeze. The core is sized to the nearest row for 62.8% of that routed
+# content, above the specification's 62%: the block's die area leaves 297 rows to a partition and the top's strip
+# together, and the strip needs 71 of them for the wires to the packet buffer (Floorplan, Strip).
+set utilization 0.628
 set cell_growth 1.23
 lassign [cell_and_macro_area] cell_area sram_area
 set core_width [snap_up [expr {2 * $sram_width + $sram_gap + 2 * $side_margin}] $site_width]
 set needed_height [expr {($cell_area * $cell_growth + $sram_area) / $utilization / $core_width}]
 set stack_height [expr {$bottom_band + 2 * $sram_height + $channel + 2 * $edge_keepout + 2 * $pin_keepout}]
-set core_height [snap_up [expr {max($needed_height, $stack_height + 20 * $row_height)}] $row_height]
+set core_height [expr {$row_height * round(max($needed_height, $stack_height + 20 * $row_height) / $row_height)}]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" $cell_area $sram_area $core_width $core_height]
 
 # Leave a row above and below the core and a few sites at its sides for the pins
