@@ -224,7 +224,7 @@ proc bus_ports {name} {
 
 # Move each register that a macro output drives alone, through repair buffers if placement added them, to
 # that pin, just outside the keep-out on the pin side. Detailed placement then legalizes them where they stand.
-proc pull_registers_to_macro_pins {macros keepout} {
+proc pull_registers_to_macro_pins {macros keepout {depth_limit 6}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set gap [expr {round($keepout * [$block getDbUnitsPerMicron])}]
@@ -240,7 +240,7 @@ proc pull_registers_to_macro_pins {macros keepout} {
       set pin [$iterm getBBox]
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set net [$iterm getNet]
-      for {set depth 0} {$depth < 6} {incr depth} {
+      for {set depth 0} {$depth < $depth_limit} {incr depth} {
         set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
         if {[llength $loads] != 1} {
           break

@@ -11,20 +11,23 @@ report_fast_hold eco_before
 
 # Give each SRAM its clock lead over its output registers again on the extracted wires. Routing moved the
 # macros' clock pins later than the tree's estimate, by 0.9 ns at the top's outer banks, which took the lead of
-# 0.3 ns below zero there.
+# 0.3 ns below zero there. The lead is 0.4 ns here: with the banks at the strip's ends, the read data's wire to
+# the DOUT registers in the band limited sign-off setup to +0.180 ns at a lead of 0.33 ns, and the addresses and
+# data into the banks have nanoseconds to spare.
 set before [cell_snapshot]
 set srams [macro_instances RM_IHPSG13_*]
 report_macro_clock_lead $srams
 global_route -start_incremental
-lead_macro_clocks $srams 0.3 sg13g2_buf_2
+lead_macro_clocks $srams 0.4 sg13g2_buf_2
 report_macro_clock_lead $srams
 
 # Repair slews and loads, setup and then hold on the extracted wires. The setup margin covers what the flow's
 # extraction still reads ahead of sign-off's, which scales capacitance by 1.12 at the slow corner: 0.07 ns on the
-# top's worst path.
+# top's worst path. It is 0.3 ns, so that the packet buffer BIST's compare paths, whose check bit reaches the
+# compare gates at all four banks, keep the margin that release 1.0.1 had.
 set_max_transition 0.6 [current_design]
 repair_design
-repair_timing -setup -setup_margin 0.1 -skip_size_down -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,77 @@ if {[llength $synthesis_buffers]} {
   remove_buffers {*}$synthesis_buffers
 }
 
+# Give a net that reaches many pins of every bank, the packet buffer BIST's write data (one bit on 256 data pins), a
+# tree along the banks before placement: a buffer for every 16 pins in the band beside them, fed by one buffer for
+# each bank at the end of its band that faces the middle of the strip. Tied pins get tie cells of their own later.
+# Left to repair, the net became a chain of 35 buffers along the bands out to the first bank, with hold delay on its
+# trunk, and missed sign-off setup by 0.033 ns.
+proc tree_bank_fanout {banks pin_keepout group_size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set gap [expr {round($pin_keepout * $dbu)}]
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set counts [dict create]
+  foreach bank $banks {
+    foreach iterm [$bank getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict incr counts [[$iterm getNet] getName]
+      }
+    }
+  }
+  set placed {}
+  dict for {net_name count} $counts {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$count < [llength $banks] * $group_size || $driver eq "NULL"
+        || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffers 0
+    foreach bank $banks {
+      set box [$bank getBBox]
+      # The band's second row, since the first holds the DOUT registers at their pins
+      set y [expr {[$bank getOrient] in {R0 MY} ? [$box yMin] - $gap - 2 * $row_height : [$box yMax] + $gap + $row_height}]
+      set loads {}
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm getInst] eq $bank} {
+          lappend loads [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] $iterm]
+        }
+      }
+      set loads [lsort -integer -index 0 $loads]
+      set group_inputs {}
+      for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+        set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+        set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+        set buffer [insert_buffer -load_pins [lmap load $group {sta::db_to_sta_pin [lindex $load 1]}] \
+          -buffer_cell sg13g2_buf_4 -buffer_name bank_fanout -net_name bank_fanout \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+        lappend group_inputs [get_pins [get_full_name $buffer]/A]
+        lappend placed [get_full_name $buffer]
+        incr buffers
+      }
+      set x [expr {abs([$box xMin] - $middle) < abs([$box xMax] - $middle) ? [$box xMin] : [$box xMax]}]
+      set buffer [insert_buffer -load_pins $group_inputs -buffer_cell sg13g2_buf_8 -buffer_name bank_feed \
+        -net_name bank_feed -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      lappend placed [get_full_name $buffer]
+      incr buffers
+    }
+    puts "bank fanout tree: $net_name, $count bank pins, $buffers buffers"
+  }
+  # Hold the tree where it was laid through global placement, and keep repair from taking it apart
+  set places {}
+  foreach name $placed {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lappend places $inst $x $y
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells $name]
+  }
+  return $places
+}
+set pin_keepout 10.0
+set bank_tree [tree_bank_fanout [macro_instances RM_IHPSG13_2P_512x32*] $pin_keepout 16]
+
 # Hold the core reset's test bypass and the registers behind it at the bottom of the strip's middle, midway
 # between the outer partitions, whose reset pins must be reached within half a period
 set block [ord::get_db_block]
@@ -153,11 +224,13 @@ set_dont_touch $reset_buffer
 
 global_placement -incremental -timing_driven -density $density
 lay_cells $group_places PLACED
+lay_cells $bank_tree PLACED
 
 # Put each SRAM output register at its pin, since clock to DOUT leaves no time for wire, just outside the
 # floorplan's keep-out on the pin side
-set pin_keepout 10.0
-pull_registers_to_macro_pins [macro_instances RM_IHPSG13_*] $pin_keepout
+# Follow up to 40 buffers: timed placement had strung chains of up to 6 inverter pairs from three of the first
+# bank's outputs to registers that it had put 1.5 mm away, by the read multiplexer
+pull_registers_to_macro_pins [macro_instances RM_IHPSG13_*] $pin_keepout 40
 
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
