@@ -23,11 +23,12 @@ source /opt/signoff/sdc.tcl
 # Region ports, matrix side. In shift every port gets half the period.
 set outside [at_mean_arrival clk_core]
 
-# Outputs launched by the top's own registers hold 0.4 ns past the mean arrival, tighter than the specification's
+# Outputs launched by the top's own registers hold 0.5 ns past the mean arrival, tighter than the specification's
 # 0.0. The mean here is over the top's registers, and the partitions' registers arrive later: flat timing at the
 # slow corner put the whole block's mean 0.37 ns after the top's, and the link words then missed hold by 0.066 ns.
-# The region outputs come from the partitions' own registers and keep 0.0.
-set own_register_lead -0.4
+# With 0.4 ns, the layout with the packet buffer at the strip's ends missed flat hold on the link words by 0.008 ns
+# at the fast corner. The region outputs come from the partitions' own registers and keep 0.0.
+set own_register_lead -0.5
 set region_budget [expr {$shift ? 0.5 * $core_period : 2.7}]
 set region_inputs [get_ports {region_addr[*] region_valid[*] region_frame_end[*]}]
 set_input_delay {*}$outside -max $region_budget $region_inputs
