@@ -224,6 +224,46 @@ built and judged at placement and global routing, and at sign-off's slack, elect
 The review also noted that its brief gave the region FIFO's clock to DOUT (5.25 ns) for the packet buffer's
 macro. The specification's 6.56 ns is the figure that the plan and the constraints use.
 
+Outline review of release 1.0.1
+-------------------------------
+
+Release 1.0.1 was reviewed for its outline against the specification's utilization. Each finding, with what was
+done and the runs that answer it (Runs, Area recovery):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The top's own utilization is 52.6% against 60%. The layouts tried at 60% had varied only the band's
+       height, the strip's ends held no cells, and the wires to the outer banks and the outer streams ran over a
+       millimetre along the band.
+     - serious
+     - Three attempts of different cause were judged at placement and, where they promised, through routing:
+       more routing resource (TopMetal1 for signals), less wire demand (the BIST pins taken off, as a
+       diagnostic) and another arrangement (banks at the strip's ends, the inner ones turned). The arrangement
+       took the overflow at placement on the 60% strip from 65,636 tracks to 609 and is built; detailed routing
+       closes with bands of 7 rows, so the strip is 71 rows and the top's own area is 57.8%, still open.
+       TopMetal1 for signals breaks the specification's limit on the top's signal layers and gained 15%; the
+       BIST diagnostic did not close 4 rows, so no RTL change was made.
+     - Runs, Area recovery; ``make utilization``; signoff/pending
+   * - R3-2
+     - The partition is packed to 64.9% against 62% only to keep the block within its die area.
+     - serious
+     - The partition takes the rows that the strip of 71 rows leaves: 226 rows, 63.0%, still open.
+     - ``make utilization``; sign-off's goals check of ``die_area_um2``; signoff/pending
+   * - R3-3
+     - Power: the clock tree and registers draw most of a partition's power, only the BIST engines are
+       clock-gated, and the block draws 135.6 mW idle against 143.6 mW at peak.
+     - later
+     - Not addressed in release 1.1.
+     - 
+
 Mutant survivors
 ----------------
 

@@ -28,7 +28,7 @@ From the top edge down, the partition has these bands, measured from die edge to
      - Height (um)
      - Content
    * - Region band
-     - 399.79
+     - 426.25
      - The 76 region pins and the four region units, each under its own pins
    * - Upper SRAM pair
      - 136.97
@@ -48,23 +48,28 @@ at each side need 1,525.66 um, which rounds up to a core of 3,179 sites (1,525.9
 region-unit outputs reach the channel between the two upper SRAMs, and the margins carry them round the outer
 edges. With 2.88 um at each side for the pins, the die is 1,531.68 um wide.
 
-The height follows from the measured area. Synthesis at the RTL freeze gives 23,042 cells of 353,041 um2 (the
-floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four SRAMs of 385,067 um2. Scan
-flops, placement repair, the clock tree and hold buffers made the routed cells 1.23 times the synthesized area
-at the RTL freeze (432,958 um2). The core is sized for 65% of that routed content, above the specification's
-62%, because the top's strip needs more height than 60% would give it (section Strip), and the block must stay
-within the specification's die area of 7,070,000 um2::
+The height follows from the measured area and from the block's die area. Synthesis at the RTL freeze gives 23,042
+cells of 353,041 um2 (the floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four
+SRAMs of 385,067 um2. Scan flops, placement repair, the clock tree and hold buffers made the routed cells 1.23
+times the synthesized area at the RTL freeze (432,958 um2). At the specification's 62% the core would be::
 
-   (353,041 um2 x 1.23 + 385,067 um2) / 0.65 / 1,525.92 um = 826.0 um
+   (353,041 um2 x 1.23 + 385,067 um2) / 0.62 / 1,525.92 um = 866.0 um, or 229 rows
 
-This rounds up to 219 rows (827.82 um), and with a row above and below for the pins the die is 835.38 um tall
-and 1,279,535 um2, under the specification's 1,340,000 um2. The routed partition reaches 64.9%
-(``make utilization`` on the final DEF).
+The block's die area of at most 7,070,000 um2 over its width of 6,186.72 um leaves 1,142.77 um of height, of which
+the partition's two pin rows, the top's band above the partitions and its margin take 17.12 um; the rest holds
+297 rows for a partition and the top's strip together. The strip needs 71 rows for the wires to the packet
+buffer's pins (section Strip), so the partition gets 226 rows, and the core is sized for 62.8% to the nearest row::
+
+   (353,041 um2 x 1.23 + 385,067 um2) / 0.628 / 1,525.92 um = 855.0 um, or 226 rows (854.28 um)
+
+With a row above and below for the pins the die is 861.84 um tall and 1,320,063 um2, under the specification's
+1,340,000 um2. The routed partition reaches 63.0% (``make utilization`` on the final DEF of commit 570d38c),
+a point above the specification's 62%; signoff/pending lists it.
 
 Each SRAM's keep-out is 10 um on its pin side and 5 um on the others, as placement blockages, and the rows are
-cut 5 um round every SRAM. At placement the global router finds one overflowing gcell edge. The tightest place,
-at the inner end of the lower left SRAM, asks 114% of what detailed routing can fill, and 0.6% of the die is
-above 100%, so the keep-outs were left as they are. A region FIFO reads out in 5.25 ns at the slow corner, so each
+cut 5 um round every SRAM. At placement the global router finds no overflowing gcell edge. The tightest place,
+between the upper SRAMs, asks 112% of what detailed routing can fill, and 0.3% of the die is above 100%, so the
+keep-outs were left as they are. A region FIFO reads out in 5.25 ns at the slow corner, so each
 DOUT register is moved to its pin after global placement and legalized there.
 
 Pins
@@ -128,25 +133,70 @@ Strip
 ~~~~~
 
 The strip follows the data. Each group stream leaves its partition in the middle of the partition's bottom
-edge, within 42 um of its centre line, at about x = 766, 2,318, 3,869 and 5,421 um. The frame builder merges the
-four streams and writes the packet buffer, and the link encoders read it out through the link ports in the middle
-of the bottom edge. The packet buffer's four 512x32 macros (685.49 x 219.77 um, every signal pin on one long
-edge, on Metal2) stand as two pairs, one between the streams of ``u_group0`` and ``u_group1`` and one between
-those of ``u_group2`` and ``u_group3``. Each pair spreads over the whole span between its two streams, 15 um clear
-of their pins, so that its two macros stand 66.19 um apart. The wires to both macros of a pair can then come
-down between them as well as at the pair's ends, and the gap is kept free of cells as a channel for them. The
-strip keeps three areas free of macros: 823 um at the left end, 1,666 um in the middle and 823 um at the right
-end.
+edge, within 42 um of its centre line, at about x = 766, 2,318, 3,869 and 5,421 um, with the partition's other
+bottom pins beside it (687.74 to 846.14 um from the partition's left edge). The frame builder merges the four
+streams and writes the packet buffer, and the link encoders read it out through the link ports in the middle of
+the bottom edge. The packet buffer's four 512x32 macros (685.49 x 219.77 um) have every signal pin on one long
+edge, on Metal2, 208 signal nets a macro besides the tied pins, and they block Metal1 to Metal4. Every wire to a
+macro pin therefore runs along a band of rows on the macro's pin side, and the height of that band sets the strip.
 
-The macros stand on the strip's bottom row, mirrored (MX) so that their pins face up, towards the partitions.
-Over the pins lies a band of rows that holds the DOUT registers and carries every wire to the macros' pins,
-since the macros block Metal1 to Metal4. The strip is the height of the macros plus this band:
+Arrangement
+^^^^^^^^^^^
+
+The banks stand at the strip's ends, two on each side of the outer partitions' streams, which come down between
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 40
+
+   * - Bank
+     - x (um)
+     - Orientation
+     - Place
+   * - ``g_bank[0]``
+     - 23.04 to 708.53
+     - MX, pins up
+     - Left end, on the bottom row, left of ``u_group0``'s stream (15 um clear)
+   * - ``g_bank[1]``
+     - 861.60 to 1,547.09
+     - R0, pins down
+     - At the strip's top, right of every bottom pin of ``u_group0`` (15 um clear)
+   * - ``g_bank[2]``
+     - 4,642.08 to 5,327.57
+     - R0, pins down
+     - At the strip's top, left of every bottom pin of ``u_group3``
+   * - ``g_bank[3]``
+     - 5,478.24 to 6,163.73
+     - MX, pins up
+     - Right end, on the bottom row, right of ``u_group3``'s stream
+
+The middle of the strip, 3,085 um between the inner banks, holds the logic at the strip's full height, and the
+streams of ``u_group1`` and ``u_group2`` enter it directly. The reasons, each from a run (Runs, Area recovery):
+
+- With the banks in pairs between the streams, as in release 1.0.1, the middle was 1,666 um wide. On a strip of
+  60% it had room for less than the top's logic, so the placer spread logic into the bands over the pairs and
+  into the strip's empty ends, and global routing at placement overflowed by 65,636 tracks. With the banks at
+  the ends the same strip overflowed by 609.
+- Each bank's band lies on the side of its pins away from its neighbour's: the outer bank's along the
+  partitions, the inner bank's along the die's bottom edge. A wire to the outer bank or from the outer partition
+  can then cross over the inner bank on Metal5, level with the outer bank's band, and come down in the gap under
+  the partition's pins, instead of running along the inner bank's pins; the routed top shows Metal5 over the
+  inner banks. With every bank's pins up (the inner banks on the bottom row too) global routing at placement
+  overflowed by 800 tracks, against 609 with the inner banks turned.
+- The outer bank needs only the stream clear above it, since its band lies between it and the partition. The
+  inner bank stands 5 um under the partition, so it clears every bottom pin of the partition.
+- The margins between the outer banks and the die's edges (about 20 um) hold no rows: they are channels for the
+  wires that come round the banks' outer ends to their pins.
+
+Height
+^^^^^^
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20
 
-   * - Part of the strip, from the bottom
+   * - Part of the strip, outer banks, from the bottom
      - Height (um)
    * - Row for the pins
      - 3.78
@@ -154,21 +204,28 @@ since the macros block Metal1 to Metal4. The strip is the height of the macros p
      - 219.77
    * - Keep-out on the pin side, to the next row boundary
      - 10.81
-   * - Band of 14 rows over the pins
-     - 52.92
+   * - Band of 7 rows over the pins
+     - 26.46
    * - Keep-out under the partitions, to the row boundary
      - 7.56
-   * - Total, 78 rows
-     - 294.84
+   * - Total, 71 rows
+     - 268.38
 
-The band's height was set at placement, by the global routes over the pairs. Each macro has 208 signal nets at
-its pins besides the tied ones: the read and BIST data out of its DOUT registers, and the write word, addresses,
-enables and BIST requests in. About 300 nets cross the middle of each macro in the band. With four rows the
-routes overflowed by 13,200 tracks, and with 8, 12 and 14 rows by 3,300, 434 and 37. With the register ports
-moved to the middle (below), 10, 12 and 14 rows gave 495, 124 and 4, and the final placement 17 (Runs, Closing
-both levels on the specification's outline, section Strip). At 60% of the top's own area the strip could have been only about 258 um tall, so the top's own
-utilization is reported as measured, and the partition is sized denser (section Readout group) to keep the die
-within the specification's area: 6,186.72 x 1,139.78 um, 7,051,500 um2.
+The inner banks stand 5 um under the partitions, from 43.61 to 263.38 um, over a keep-out of 10 um and a band of
+rows from the strip's bottom edge.
+
+The band's height was set by detailed routing, since global routing at placement cannot see the rows that a
+band of pins needs. With bands of 4, 5 and 6 rows detailed routing left 7,447, 3,108 and 2,589 violations, nearly
+all in the inner banks' bands, through which repair buffers drew the wires that pass the inner bank; with 7 rows
+it closed (Runs, Area recovery). Taking every BIST pin of the banks off its net, as a diagnostic, did not close
+4 rows, so no packet buffer with fewer BIST wires was built. Opening TopMetal1 to the top's signals would break
+the specification's limit that keeps the top's signals on Metal1 to Metal5, and at placement it gained 15%.
+
+The specification's 60% of the top's own area, with the top's cells grown 1.48 times from synthesis as they grew
+at release 1.0.1, would allow a strip of 261.01 um (the floorplan stage prints the figure), 69 rows; with the
+partition at 62% (229 rows) the die area allows 68. The strip of 71 rows gives the top's own area 57.8%
+(``make utilization`` on the final DEF of commit 570d38c), and the partition gets the other 226 rows (section
+Readout group). Both figures are open in signoff/pending. The die is 6,186.72 x 1,139.78 um, 7,051,500 um2.
 
 Cells go where the data goes:
 
@@ -178,15 +235,15 @@ Cells go where the data goes:
 
    * - Area
      - Content
-   * - Middle, between the pairs
+   * - Middle, between the inner banks
      - Frame builder with its four group buffers, packet buffer control and bank multiplexer, link encoders,
        registers, register port bridge, TAP, BIST sequencer and the packet buffer's BIST engine, timing command
        decoder, core reset synchronizer, and the link, register, TAP and test ports
-   * - Left and right ends
-     - The streams of ``u_group0`` and ``u_group3`` where they enter the strip
-   * - Band over each pair
-     - DOUT registers at their pins, and the wires along the pair: the streams of ``u_group0`` and ``u_group3``,
-       each macro's write word, addresses, BIST requests and its read and BIST data
+   * - Gap under each outer partition
+     - The streams of ``u_group0`` and ``u_group3`` where they enter the strip, and their first stage
+   * - Band of each bank
+     - DOUT registers at their pins, a tie cell at each tied pin, the BIST write data's buffers (one for every
+       16 pins, and one feed buffer at the end of the band that faces the middle), and the wires to the pins
 
 The frame builder's grant path runs from every group buffer's head through the round-robin choice to the pop of
 every head. Left to itself the placer put each group buffer where its stream enters the strip, so that the path
@@ -195,8 +252,8 @@ therefore lays the four group buffers side by side at the frame builder's own lo
 timed placement and then lets them be legalized. The stream pipelines, two stages for ``u_group0`` and
 ``u_group3`` and one for the inner groups, cover the distance from the partitions instead.
 
-The register port, TAP and test ports stand left of the link ports, also between the pairs. At the left end of
-the edge, where they stood before, the registers' status and counter wires to the frame builder crowded the band
+The register port, TAP and test ports stand left of the link ports, also in the middle. At the left end of
+the edge, where they stood before release 1.0, the registers' status and counter wires to the frame builder crowded the band
 over the first pair (2,251 overflowing tracks at placement against 4 with the ports in the middle).
 
 Region band
@@ -265,7 +322,7 @@ across the partitions, where the partitions' own TopMetal1 leaves the top only T
        34.2 um apart; a 3 um VSS and VDD pair on the sites of each channel, over the full height
    * - TopMetal2
      - 20 um, 10 um apart
-     - Eight straps across the strip, VDD and VSS in turn from 25 um up, the lowest VDD strap broken for the
+     - Seven straps across the strip, VDD and VSS in turn from 25 um up, the lowest VDD strap broken for the
        ``VSS`` pin columns
    * - TopMetal2
      - 20 um, over every partition supply strap
@@ -281,8 +338,8 @@ three of its SRAM columns. The riser of the nearest VDD strap, or over the chann
 left edge, a TopMetal1 strap of its own), is widened across to it, and the VSS riser beside it is narrowed to
 keep 5 um away while it still covers its own strap.
 
-The current at peak power, over the workload's central-collision burst, is 143.6 mW / 1.2 V = 119.7 mA on each
-supply: 23.6 mA in each partition and 25.2 mA in the top's own cells and the packet buffer. Each pin carries about 23.9 mA. The top's budget is 1.0% of 1.2 V, 12 mV on
+The current at peak power, over the workload's central-collision burst, is 142.9 mW / 1.2 V = 119.1 mA on each
+supply: 23.4 mA in each partition and 25.4 mA in the top's own cells and the packet buffer. Each pin carries about 23.8 mA. The top's budget is 1.0% of 1.2 V, 12 mV on
 each supply, its share of the 2% that the two levels together may drop at 1.25 times peak power. The widths
 follow from the drop along each part of the path:
 
@@ -298,22 +355,23 @@ follow from the drop along each part of the path:
      - 0.054 ohm
      - 21.8
      - 1.2
-   * - Strip straps of one net (4 x 20 um) across half a fifth, 619 um, with the current drawn evenly
-     - 0.18 mohm/um
+   * - Strip straps of ``VSS`` (3 x 20 um; ``VDD`` has 4) across half a fifth, 619 um, with the current drawn
+       evenly
+     - 0.24 mohm/um
      - 10.9
-     - 0.6
-   * - TopMetal1 strap, 10 um, up to 290 um from the lowest strip strap to the risers
-     - 0.61 ohm
+     - 0.8
+   * - TopMetal1 strap, 10 um, up to 265 um from the lowest strip strap to the risers
+     - 0.56 ohm
      - 1.2
      - 0.7
-   * - Riser across a partition, 20 x 835 um, with the current drawn evenly
-     - 0.60 ohm
+   * - Riser across a partition, 20 x 862 um, with the current drawn evenly
+     - 0.62 ohm
      - 1.0
      - 0.3
    * - Sum
      -
      -
-     - 2.8
+     - 3.0
 
 The rest of the budget is left to the rails between the vias that feed them, which are at most 34 um from a
 stack of their net. Without the risers the partitions' 3 um straps alone (6.3 ohm from end to end) would drop
@@ -328,15 +386,16 @@ strap holds 50 TopVia2 cuts.
 
 The finishing stage analyzes the grid's static drop on both supplies, fed at the block pins, with each
 partition at 26 mW and the top's cells at the default switching activity, and prints it beside the timing
-report (0.31% on VDD and 0.47% on VSS for the final layout). Over the workload's peak burst the sign-off command
-measures 0.23% at the top and 0.054% in the partition, and at 1.25 times that current the worst Metal1 rail
-reaches 26.8% of its LEF limit at the top and 13.3% in the partition (``make checks``). ``make check`` measures
+report (0.37% on VDD and 0.44% on VSS for the final layout of commit 570d38c). Over the workload's peak burst the
+sign-off command measures 0.23% at the top and 0.045% in the partition, and at 1.25 times that current the worst
+Metal1 rail reaches 28.3% of its LEF limit at the top, in the band under the inner bank ``g_bank[1]``, and 15.4% in
+the partition (``make checks``). ``make check`` measures
 the TopMetal2 spacing in the placed DEF.
 
 Checks
 ------
 
 ``make check`` reads each level's placed DEF and holds it to this floorplan: utilization, SRAM keep-outs and
-orientations, pin sides and order, partition row and gaps, packet buffer pairs, supply pins, routing layers
+orientations, pin sides and order, partition row and gaps, the packet buffer's banks at the strip's ends, supply pins, routing layers
 against the locked limits, TopMetal2 spacing at the top, and the stitched scan chains (four in the partition,
 20 at the top). It fails when it can't read a file or find an object that it needs.

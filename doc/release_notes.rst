@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 recovers area on the specification's outline. The RTL (frozen at commit 53e7f8f), the testbench, the
+specification's limits and the ports are those of release 1.0.1; the floorplan of both levels, the top's layout
+flow and one of the top's constraints changed.
+
+Changes against 1.0.1:
+
+* Strip. The packet buffer's four banks stand at the strip's ends, one on each side of each outer partition's
+  stream: the outer banks on the bottom row with their pins up, the inner banks at the strip's top with their pins
+  down over a band of their own. The logic fills the middle, 3,085 um wide, at the strip's full height. The strip is
+  71 rows (268.38 um) instead of 78 (294.84 um), with bands of 7 rows along the banks' pins instead of 14
+  (Montilla-RDO floorplan, section Strip).
+* Partition. 226 rows instead of 219: 1,531.68 x 861.84 um (1,320,063 um2) instead of 835.38 um tall. Its width and
+  the places of its pins along both edges are unchanged.
+* Utilization. The partition at 63.0% instead of 64.9%, and the top's own area at 57.8% instead of 52.6%: the
+  partition's still above the specification's 62% and the top's below its 60%, both listed open in the sign-off
+  pending list. The block's outline, 6,186.72 x 1,139.78 um, is unchanged.
+* Top flow. The packet buffer BIST's write data, one bit on 256 bank pins, gets a buffer tree along the banks; the
+  DOUT registers are pulled to their pins through chains of up to 40 cells; the ECO stage gives the banks a clock
+  lead of 0.4 ns and repairs setup to a margin of 0.3 ns.
+* Constraints. The link words hold 0.5 ns past the top's mean clock arrival instead of 0.4 ns, which keeps flat hold
+  across the hierarchy positive with the new clock tree.
+* Checks. The floorplan check holds the new arrangement of the banks.
+
+Figures against release 1.0.1 (full sign-off of both levels, recorded; ``make checks``; Runs, Area recovery):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 partition / top
+     - 1.1 partition / top
+   * - Sign-off verdict
+     - SIGNOFF PASS / SIGNOFF PASS
+     - SIGNOFF PASS / SIGNOFF PASS
+   * - Setup at slow
+     - +0.423 / +0.284 ns
+     - +1.114 / +0.527 ns
+   * - Hold
+     - +0.082 / +0.093 ns
+     - +0.075 / +0.054 ns
+   * - Flat timing, setup and hold
+     - +0.284 and +0.082 ns
+     - +0.526 and +0.088 ns
+   * - Die area
+     - 1,279,535 / 7,051,500 um2
+     - 1,320,063 / 7,051,500 um2
+   * - Utilization, routed
+     - 64.9% / 52.6% of its own area
+     - 63.0% / 57.8% of its own area
+   * - Power at peak
+     - 28.3 / 143.6 mW
+     - 28.1 / 142.9 mW
+   * - Static IR drop at peak
+     - 0.054% / 0.230%
+     - 0.045% / 0.228%
+   * - IR drop at 1.25 times peak, summed, VDD and VSS
+     - 0.325% and 0.339%
+     - 0.317% and 0.332%
+   * - Current density at 1.25 times peak, worst
+     - 13.3% / 26.8%
+     - 15.4% / 28.3%
+
+The lower hold margins and the higher current density at the top have their reasons in Runs, Area recovery, section
+Full sign-off and the own checks. Three attempts of different cause at the specification's 60% and 62% were made
+and recorded there: TopMetal1 for the top's signals, which the specification's routing limit does not allow; fewer
+BIST wires, which as a diagnostic did not close a band of 4 rows; and the new arrangement, which is built. Runs,
+Release 1.1, records the release run from a clean checkout.
+
 Release 1.0.1
 -------------
 

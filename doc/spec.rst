@@ -144,17 +144,17 @@ The specification's outline, in its locked limits, holds each level's die area t
      - Standard cells, synthesis
      - Utilization, routed
    * - ``readout_group``
-     - 1,531.68 x 835.38
-     - 1,279,535
+     - 1,531.68 x 861.84
+     - 1,320,063
      - 23,042
-     - 64.9%
+     - 63.0%
    * - ``montilla_rdo``
      - 6,186.72 x 1,139.78
      - 7,051,500
      - 14,672 of its own
-     - 52.6% of its own area, 87.2% with the partitions
+     - 57.8% of its own area
 
-The top's strip must be as tall as the packet buffer's 220 um macros and the band of rows over their pins, which carries every wire to them (Montilla-RDO floorplan, section Strip). That is 294.84 um where 60% of the top's own area would give about 258 um, so the top's own figure is reported as measured, and the partition is sized for 65% instead of 62% to keep the block within its die area. The die areas and the utilization with the partitions are the sign-off command's; the top's own figure is the project's count (``make utilization``) on the same routed DEF. Runs, Closing both levels on the specification's outline, gives the runs.
+The top's strip must be as tall as the packet buffer's 220 um macros, a keep-out and a band of rows along their pins, which carries every wire to them (Montilla-RDO floorplan, section Strip). Detailed routing closes with bands of 7 rows, a strip of 71 rows (268.38 um), where 60% of the top's own area with the partition at 62% would leave 68 rows. The partition takes the 226 rows that the die area leaves beside that strip and is sized for 62.8%. Both utilization figures are reported as measured and are open in the sign-off pending list. The die areas are the sign-off command's; the utilization figures are the project's count (``make utilization``) on the routed DEFs of commit 570d38c. Runs, Area recovery, gives the runs.
 
 Units and pipelines
 -------------------

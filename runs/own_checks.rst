@@ -159,3 +159,15 @@ The memory BIST check now also forces a stuck read-data bit in all 20 memories a
      - both address scenarios fail: passed is 1, fail bits 00000 where 02000 and 40000 were expected
    * - Script copy that expects fail bits 7FFFF from every_sram_data
      - the bench and the script both fail: fail bits fffff, expected 7ffff
+
+Floorplan check for the strip's new arrangement
+-----------------------------------------------
+
+With the packet buffer's banks moved to the strip's ends (Area recovery), the top's floorplan check (``make
+check``, ``scripts/check_floorplan.py``) holds the new arrangement in place of the pairs between the streams: the
+banks' orientations from left to right (MX, R0, R0, MX), the outer banks clear of the outer streams and the inner
+banks clear of every bottom pin of the outer partitions and of the inner streams, and each bank's keep-outs, wider
+on its pin side. On the placed DEF of commit 76f7404 it passed (27 items). It was first seen to fail on a bad
+input, release 1.0.1's placed DEF from the clean build of commit d116e70, with its own partition abstract: the
+orientation item failed (FS FS FS FS against FS N N FS) and the arrangement item failed (the banks between the
+streams at x 823.20 to 5,363.57 um); 25 items passed, 2 failed.

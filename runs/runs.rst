@@ -408,9 +408,120 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,124 / 392,685
      - Release 1.0.1
+   * - Release 1.0.1's arrangement on a strip of 60% (68 rows, band of 4 rows), partition at 62% (229 rows)
+     - montilla_rdo
+     - placement
+     - 
+     - 
+     - 
+     - 65,636 tracks
+     - 
+     - 374,942
+     - Area recovery
+   * - A: TopMetal1 opened to the top's signals, same outline
+     - montilla_rdo
+     - placement
+     - -0.721
+     - -2.70
+     - 
+     - 55,660 tracks
+     - 
+     - 386,286
+     - Area recovery
+   * - B, diagnostic: the banks' 360 BIST pins taken off their nets, same outline
+     - montilla_rdo
+     - placement
+     - -0.317
+     - -0.38
+     - 
+     - 71,832 tracks
+     - 
+     - 389,169
+     - Area recovery
+   * - C1: banks at the strip's ends, all pins up, same outline
+     - montilla_rdo
+     - global route of the routing stage, stopped
+     - +0.213
+     - 0
+     - 
+     - 800 tracks at placement, 11,146 at routing
+     - 
+     - 367,596
+     - Area recovery
+   * - C2: the inner banks at the strip's top with their pins down, same outline
+     - montilla_rdo
+     - global route of the routing stage, stopped
+     - -0.322
+     - -3.47
+     - 
+     - 609 tracks at placement, 12,386 at routing
+     - 
+     - 373,046
+     - Area recovery
+   * - C2 routed on through the overflow, bands of 4, 5 and 6 rows
+     - montilla_rdo
+     - detailed route, not closed
+     - 
+     - 
+     - 
+     - 
+     - 7,447, 3,108, 2,589
+     - 
+     - Area recovery
+   * - C2 with bands of 7 rows (strip 268.38 um)
+     - montilla_rdo
+     - detailed route
+     - +0.083
+     - 0
+     - +0.085
+     - 
+     - 0
+     - 399,315
+     - Area recovery
+   * - Outline of 71 and 226 rows, commit 76f7404, sign-off timing
+     - both
+     - GDS
+     - +1.114 / -0.033
+     - 
+     - +0.075 / +0.059
+     - 
+     - 0
+     - 435,532 / 395,360
+     - Area recovery
+   * - BIST write data tree, DOUT registers pulled through chains, clock lead 0.4 ns (commit ba5f7c6), sign-off timing
+     - montilla_rdo
+     - GDS
+     - +0.443
+     - 0
+     - +0.066
+     - 
+     - 0
+     - 397,564
+     - Area recovery
+   * - Full sign-off of the layouts of commit ba5f7c6, recorded, and make checks
+     - both
+     - SIGNOFF PASS at both levels; flat hold at fast -0.008 ns on the link words
+     - +1.114 / +0.443
+     - 0
+     - +0.075 / +0.066
+     - 
+     - 0
+     - 435,532 / 397,564
+     - Area recovery
+   * - Link words held 0.5 ns past the mean arrival (commit 570d38c): full sign-off, recorded, and make checks
+     - both
+     - SIGNOFF PASS at both levels (29 and 30 passed), own checks pass
+     - +1.114 / +0.527
+     - 0
+     - +0.075 / +0.054
+     - 
+     - 0
+     - 435,532 / 397,250
+     - Area recovery
+
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
 which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
 is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off on
-the specification's outline.
+the specification's outline, at release 1.1 (commit 570d38c).
