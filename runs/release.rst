@@ -1,3 +1,50 @@
+Release 1.1
+===========
+
+Release 1.1 was built and judged from a clean checkout of commit 4df179e with an empty build folder. It differs
+from release 1.0.1 in the floorplan of both levels, the top's layout flow, one of the top's constraints, the
+floorplan check, the documents and the records (Runs, Area recovery). The later commits change records only.
+
+Rebuild and full sign-off
+-------------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
+then the project's own checks, in 28 min 15 s. The final DEFs of both levels are identical to the working tree's,
+and the record check compared every figure with runs/signoff.csv (20 of 20 at the top):
+
+.. code-block:: text
+
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   flat_timing: mode func corner fast_1p32V_m40C setup 2.888 top 3.013 hold 0.088 top 0.054 PASS
+   ir_drop: PASSED: VDD 0.3166%, VSS 0.3318% of the supply summed over 2 levels at 1.25x, limit 2%
+   bist_gates: PASSED 10 scenarios: BIST through the TAP finds every injected fault in its own memory's fail bit, and data taking resumes
+
+Every own check passed with the release's figures, and the hand-off's manifest names commit 4df179e with a clean
+tree.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
+(output ``build/release/LEVEL``), from 04:14 to 04:27:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 269 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 437 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+59 checks passed over the two levels and 9 had nothing to judge; none failed. The mutant survivors of the default
+draw are those the design review answers (partition 17, 90, 104; top 1, 8, 15). Every figure equals the README's:
+setup +1.114 and +0.527 ns, hold +0.075 and +0.054 ns, die areas 1,320,063 and 7,051,500 um2, power 28.1 and
+142.9 mW, 23,042 and 14,672 cells after synthesis. The sign-off pending list holds the two rows of the project's
+own, the top's utilization (57.8%) and the partition's (63.0%), which no check of the sign-off command judges.
+
+A dry run of the continuous integration (``.ci/run`` with no HOME) on another clean clone of commit 4df179e, at the
+same time, passed: 16 passed, 0 failed, in 15 min 32 s.
+
 Release 1.0.1
 =============
 

@@ -518,6 +518,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,532 / 397,250
      - Area recovery
+   * - make signoff from a clean checkout of commit 4df179e, then --release
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes
+     - +1.114 / +0.527
+     - 0
+     - +0.075 / +0.054
+     - 
+     - 0
+     - 435,532 / 397,250
+     - Release 1.1
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
