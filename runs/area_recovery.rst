@@ -143,13 +143,23 @@ on that global route, so that detailed routing could show what it makes of the o
      - global route went on; no violation; flow setup +0.612 ns
    * - C2 with the bands blocked between the kept cells, 5 and 6 rows, routed on
      - 96,878 and 144,449 violations in the first rounds; stopped
+   * - After release 1.1's flow (commit 439a6f4, with the BIST write data tree): C2 with each band fenced for its
+       DOUT registers, tie cells and tree buffers (exclusive regions), 4 rows, partition 229 rows, routed on
+     - global route at placement 144 tracks; detailed routing left 8,435 violations after 3 rounds; placement setup
+       -3.519 ns
+   * - The same with 5 rows (strip 260.82 um), partition 228 rows
+     - global route at placement 69 tracks; detailed routing left 1,225 violations after 7 rounds; placement setup
+       -3.644 ns
 
 Of the 408 nets that crossed the edge of bank 1's band in the 6-row run, 330 passed through repair buffers placed
 in the band's rows: the band is the only row between the middle and the gap under the outer partition, so the
 buffers of the wires to the outer bank and of the outer partition's stream stood there and drew their wires
-along it. Keeping those buffers out, with fences or with blockages between the kept cells, cost more than it
-gained: the fence left the BIST write data a chain of 30 buffers (placement setup -2.588 ns), and the blockages,
-which the router also avoided, left the bands unroutable.
+along it. Keeping those buffers out, with fences or with blockages between the kept cells, did not close the bands: the
+first fence left the BIST write data a chain of 30 buffers (placement setup -2.588 ns); the blockages, which the
+router also avoided, left the bands unroutable; and fences with the write data's tree and the tie cells inside,
+tried after release 1.1's flow was built, cut the violations with 5 rows from 3,108 to 1,225 but left 8,435 with
+4 rows, and their placement missed setup by 3.5 ns. With 5 rows the top's own area would come to about 59.4% (today's routed content over that core), still
+outside the specification's 60% by more than half a point; only 4 rows meet both targets.
 
 The outline that routes
 -----------------------

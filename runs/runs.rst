@@ -528,6 +528,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,532 / 397,250
      - Release 1.1
+   * - Bands fenced for the DOUT registers, tie cells and the write data's tree, 4 and 5 rows (after commit 439a6f4)
+     - montilla_rdo
+     - detailed route, not closed
+     - -3.519 / -3.644 at placement
+     - 
+     - 
+     - 144 and 69 tracks at placement
+     - 8,435 and 1,225
+     - 
+     - Area recovery
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
