@@ -42,7 +42,7 @@ CELL_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 sram_gds = $(SRAM_VIEWS)/gds/$(1).gds
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
-.PHONY: all model clean check pictures early timing utilization abstract FORCE
+.PHONY: all model clean check pictures early timing utilization outline abstract FORCE
 .DELETE_ON_ERROR:
 
 all: finish pictures check utilization
@@ -246,6 +246,11 @@ $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
 pictures: $(addsuffix -picture,$(LEVELS))
 check: $(addsuffix -check,$(LEVELS))
 utilization: $(addsuffix -utilization,$(LEVELS))
+
+# The outline over a few partition widths, from the contents of both routed levels (Montilla-RDO floorplan, Outline)
+outline: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(TOP)/final.def
+	$(PYTHON) scripts/outline_table.py --partition-def $(BUILD)/$(PARTITION)/final.def --top-def $(BUILD)/$(TOP)/final.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $($(PARTITION)_LEFS) $($(TOP)_LEFS)
 early: $(addsuffix -early,$(LEVELS))
 timing: $(addsuffix -timing,$(LEVELS))
 .PHONY: $(STAGES)

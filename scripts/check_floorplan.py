@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed level"""
 
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -221,6 +222,8 @@ def check_partition(checks, design, library, targets, flow):
         checks.item(f"orientation {sram.name}", sram.orient == wanted,
                     f"{sram.orient} in the {'upper' if upper else 'lower'} pair, pins to the channel want {wanted}")
     check_keepouts(checks, design, library, srams, flow)
+    check_passages(checks, design, library, srams, flow)
+    check_scan_crossings(checks, design, library, srams, targets["scan_chains"])
 
     ports = region_ports(design, 4)
     sides = {port: edge_of(design, port) for port in ports}
@@ -242,6 +245,60 @@ def check_partition(checks, design, library, targets, flow):
               and name not in ports and name not in stream]
     wrong = [port for port in others if edge_of(design, port) != "bottom"]
     checks.item("other ports on bottom", not wrong, f"{len(others) - len(wrong)} of {len(others)} (first off {wrong[:1]})")
+
+
+def upper_pair(design, library, srams):
+    boxes = sorted(macro_box(sram, library) for sram in srams)
+    middle = sum(box[1] + box[3] for box in boxes) / 2 / len(boxes)
+    upper = [box for box in boxes if (box[1] + box[3]) / 2 > middle]
+    if len(upper) != 2:
+        raise LayoutReadError(f"{len(upper)} SRAMs in the upper pair, planned 2")
+    return upper
+
+
+def check_passages(checks, design, library, srams, flow):
+    """The gap between the upper SRAMs and their margins to the core's sides, each the passage that the floorplan
+    derives from the nets across the pair's row, to within a site's rounding and a micron."""
+    floorplan = flow / "floorplan.tcl"
+    tracks_per_um = 2 / flow_setting(floorplan, "site_width")
+    passage = math.ceil(flow_setting(floorplan, "crossing_nets")
+                        / (tracks_per_um * flow_setting(floorplan, "passage_fill")) / 3)
+    left, right = upper_pair(design, library, srams)
+    core = design.core()
+    measured = {"left margin": left[0] - core[0], "gap": right[0] - left[2], "right margin": core[2] - right[2]}
+    off = [name for name, value in measured.items() if abs(value - passage) > 1.0]
+    checks.item("SRAM passages", not off, ", ".join(f"{name} {value:.2f}" for name, value in measured.items())
+                + f" um, derived {passage:g} um")
+
+
+def check_scan_crossings(checks, design, library, srams, chains):
+    """Scan links that cross the upper pair's row: a chain in bands along the rows crosses it going up and once
+    more to its scan output, so at most two a chain."""
+    boxes = upper_pair(design, library, srams)
+    bottom, top = min(box[1] for box in boxes), max(box[3] for box in boxes)
+
+    def y_of(component, pin):
+        if component == "PIN":
+            return pin_centre(design.pins[pin])[2]
+        box = macro_box(design.components[component], library)
+        return (box[1] + box[3]) / 2
+
+    crossings = 0
+    for name, pins in design.nets.items():
+        sinks = [(component, pin) for component, pin in pins
+                 if pin == "SCD" or (component == "PIN" and pin.startswith("scan_out"))]
+        if not sinks:
+            continue
+        drivers = [(component, pin) for component, pin in pins if (component, pin) not in sinks
+                   and (component == "PIN" or pin in ("Q", "X", "Y"))]
+        for driver in drivers:
+            driver_y = y_of(*driver)
+            for sink in sinks:
+                sink_y = y_of(*sink)
+                if min(driver_y, sink_y) < bottom and max(driver_y, sink_y) > top:
+                    crossings += 1
+    checks.item("scan links across the SRAM row", crossings <= 2 * chains,
+                f"{crossings} links cross the upper pair's row, at most {2 * chains} for {chains} chains")
 
 
 def bottom_pin_names(component, library):
@@ -344,10 +401,13 @@ def check_wide_spacing(checks, design, layer):
     if not wires:
         raise LayoutReadError(f"the DEF has no {layer} supply wires")
     close = []
+    shorts = []
     for index, (net_a, a) in enumerate(wires):
         wide_a = min(a[2] - a[0], a[3] - a[1]) > TM2_WIDE_UM
         for net_b, b in wires[index + 1:]:
             wide_b = min(b[2] - b[0], b[3] - b[1]) > TM2_WIDE_UM
+            if net_a != net_b and min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1]):
+                shorts.append(f"{net_a}/{net_b} at x {max(a[0], b[0]):.2f}-{min(a[2], b[2]):.2f} um")
             if not (wide_a or wide_b) or overlap(a, b):
                 continue
             run_x = min(a[2], b[2]) - max(a[0], b[0])
@@ -358,6 +418,8 @@ def check_wide_spacing(checks, design, layer):
                 close.append(f"{net_a}/{net_b} {gap:.2f} um over {run:.0f} um")
     checks.item(f"{layer} wide spacing", not close, f"{len(close)} pairs closer than {TM2_SPACE_UM:g} um"
                 + (f" (first {close[0]})" if close else ""))
+    checks.item(f"{layer} supply shorts", not shorts, f"{len(shorts)} overlaps of VDD and VSS"
+                + (f" (first {shorts[0]})" if shorts else ""))
 
 
 def main():

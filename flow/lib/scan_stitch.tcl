@@ -73,7 +73,7 @@ namespace eval scan {
     return $order
   }
 
-  # Order instances along a snake over their bounding box, with bands along its longer side
+  # Order instances along a snake over their bounding box, with bands along its longer side, or along the rows
   proc snake {insts} {
     if {[llength $insts] < 3} {
       return $insts
@@ -86,7 +86,9 @@ namespace eval scan {
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
     set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    if {$width >= $height} {
+    # A level may ask for bands along the rows (::scan_band_rows), so that a chain crosses a row of macros once
+    # and not once a band
+    if {$width >= $height || ([info exists ::scan_band_rows] && $::scan_band_rows)} {
       set along 0
       set long $width
       set short $height

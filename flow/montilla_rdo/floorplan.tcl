@@ -24,9 +24,11 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # a band of rows along the pins and a keep-out under the partitions. The outer banks stand on the bottom row with
 # their pins up, and the inner banks at the top with their pins down, so each bank's band lies on the side of its
 # pins (the arrangement below). A band holds the bank's DOUT registers and carries every wire to its pins, since the
-# banks block Metal1 to Metal4. Detailed routing closed with bands of 7 and 8 rows, and left 6,500, 3,100 and 2,600
-# violations with 4, 5 and 6 rows (Runs, Area recovery). The specification's 60% of the top's own area would allow
-# about 4 rows; the figure is printed beside the strip. The die must stay within the specification's area.
+# banks block Metal1 to Metal4. Detailed routing closed with bands of 7 and 8 rows, and left 7,400, 3,100 and 2,600
+# violations with 4, 5 and 6 rows (Runs, Area recovery). The die's width follows from the partitions and the
+# channels; since the strip's height is set by the band, the width sets the top's own area, and the partition's
+# width is chosen so that this comes to the specification's 60% (Floorplan, Outline). The height that 60% would
+# ask at this width is printed beside the strip. The die must stay within the specification's area.
 set site_width 0.48
 set row_height 3.78
 set partition_gap 20.0

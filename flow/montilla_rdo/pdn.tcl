@@ -148,7 +148,7 @@ foreach strap $partition_straps {
 }
 
 # Join each shorter piece to the nearest riser or channel strap of its net, on the side with no strap of the other
-# net in between, by widening TopMetal2 over the gap; at the die's edge a TopMetal1 strap of its own carries it
+# net in between, by widening TopMetal2 over the gap; at either die edge a TopMetal1 strap of its own carries it
 # down to the strip. Otherwise the piece would hang on the partition alone.
 foreach piece $partition_pieces {
   lassign $piece net left right
@@ -172,19 +172,36 @@ foreach piece $partition_pieces {
     }
   }
   if {![llength $joins]} {
-    if {$reach_left > 0.0} {
+    if {$reach_left == 0.0} {
+      lappend joins [list $left 0.0 $right]
+      lappend top_metal1_straps [list $net [expr {$left / 2}] [expr {$left - 2 * $outline_gap}] 0 \
+        [expr {$partition_bottom - $outline_gap}]]
+    } elseif {$reach_right == $die_width} {
+      lappend joins [list [expr {$die_width - $right}] $left $die_width]
+      lappend top_metal1_straps [list $net [expr {($right + $die_width) / 2}] \
+        [expr {$die_width - $right - 2 * $outline_gap}] 0 [expr {$partition_bottom - $outline_gap}]]
+    } else {
       error "the $net piece at x $left um of a partition reaches nothing of its net"
     }
-    lappend joins [list $left 0.0 $right]
-    lappend top_metal1_straps [list $net [expr {$left / 2}] [expr {$left - 2 * $outline_gap}] 0 \
-      [expr {$partition_bottom - $outline_gap}]]
   }
   lassign [lindex [lsort -real -index 0 $joins] 0] length join_left join_right
   lappend risers [list $net $join_left $join_right]
 }
 
-# Keep each riser 5 um from the joins of the other net beside it, while it still covers its strap with a via
+# Keep each riser 5 um from the joins of the other net beside it, while it still covers its strap with a via. Joins
+# of the two nets must not meet: pieces of the two nets side by side, each with the other's strap beyond, would
+# need joins that cross.
 set joined [lmap riser $risers {expr {[llength $riser] == 3 ? $riser : [continue]}}]
+foreach a $joined {
+  foreach b $joined {
+    lassign $a net_a left_a right_a
+    lassign $b net_b left_b right_b
+    if {$net_a eq "VDD" && $net_b eq "VSS" && $left_a < $right_b + $wide_gap && $left_b < $right_a + $wide_gap} {
+      error [format "the VDD join at x %.2f-%.2f um and the VSS join at x %.2f-%.2f um come within 5 um" \
+        $left_a $right_a $left_b $right_b]
+    }
+  }
+}
 set via_reach [expr {0.9 + 2 * 0.5}]
 foreach riser $risers {
   lassign $riser net left right strap

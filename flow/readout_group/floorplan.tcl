@@ -19,31 +19,51 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # Set the bands from the bottom up, in microns
 set site_width 0.48
 set row_height 3.78
-set sram_gap 40.0
-set side_margin 40.0
 set bottom_band [expr {8 * $row_height}]
 set channel 120.0
 set pin_keepout 10.0
 set edge_keepout 5.0
 
+# Set the passages round the upper SRAM pair from the wires that cross its row: the gap between the two SRAMs and a
+# margin at each side. The region units lie above the pair and their FIFOs' pins face the channel below it, so each
+# region's words pass the pair's row. With the scan chains in bands along the rows (placement stage), 171 to 173
+# routed nets cross it (Runs, Outline width), about a third in each passage. Metal2 and Metal4 run upright at
+# 0.48 um, 4.17 tracks a micron, and the passages are sized for 70% of their tracks: release 1.1's gap carried
+# 134 nets in 40.69 um, 79% of its tracks, and detailed routing closed it. The passages hold no rows (below).
+set crossing_nets 173
+set upright_tracks_per_um [expr {2 / 0.48}]
+set passage_fill 0.70
+set passage [expr {ceil($crossing_nets / ($upright_tracks_per_um * $passage_fill) / 3.0)}]
+set sram_gap $passage
+set side_margin $passage
+
 # Size the core from the measured area. Scan, repair, the clock tree and hold buffers made the routed cells 1.23
-# times the synthesized ones at the RTL freeze. The core is sized to the nearest row for 62.8% of that routed
-# content, above the specification's 62%: the block's die area leaves 297 rows to a partition and the top's strip
-# together, and the strip needs 71 of them for the wires to the packet buffer (Floorplan, Strip).
-set utilization 0.628
+# times the synthesized ones at the RTL freeze. The core is sized to the nearest row for the specification's 62% of
+# that routed content, and the die must stay within the specification's area for a partition.
+set utilization 0.62
 set cell_growth 1.23
+set die_area_limit 1340000.0
 lassign [cell_and_macro_area] cell_area sram_area
 set core_width [snap_up [expr {2 * $sram_width + $sram_gap + 2 * $side_margin}] $site_width]
 set needed_height [expr {($cell_area * $cell_growth + $sram_area) / $utilization / $core_width}]
 set stack_height [expr {$bottom_band + 2 * $sram_height + $channel + 2 * $edge_keepout + 2 * $pin_keepout}]
 set core_height [expr {$row_height * round(max($needed_height, $stack_height + 20 * $row_height) / $row_height)}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" $cell_area $sram_area $core_width $core_height]
+puts [format "floorplan: %d nets across the upper SRAM pair need passages of %.1f um at %.0f%% of their tracks;\
+  gap and side margins %.1f um" $crossing_nets [expr {$crossing_nets / ($upright_tracks_per_um * $passage_fill)}] \
+  [expr {100 * $passage_fill}] $passage]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um (%d rows) for %.1f%%" $cell_area \
+  $sram_area $core_width $core_height [expr {round($core_height / $row_height)}] \
+  [expr {100 * ($cell_area * $cell_growth + $sram_area) / ($core_width * $core_height)}]]
 
 # Leave a row above and below the core and a few sites at its sides for the pins
 set margin_x [expr {6 * $site_width}]
 set margin_y $row_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+if {$die_width * $die_height > $die_area_limit} {
+  error [format "the die of %.2f x %.2f um is over the specification's %.0f um2" $die_width $die_height $die_area_limit]
+}
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -71,6 +91,24 @@ foreach sram $srams {
 }
 cut_rows -halo_width_x $edge_keepout -halo_width_y $edge_keepout
 
+# Take the rows out of the passages beside the SRAM pairs, the gap and the side margins, which are left to the
+# wires that cross the pairs' rows. Rows there would reach no supply strap and need strap pieces of their own.
+set block [ord::get_db_block]
+set passage_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach sram $srams {
+    set sram_box [$sram getBBox]
+    set halo [expr {round($edge_keepout * [$block getDbUnitsPerMicron])}]
+    if {[$box yMax] > [$sram_box yMin] - $halo && [$box yMin] < [$sram_box yMax] + $halo} {
+      odb::dbRow_destroy $row
+      incr passage_rows
+      break
+    }
+  }
+}
+puts "floorplan: $passage_rows rows taken out of the passages beside the SRAM pairs"
+
 # Place the region pins on the top edge: region 0 at the left, each region over its own quarter,
 # address bits 0 to 15, valid, frame end and ready
 set quarter [expr {$core_width / 4}]
@@ -85,8 +123,10 @@ for {set region 0} {$region < 4} {incr region} {
 }
 
 # Place the group stream in the middle of the bottom edge, with the clock, reset and frame state to its
-# left and BIST and scan to its right
-set bottom_pitch 2.4
+# left and BIST and scan to its right. At the top, a packet buffer bank stands between each outer partition's
+# stream and the die's edge, so the stream must keep within the partition's half width less a bank (685.49 um)
+# and its clearance (15 um). At a 1.44 um pitch (three Metal4 tracks) the stream spans 50.4 um.
+set bottom_pitch 1.44
 set stream [concat [bus_ports grp_valid] [bus_ports grp_word] [bus_ports grp_credit]]
 set left [concat [bus_ports open_frame] [bus_ports throttle] [bus_ports region_enable] [bus_ports rst_n] [bus_ports clk_core]]
 set right [concat [bus_ports bist_start] [bus_ports bist_done] [bus_ports bist_fail] \

@@ -9,6 +9,9 @@ set density 0.70
 global_placement -density $density
 
 # Stitch the scan chains by location, then place again with timing in view from where the cells stand
+# Each chain runs in bands along the rows, so that it crosses each SRAM pair once: bands up and down the
+# partition crossed the upper pair about 150 times, and the region units' words need those tracks
+set ::scan_band_rows 1
 run_flow_hook scan_stitch
 global_placement -incremental -timing_driven -density $density
 
