@@ -3,8 +3,9 @@
 
 Each level's content (cells with signal pins, taps and SRAMs) is taken from its routed DEF and held fixed over the
 widths, so the figures for widths other than the run's own are estimates. The partition's height is its content at
-the specification's 62% to the nearest row, one row lower where that would break the specification's die area for a
-partition; the strip, the band above the partitions, the channels and the margins are the run's own.
+the specification's 62% to the nearest row, and a row lower at a time where that would break the specification's
+die area for a partition or for the block, as long as the partition stays within half a point of 62%; the strip,
+the band above the partitions, the channels and the margins are the run's own.
 """
 
 import argparse
@@ -18,6 +19,7 @@ ROW_UM = 3.78
 SITE_UM = 0.48
 PARTITION_TARGET = 0.62
 TOP_TARGET = 0.60
+HALF_POINT = 0.005
 
 
 def snap_up(value, grid):
@@ -73,7 +75,7 @@ def main():
     print(f"outline_table: SRAM {sram_width:.2f} um wide, strip {strip:.2f} um, band {above:.2f} um, "
           f"channels {channel:.2f} um; the run's passages {run_passage:.2f} um in all")
     header = ("Passages (um)", "Partition (um)", "Rows", "Partition util.", "Partition die (um2)", "Die (um)",
-              "Die area (um2)", "Top own util.", "Width / height")
+              "Die area (um2)", "Top own util.", "Width / height", "Both targets")
     print(" | ".join(header))
     run_core_width = part_core[2] - part_core[0]
     passages = sorted(args.passages)
@@ -83,7 +85,13 @@ def main():
         core_width = snap_up(2 * sram_width + passage, SITE_UM)
         width = core_width + 2 * part_margin_x
         rows = round(part_content / PARTITION_TARGET / core_width / ROW_UM)
-        while width * (rows * ROW_UM + 2 * part_margin_y) > args.partition_area_limit:
+
+        def over(rows):
+            height = rows * ROW_UM + 2 * part_margin_y
+            return (width * height > args.partition_area_limit
+                    or (4 * width + 3 * channel) * (height + strip + above) > args.die_area_limit)
+
+        while over(rows) and part_content / (core_width * (rows - 1) * ROW_UM) <= PARTITION_TARGET + HALF_POINT:
             rows -= 1
         height = rows * ROW_UM + 2 * part_margin_y
         part_util = part_content / (core_width * rows * ROW_UM)
@@ -91,11 +99,13 @@ def main():
         die_height = height + strip + above
         core_area = (die_width - 2 * top_margin_x) * snap_down(die_height - top_margin_bottom - top_margin_top, ROW_UM)
         top_util = top_content / (core_area - 4 * width * height)
+        meets = (abs(part_util - PARTITION_TARGET) <= HALF_POINT and abs(top_util - TOP_TARGET) <= HALF_POINT
+                 and width * height <= args.partition_area_limit and die_width * die_height <= args.die_area_limit)
         mark = " (run)" if abs(core_width - run_core_width) < 0.01 else ""
         print(f"{passage:.2f}{mark} | {width:.2f} | {rows} | {100 * part_util:.1f}% | {width * height:,.0f} | "
               f"{die_width:.2f} x {die_height:.2f} | {die_width * die_height:,.0f}"
               f"{' (over)' if die_width * die_height > args.die_area_limit else ''} | {100 * top_util:.1f}% | "
-              f"{die_width / die_height:.2f}")
+              f"{die_width / die_height:.2f} | {'yes' if meets else 'no'}")
 
 
 if __name__ == "__main__":

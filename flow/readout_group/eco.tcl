@@ -21,7 +21,10 @@ report_macro_clock_lead $srams
 
 # Repair slews and loads, setup and then hold on the extracted wires. The setup margin covers what the flow's
 # extraction still reads ahead of sign-off's, which scales capacitance by 1.12 at the slow corner: 0.07 ns on the
-# top's worst path.
+# top's worst path. Weak gates on long wires read worse at sign-off than here, so the flow holds slews under
+# 0.6 ns, as at the top: a wire from the channel round an SRAM through a passage, which holds no rows, read
+# 2.74 ns at sign-off against the cells' 2.51 ns.
+set_max_transition 0.6 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.1 -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
