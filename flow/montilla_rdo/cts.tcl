@@ -26,10 +26,12 @@ check_port_buffers
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160
 buffer_bare_clocks sg13g2_buf_4
 
-# Clock each packet buffer bank ahead of its DOUT registers, since clock to DOUT takes most of the period
+# Clock each packet buffer bank ahead of its DOUT registers, since clock to DOUT takes most of the period. Each
+# lead buffer drives up to eight registers along the bank's band, up to 170 um apart: a buf_2 there left their
+# clock slew at 156 ps at the typical corner, over the specification's 150 ps, so the leads use buf_4.
 set srams [macro_instances RM_IHPSG13_*]
 report_macro_clock_lead $srams
-lead_macro_clocks $srams 0.3 sg13g2_buf_2
+lead_macro_clocks $srams 0.3 sg13g2_buf_4
 report_macro_clock_lead $srams
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival

@@ -23,10 +23,12 @@ report_macro_clock_lead $srams
 # extraction still reads ahead of sign-off's, which scales capacitance by 1.12 at the slow corner: 0.07 ns on the
 # top's worst path. Weak gates on long wires read worse at sign-off than here, so the flow holds slews under
 # 0.6 ns, as at the top: a wire from the channel round an SRAM through a passage, which holds no rows, read
-# 2.74 ns at sign-off against the cells' 2.51 ns.
+# 2.74 ns at sign-off against the cells' 2.51 ns. The setup margin is 0.8 ns: at 0.1 ns sign-off setup was
+# +0.337 ns, on a region input whose port buffer the clock tree stage's hold repair had made a delay cell, ahead of
+# the region's frame counter; at 0.8 ns it was +0.740 ns (Runs, Outline width).
 set_max_transition 0.6 [current_design]
 repair_design
-repair_timing -setup -setup_margin 0.1 -skip_size_down -skip_buffer_removal
+repair_timing -setup -setup_margin 0.8 -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
