@@ -2,7 +2,6 @@
 """Floorplan and scan check of a placed level"""
 
 import argparse
-import math
 import re
 import sys
 import tomllib
@@ -257,18 +256,19 @@ def upper_pair(design, library, srams):
 
 
 def check_passages(checks, design, library, srams, flow):
-    """The gap between the upper SRAMs and their margins to the core's sides, each the passage that the floorplan
-    derives from the nets across the pair's row, to within a site's rounding and a micron."""
+    """The gap between the upper SRAMs and their margins to the core's sides: each the floorplan's passage to within
+    a site's rounding and a micron, and none narrower than the wires across the pair's row need."""
     floorplan = flow / "floorplan.tcl"
     tracks_per_um = 2 / flow_setting(floorplan, "site_width")
-    passage = math.ceil(flow_setting(floorplan, "crossing_nets")
-                        / (tracks_per_um * flow_setting(floorplan, "passage_fill")) / 3)
+    least = (flow_setting(floorplan, "crossing_nets")
+             / (tracks_per_um * flow_setting(floorplan, "routed_fill")) / 3)
+    passage = flow_setting(floorplan, "passage")
     left, right = upper_pair(design, library, srams)
     core = design.core()
     measured = {"left margin": left[0] - core[0], "gap": right[0] - left[2], "right margin": core[2] - right[2]}
-    off = [name for name, value in measured.items() if abs(value - passage) > 1.0]
+    off = [name for name, value in measured.items() if abs(value - passage) > 1.0 or value < least]
     checks.item("SRAM passages", not off, ", ".join(f"{name} {value:.2f}" for name, value in measured.items())
-                + f" um, derived {passage:g} um")
+                + f" um, planned {passage:g} um, at least {least:.1f} um")
 
 
 def check_scan_crossings(checks, design, library, srams, chains):

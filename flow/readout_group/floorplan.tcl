@@ -24,22 +24,30 @@ set channel 120.0
 set pin_keepout 10.0
 set edge_keepout 5.0
 
-# Set the passages round the upper SRAM pair from the wires that cross its row: the gap between the two SRAMs and a
-# margin at each side. The region units lie above the pair and their FIFOs' pins face the channel below it, so each
-# region's words pass the pair's row. With the scan chains in bands along the rows (placement stage), 171 to 173
-# routed nets cross it (Runs, Outline width), about a third in each passage. Metal2 and Metal4 run upright at
-# 0.48 um, 4.17 tracks a micron, and the passages are sized for 70% of their tracks: release 1.1's gap carried
-# 134 nets in 40.69 um, 79% of its tracks, and detailed routing closed it. The passages hold no rows (below).
+# Set the passages round the upper SRAM pair: the gap between the two SRAMs and a margin at each side. The region
+# units lie above the pair and their FIFOs' pins face the channel below it, so each region's words pass the pair's
+# row. With the scan chains in bands along the rows (placement stage), 171 to 173 routed nets cross it (Runs,
+# Outline width), about a third in each passage. Metal2 and Metal4 run upright at 0.48 um, 4.17 tracks a micron,
+# and detailed routing closed release 1.1's gap at 79% of its tracks, so the wires need passages of at least
+# 17.5 um. Above that the passages set the die's width, and with it the top's own utilization, since the strip's
+# height is fixed: 22 um passages put the top's own area at about 60% with the top's routed content of
+# 997,000 to 1,010,000 um2 (Floorplan, Outline). The passages hold no rows (below).
 set crossing_nets 173
 set upright_tracks_per_um [expr {2 / 0.48}]
-set passage_fill 0.70
-set passage [expr {ceil($crossing_nets / ($upright_tracks_per_um * $passage_fill) / 3.0)}]
+set routed_fill 0.79
+set least_passage [expr {$crossing_nets / ($upright_tracks_per_um * $routed_fill) / 3.0}]
+set passage 22.0
+if {$passage < $least_passage} {
+  error [format "passages of %.1f um are narrower than the %.1f um that the wires across the SRAM row need" \
+    $passage $least_passage]
+}
 set sram_gap $passage
 set side_margin $passage
 
 # Size the core from the measured area. Scan, repair, the clock tree and hold buffers made the routed cells 1.23
 # times the synthesized ones at the RTL freeze. The core is sized to the nearest row for the specification's 62% of
-# that routed content, and the die must stay within the specification's area for a partition.
+# that routed content, and a row lower at a time while the die would be over the specification's area for a
+# partition, as long as the content stays within half a point of 62%.
 set utilization 0.62
 set cell_growth 1.23
 set die_area_limit 1340000.0
@@ -48,9 +56,9 @@ set core_width [snap_up [expr {2 * $sram_width + $sram_gap + 2 * $side_margin}] 
 set needed_height [expr {($cell_area * $cell_growth + $sram_area) / $utilization / $core_width}]
 set stack_height [expr {$bottom_band + 2 * $sram_height + $channel + 2 * $edge_keepout + 2 * $pin_keepout}]
 set core_height [expr {$row_height * round(max($needed_height, $stack_height + 20 * $row_height) / $row_height)}]
-puts [format "floorplan: %d nets across the upper SRAM pair need passages of %.1f um at %.0f%% of their tracks;\
-  gap and side margins %.1f um" $crossing_nets [expr {$crossing_nets / ($upright_tracks_per_um * $passage_fill)}] \
-  [expr {100 * $passage_fill}] $passage]
+puts [format "floorplan: %d nets across the upper SRAM pair need passages of at least %.1f um (%.0f%% of their\
+  tracks); gap and side margins %.1f um, %.0f%% of their tracks" $crossing_nets $least_passage [expr {100 * $routed_fill}] \
+  $passage [expr {100 * $crossing_nets / (3 * $passage * $upright_tracks_per_um)}]]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um (%d rows) for %.1f%%" $cell_area \
   $sram_area $core_width $core_height [expr {round($core_height / $row_height)}] \
   [expr {100 * ($cell_area * $cell_growth + $sram_area) / ($core_width * $core_height)}]]
@@ -59,11 +67,18 @@ puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um (%d
 set margin_x [expr {6 * $site_width}]
 set margin_y $row_height
 set die_width [expr {$core_width + 2 * $margin_x}]
+set content [expr {$cell_area * $cell_growth + $sram_area}]
+while {$die_width * ($core_height + 2 * $margin_y) > $die_area_limit
+       && $content / ($core_width * ($core_height - $row_height)) <= $utilization + 0.005} {
+  set core_height [expr {$core_height - $row_height}]
+}
 set die_height [expr {$core_height + 2 * $margin_y}]
 if {$die_width * $die_height > $die_area_limit} {
   error [format "the die of %.2f x %.2f um is over the specification's %.0f um2" $die_width $die_height $die_area_limit]
 }
-puts [format "floorplan: die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2, %d rows for %.1f%%" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {round($core_height / $row_height)}] \
+  [expr {100 * $content / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
