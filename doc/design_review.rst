@@ -264,6 +264,51 @@ done and the runs that answer it (Runs, Area recovery):
      - Not addressed in release 1.1.
      - 
 
+Outline review of release 1.1
+-----------------------------
+
+Release 1.1 was reviewed for its outline against the specification's utilization once more. Each finding, with
+what was done and the runs that answer it (Runs, Outline width):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The outline's width was held at four partitions of 1,531.68 um, whose SRAM gap and side margins of 40 um
+       were stock figures. With the strip's height set by the banks' bands, only a narrower die raises the top's
+       own utilization (57.8%), and the partition stood at 63.0%.
+     - serious
+     - The gap and side margins are now sized from the nets that cross the upper SRAM pair's row, which need at
+       least 17.6 um each; they are 22 um, which sets the top's own area at 60%. A first layout at 20 um failed
+       global routing (260 nets for 122 tracks); 64 of the crossing links were scan links from chains in bands
+       up and down the partition, and with bands along the rows 8 remain. The passages hold no rows. Partition
+       1,477.44 x 903.42 um at 62.3%, top 5,969.76 x 1,181.36 um at 59.8% of its own area; proportion 5.05.
+     - Runs, Outline width; ``make utilization``; ``make outline``; ``make check`` (passages and scan links)
+   * - R5-2
+     - The locked top signal layer of ``montilla_rdo`` had been stated as TopMetal2 in the area-recovery plan;
+       the lock's ``top_layer = "Metal5"`` stands.
+     - minor
+     - No change: the top's signals route Metal1 to Metal5 as the partitions' do, and TopMetal1 and TopMetal2
+       carry the grid. Runs, Area recovery, reads the lock correctly.
+     - The sign-off command's routing check
+   * - R3-3
+     - Power: only the BIST engines are clock-gated, and idle power is close to peak.
+     - later
+     - Not addressed in release 1.2.
+     - 
+   * - R4-1
+     - Bench weaknesses listed by the project: orbit table bit 23 unreached, the duplicate count of a frame end
+       in a held window; the top's seed-2 mutant draw at 25 of 30.
+     - later
+     - Not addressed in release 1.2; the bench is release 1.1's.
+     - Section Mutant survivors
+
 Mutant survivors
 ----------------
 

@@ -15,6 +15,102 @@ Utilization is counted as the sign-off command counts it: standard cells with si
 over the core, where the core is the bounding box of the rows. ``make utilization`` prints that figure and,
 for the top, its own figure with the partitions taken out of both the cells and the core.
 
+Outline
+-------
+
+The outline follows from four figures, each derived below:
+
+- the partition's width, from its two SRAM pairs and the passages that the region units' wires need round them
+  (section Readout group);
+- the die's width, four partitions and three channels of 20 um;
+- the partition's height, from its content at the specification's 62%;
+- the strip's height, 71 rows, from the packet buffer's banks and the bands of rows along their pins that
+  detailed routing needs (section Strip).
+
+With the strip's height fixed, the top's own area is almost all strip, so it grows with the die's width alone,
+and the top's own utilization is set by the partition's width. ``make outline`` holds each level's routed content
+of the current layouts and gives the outline for other passages round the SRAM pairs (estimates, except for the
+built one; Runs, Outline width):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passages (um)
+     - Partition width (um)
+     - Partition
+     - Die (um)
+     - Die area (um2)
+     - Top's own area
+     - Width / height
+   * - 40
+     - 1,451.52
+     - 62.1%
+     - 5,866.08 x 1,200.26
+     - 7,040,821
+     - 60.8%
+     - 4.89
+   * - 50
+     - 1,461.60
+     - 62.2%
+     - 5,906.40 x 1,192.70
+     - 7,044,563
+     - 60.4%
+     - 4.95
+   * - 60
+     - 1,471.68
+     - 62.3%
+     - 5,946.72 x 1,185.14
+     - 7,047,696
+     - 60.0%
+     - 5.02
+   * - 66, built
+     - 1,477.44
+     - 62.3%
+     - 5,969.76 x 1,181.36
+     - 7,052,436
+     - 59.8%
+     - 5.05
+   * - 70
+     - 1,481.76
+     - 62.4%
+     - 5,987.04 x 1,177.58
+     - 7,050,219
+     - 59.7%
+     - 5.08
+   * - 80
+     - 1,491.84
+     - 62.2%
+     - 6,027.36 x 1,173.80
+     - 7,074,915, over the specification's 7,070,000
+     - 59.3%
+     - 5.13
+   * - 120, release 1.1
+     - 1,531.68
+     - 62.5%
+     - 6,186.72 x 1,147.34
+     - 7,098,271, over the specification's 7,070,000
+     - 57.8%
+     - 5.39
+
+The wires that cross the SRAM row need passages of at least 17.6 um each (section Readout group). The built
+passages are 22 um each, 66 um in all, which puts the top's own area at 59.8% and the partition at 62.3%
+(``make utilization`` on the final DEFs of commit 8f6cfb0), both within half a point of the specification, in a
+die of 7,052,436 um2. Passages of 50 to 70 um hold both targets within half a point on these contents, and from
+80 um the die would be over the specification's area. The top's content varies from one layout to the next: on
+the same outline with 20 um passages it was 997,000 to 1,010,000 um2, the top's own area 59.8% to 60.6% (Runs,
+Outline width). 22 um passages keep the top within half a point over that whole range (59.6% to 60.4% by the
+same count), and 70 um would reach the half point's edge at its low end (59.5% to 60.3%); so the proportion,
+5.05, is the nearest to six that both targets allow with a margin for that spread.
+
+The proportion, 5,969.76 / 1,181.36 = 5.05, is under the specification's strip about six times as wide as it is
+tall, and no outline that meets both utilization targets comes near six. The top's own area at 60% is about
+1,662,000 um2, and with the strip's 71 rows (268.38 um) and the band above the partitions (9.56 um) it fixes the
+die's width near 5,950 um. The partitions at 62% then need about 1,320,000 um2 each, 907 um of height at that
+width, and the die's height is that plus 278 um. With the same partition area and strip, a proportion of six
+would need a die of about 6,580 x 1,097 um, 7,219,000 um2, over the specification's 7,070,000 um2; the top's own
+area would be about 1,833,000 um2 (55%), and partitions about 1,630 um wide and 819 um tall would leave
+passages of about 219 um round the SRAM pairs for wires that need 60.
+
 Readout group
 -------------
 
@@ -28,7 +124,7 @@ From the top edge down, the partition has these bands, measured from die edge to
      - Height (um)
      - Content
    * - Region band
-     - 426.25
+     - 467.83
      - The 76 region pins and the four region units, each under its own pins
    * - Upper SRAM pair
      - 136.97
@@ -43,41 +139,51 @@ From the top edge down, the partition has these bands, measured from die edge to
      - 41.58
      - Group output registers, port registers and the bottom pins
 
-The width follows from the SRAM pairs. Two 702.83 um macros with a 40 um gap between them and a 40 um margin
-at each side need 1,525.66 um, which rounds up to a core of 3,179 sites (1,525.92 um). The gap lets the
-region-unit outputs reach the channel between the two upper SRAMs, and the margins carry them round the outer
-edges. With 2.88 um at each side for the pins, the die is 1,531.68 um wide.
+The width follows from the SRAM pairs and from the wires that pass them. The region units lie above the upper
+pair and the FIFO pins of both pairs face the channel, so each region's words cross the upper pair's row, in
+three passages: the gap between the two SRAMs and the margin at each side. On the routed partitions 171 to 174
+nets cross that row, about a third in each passage (Runs, Outline width). Metal2 and Metal4 run upright at a
+0.48 um pitch, 4.17 tracks a micron, and release 1.1's gap routed at 79% of its tracks, so the least passage is::
 
-The height follows from the measured area and from the block's die area. Synthesis at the RTL freeze gives 23,042
-cells of 353,041 um2 (the floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four
-SRAMs of 385,067 um2. Scan flops, placement repair, the clock tree and hold buffers made the routed cells 1.23
-times the synthesized area at the RTL freeze (432,958 um2). At the specification's 62% the core would be::
+   174 nets / (4.17 tracks/um x 0.79) / 3 = 17.6 um
 
-   (353,041 um2 x 1.23 + 385,067 um2) / 0.62 / 1,525.92 um = 866.0 um, or 229 rows
+Above that width the passages set the die's width and with it the top's own utilization (section Outline), and
+they are 22 um, 63% of their tracks. Two 702.83 um macros with a 22 um gap and 22 um margins need 1,471.66 um,
+which rounds up to a core of 3,066 sites (1,471.68 um). With 2.88 um at each side for the pins the die is
+1,477.44 um wide. The floorplan stage prints the derivation. The passages hold no rows: rows beside the SRAMs reach
+no supply strap, and they would need strap pieces of their own that the top's grid cannot join on this width
+(Runs, Outline width, W4).
 
-The block's die area of at most 7,070,000 um2 over its width of 6,186.72 um leaves 1,142.77 um of height, of which
-the partition's two pin rows, the top's band above the partitions and its margin take 17.12 um; the rest holds
-297 rows for a partition and the top's strip together. The strip needs 71 rows for the wires to the packet
-buffer's pins (section Strip), so the partition gets 226 rows, and the core is sized for 62.8% to the nearest row::
+Before release 1.2 the passages were 40 um each. The scan chains ran in bands up and down each quarter of the
+partition, so every band crossed both SRAM rows, and 64 scan links crossed the upper pair's row. At 20 um
+passages that left 260 nets for 122 tracks counted by the global router. The chains now run in bands along the
+rows (placement stage), and 8 scan links cross the row, one going up and one back to the scan output in each
+chain.
 
-   (353,041 um2 x 1.23 + 385,067 um2) / 0.628 / 1,525.92 um = 855.0 um, or 226 rows (854.28 um)
+The height follows from the measured area. Synthesis at the RTL freeze gives 23,042 cells of 353,041 um2 (the
+floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four SRAMs of 385,067 um2.
+Scan flops, placement repair, the clock tree and hold buffers made the routed cells 1.23 times the synthesized
+area at the RTL freeze. At the specification's 62% the core is::
 
-With a row above and below for the pins the die is 861.84 um tall and 1,320,063 um2, under the specification's
-1,340,000 um2. The routed partition reaches 63.0% (``make utilization`` on the final DEF of commit 570d38c),
-a point above the specification's 62%; signoff/pending lists it.
+   (353,041 um2 x 1.23 + 385,067 um2) / 0.62 / 1,471.68 um = 897.9 um, or 238 rows (899.64 um)
+
+With a row above and below for the pins 238 rows would make the die 1,340,334 um2, over the specification's
+1,340,000 um2, so the partition takes 237 rows (895.86 um) for 62.1% as sized: the die is 903.42 um tall and
+1,334,749 um2. The routed partition reaches 62.3% (``make utilization`` on the final DEF of commit 8f6cfb0).
 
 Each SRAM's keep-out is 10 um on its pin side and 5 um on the others, as placement blockages, and the rows are
-cut 5 um round every SRAM. At placement the global router finds no overflowing gcell edge. The tightest place,
-between the upper SRAMs, asks 112% of what detailed routing can fill, and 0.3% of the die is above 100%, so the
-keep-outs were left as they are. A region FIFO reads out in 5.25 ns at the slow corner, so each
-DOUT register is moved to its pin after global placement and legalized there.
+cut 5 um round every SRAM. At placement the global router finds no overflowing gcell edge; the tightest place,
+at the lower left SRAM's right end in the gap, asks 119% of what detailed routing can fill, and 0.8% of the die
+is above 100%. A region FIFO reads out in 5.25 ns at the slow corner, so each DOUT register is moved to its pin
+after global placement and legalized there.
 
 Pins
 ~~~~
 
 The region pins lie on the top edge in Metal4, region 0 at the left, each region centred over its own quarter
-of the width, in the order addr 0 to 15, valid, frame_end and ready, 19.68 um apart (a 19th of the quarter,
-rounded down to the site grid). The bottom edge holds the other pins in Metal4 at a 2.4 um pitch:
+of the width, in the order addr 0 to 15, valid, frame_end and ready, 19.20 um apart (a 19th of the quarter,
+rounded down to the site grid). The bottom edge holds the other pins in Metal4 at a 1.44 um pitch (three
+tracks), from 691.68 to 786.72 um:
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +198,9 @@ rounded down to the site grid). The bottom edge holds the other pins in Metal4 a
    * - Right of the stream
      - ``bist_start``, ``bist_done``, ``bist_fail``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
-The 2.4 um pitch keeps each group stream within 42 um of the partition's centre line, which leaves room at
-the top for a packet buffer pair between two neighbouring streams.
+The 1.44 um pitch keeps each group stream within 25.2 um of the partition's centre line. At the top a packet
+buffer bank of 685.49 um and its clearance of 15 um stand between each outer partition's stream and the die's
+edge, inside the partition's half width of 738.72 um; at the earlier 2.4 um pitch they would have had 6.9 um.
 
 Supply grid
 ~~~~~~~~~~~
@@ -124,7 +231,7 @@ partition.
 Top level
 ---------
 
-The four partitions lie in a row, 20 um apart, so the die is 4 x 1,531.68 + 3 x 20 = 6,186.72 um wide. Above
+The four partitions lie in a row, 20 um apart, so the die is 4 x 1,477.44 + 3 x 20 = 5,969.76 um wide. Above
 them the top keeps a band of its own for the region ports' buffers, and each region port stands on the top edge
 straight above the partition pin that it drives or reads, with the same shape. Below them lies the strip, which
 holds the packet buffer, the frame builder, the link encoders, the registers and the TAP.
@@ -133,8 +240,8 @@ Strip
 ~~~~~
 
 The strip follows the data. Each group stream leaves its partition in the middle of the partition's bottom
-edge, within 42 um of its centre line, at about x = 766, 2,318, 3,869 and 5,421 um, with the partition's other
-bottom pins beside it (687.74 to 846.14 um from the partition's left edge). The frame builder merges the four
+edge, within 25.2 um of its centre line, at about x = 738, 2,236, 3,733 and 5,231 um, with the partition's other
+bottom pins beside it (691.68 to 786.72 um from the partition's left edge). The frame builder merges the four
 streams and writes the packet buffer, and the link encoders read it out through the link ports in the middle of
 the bottom edge. The packet buffer's four 512x32 macros (685.49 x 219.77 um) have every signal pin on one long
 edge, on Metal2, 208 signal nets a macro besides the tied pins, and they block Metal1 to Metal4. Every wire to a
@@ -155,24 +262,24 @@ them:
      - Orientation
      - Place
    * - ``g_bank[0]``
-     - 23.04 to 708.53
+     - 12.48 to 697.97
      - MX, pins up
      - Left end, on the bottom row, left of ``u_group0``'s stream (15 um clear)
    * - ``g_bank[1]``
-     - 861.60 to 1,547.09
+     - 802.08 to 1,487.57
      - R0, pins down
      - At the strip's top, right of every bottom pin of ``u_group0`` (15 um clear)
    * - ``g_bank[2]``
-     - 4,642.08 to 5,327.57
+     - 4,483.20 to 5,168.69
      - R0, pins down
      - At the strip's top, left of every bottom pin of ``u_group3``
    * - ``g_bank[3]``
-     - 5,478.24 to 6,163.73
+     - 5,271.36 to 5,956.85
      - MX, pins up
      - Right end, on the bottom row, right of ``u_group3``'s stream
 
-The middle of the strip, 3,085 um between the inner banks, holds the logic at the strip's full height, and the
-streams of ``u_group1`` and ``u_group2`` enter it directly. The reasons, each from a run (Runs, Area recovery):
+The middle of the strip, 2,996 um between the inner banks (3,085 um in release 1.1), holds the logic at the
+strip's full height, and the streams of ``u_group1`` and ``u_group2`` enter it directly. The reasons, each from a run (Runs, Area recovery):
 
 - With the banks in pairs between the streams, as in release 1.0.1, the middle was 1,666 um wide. On a strip of
   60% it had room for less than the top's logic, so the placer spread logic into the bands over the pairs and
@@ -186,8 +293,10 @@ streams of ``u_group1`` and ``u_group2`` enter it directly. The reasons, each fr
   overflowed by 800 tracks, against 609 with the inner banks turned.
 - The outer bank needs only the stream clear above it, since its band lies between it and the partition. The
   inner bank stands 5 um under the partition, so it clears every bottom pin of the partition.
-- The margins between the outer banks and the die's edges (about 20 um) hold no rows: they are channels for the
-  wires that come round the banks' outer ends to their pins.
+- The margins between the outer banks and the die's edges (9.60 and 10.03 um from the core's edges, about 20 um
+  in release 1.1) hold no rows: they are channels for the wires that come round the banks' outer ends to their
+  pins. At placement the top has no overflowing gcell edge (609 tracks in release 1.1), and it routed with no
+  violation.
 
 Height
 ^^^^^^
@@ -221,11 +330,11 @@ it closed (Runs, Area recovery). Taking every BIST pin of the banks off its net,
 4 rows, so no packet buffer with fewer BIST wires was built. Opening TopMetal1 to the top's signals would break
 the specification's limit that keeps the top's signals on Metal1 to Metal5, and at placement it gained 15%.
 
-The specification's 60% of the top's own area, with the top's cells grown 1.48 times from synthesis as they grew
-at release 1.0.1, would allow a strip of 261.01 um (the floorplan stage prints the figure), 69 rows; with the
-partition at 62% (229 rows) the die area allows 68. The strip of 71 rows gives the top's own area 57.8%
-(``make utilization`` on the final DEF of commit 570d38c), and the partition gets the other 226 rows (section
-Readout group). Both figures are open in signoff/pending. The die is 6,186.72 x 1,139.78 um, 7,051,500 um2.
+The strip is not sized from the top's utilization. The specification's 60% of the top's own area, with the
+top's cells grown 1.48 times from synthesis as they grew at release 1.0.1, would ask a strip of 270.08 um on this
+width (the floorplan stage prints the figure), nearly the 268.38 um that the banks' bands set. The strip of 71
+rows gives the top's own area 59.8% (``make utilization`` on the final DEF of commit 8f6cfb0; section Outline).
+The die is 5,969.76 x 1,181.36 um, 7,052,436 um2.
 
 Cells go where the data goes:
 
@@ -333,13 +442,16 @@ across the partitions, where the partitions' own TopMetal1 leaves the top only T
      - The feet of columns that rise to the lowest strap of their net
 
 The partitions' supply straps lie 68.4 um apart for each net, VSS and VDD in turn, so every riser and every
-TopMetal1 strap in the strip lies over one of them. Each partition also has a shorter VDD pin on TopMetal1 over
-three of its SRAM columns. The riser of the nearest VDD strap, or over the channel's VDD strap (at the die's
-left edge, a TopMetal1 strap of its own), is widened across to it, and the VSS riser beside it is narrowed to
-keep 5 um away while it still covers its own strap.
+TopMetal1 strap in the strip lies over one of them. The partition has no other supply pins, since its passages
+hold no rows (section Readout group). The grid script would join a shorter supply piece of a partition to the
+nearest riser or channel strap of its net by widening TopMetal2 (at either die edge, with a TopMetal1 strap of
+its own), narrow the other net's riser beside it to keep 5 um, and stop where joins of the two nets would come
+within 5 um of each other; release 1.1's partition had such pieces, and a partition 1,471.68 um wide with rows
+in its passages had pieces of both nets side by side in its gap (Runs, Outline width).
 
-The current at peak power, over the workload's central-collision burst, is 142.9 mW / 1.2 V = 119.1 mA on each
-supply: 23.4 mA in each partition and 25.4 mA in the top's own cells and the packet buffer. Each pin carries about 23.8 mA. The top's budget is 1.0% of 1.2 V, 12 mV on
+The current at peak power, over the workload's central-collision burst, is 144.7 mW / 1.2 V = 120.6 mA on each
+supply: 23.7 mA in each partition and 25.9 mA in the top's own cells and the packet buffer. Each pin carries about
+24.1 mA. The drops in the table below were worked out at release 1.1's 119.1 mA, 1.3% less. The top's budget is 1.0% of 1.2 V, 12 mV on
 each supply, its share of the 2% that the two levels together may drop at 1.25 times peak power. The widths
 follow from the drop along each part of the path:
 
@@ -364,7 +476,7 @@ follow from the drop along each part of the path:
      - 0.56 ohm
      - 1.2
      - 0.7
-   * - Riser across a partition, 20 x 862 um, with the current drawn evenly
+   * - Riser across a partition, 20 x 903 um, with the current drawn evenly
      - 0.62 ohm
      - 1.0
      - 0.3
@@ -386,9 +498,9 @@ strap holds 50 TopVia2 cuts.
 
 The finishing stage analyzes the grid's static drop on both supplies, fed at the block pins, with each
 partition at 26 mW and the top's cells at the default switching activity, and prints it beside the timing
-report (0.37% on VDD and 0.44% on VSS for the final layout of commit 570d38c). Over the workload's peak burst the
-sign-off command measures 0.23% at the top and 0.045% in the partition, and at 1.25 times that current the worst
-Metal1 rail reaches 28.3% of its LEF limit at the top, in the band under the inner bank ``g_bank[1]``, and 15.4% in
+report (0.44% on VDD and 0.37% on VSS for the final layout of commit 8f6cfb0). Over the workload's peak burst the
+sign-off command measures 0.23% at the top and 0.042% in the partition, and at 1.25 times that current the worst
+Metal1 rail reaches 29.6% of its LEF limit at the top, in the band under the inner bank ``g_bank[1]``, and 15.5% in
 the partition (``make checks``). ``make check`` measures
 the TopMetal2 spacing in the placed DEF.
 
@@ -396,6 +508,7 @@ Checks
 ------
 
 ``make check`` reads each level's placed DEF and holds it to this floorplan: utilization, SRAM keep-outs and
-orientations, pin sides and order, partition row and gaps, the packet buffer's banks at the strip's ends, supply pins, routing layers
-against the locked limits, TopMetal2 spacing at the top, and the stitched scan chains (four in the partition,
-20 at the top). It fails when it can't read a file or find an object that it needs.
+orientations, the partition's passages against the width that the floorplan derives and the scan links across
+its upper SRAM row (at most two a chain), pin sides and order, partition row and gaps, the packet buffer's banks
+at the strip's ends, supply pins, routing layers against the locked limits, TopMetal2 spacing and supply shorts
+at the top, and the stitched scan chains (four in the partition, 20 at the top). It fails when it can't read a file or find an object that it needs.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Montilla-RDO is delivered as one hard block (``montilla_rdo``), 6,186.72 x 1,139.78 um, that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv for release 1.1 (Runs, Area recovery) and the project's own checks on the same layouts (``make checks``), unless it names another run.
+Montilla-RDO is delivered as one hard block (``montilla_rdo``), 5,969.76 x 1,181.36 um (6,186.72 x 1,139.78 um in release 1.1), that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv for release 1.2 (Runs, Outline width) and the project's own checks on the same layouts (``make checks``), unless it names another run.
 
 Views
 -----
@@ -27,12 +27,12 @@ their checksums in ``build/handoff/MANIFEST`` whose first line names the commit 
    * - Constraints
      - ``montilla_rdo_func.sdc``, ``_mbist.sdc``, ``_shift.sdc`` and ``_capture.sdc``, with the port budgets resolved against the built clock tree
 
-Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +1.118 ns and hold +0.250 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
+Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +0.876 ns and hold +0.283 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
 
 Pins and supply
 ---------------
 
-The partition ``readout_group`` is 1,531.68 x 861.84 um (835.38 um tall up to release 1.0.1; its width and the places of its pins along both edges are unchanged). Its region pins lie on its top edge and its stream, control, BIST and scan pins on its bottom edge from 687.74 to 846.14 um from its left edge, all on Metal4, and its supply pins are TopMetal1 straps over its full height. Inside the block the partitions stand in a row along the top edge, 20 um apart, over the strip that holds the packet buffer and the top's logic.
+The partition ``readout_group`` is 1,477.44 x 903.42 um (1,531.68 x 861.84 um in release 1.1). Its region pins lie on its top edge, each region centred over its own quarter 19.20 um apart, and its stream, control, BIST and scan pins on its bottom edge at a 1.44 um pitch from 691.68 to 786.72 um from its left edge, all on Metal4; its supply pins are TopMetal1 straps over its full height, 68.4 um apart for each net. Release 1.2 changed its width, its height and the places of all its pins. Inside the block the partitions stand in a row along the top edge, 20 um apart, over the strip that holds the packet buffer and the top's logic.
 
 Region ports enter on the top edge, each straight above the partition pin that it feeds, from left to right in region order, and within a region in bit order (address bits 0 to 15, valid, frame end, ready). Link, timing and clock ports stand in the middle of the bottom edge, and the register, TAP and test ports just left of them. Signals use Metal1 to Metal5 only.
 
@@ -45,19 +45,19 @@ Supply enters on five ``VDD`` and five ``VSS`` block pins on TopMetal2, 20 x 25 
      - Value
      - Run
    * - Power at peak, the workload's central-collision burst (515 to 15,899 ns)
-     - 142.9 mW: 28.1 mW in each partition, 30.5 mW in the top's own cells and the packet buffer
+     - 144.7 mW: 28.4 mW in each partition, 31.1 mW in the top's own cells and the packet buffer
      - Full sign-off
    * - Power at idle, clocks running and the links sending idle words, no hits (160 to 510 ns of the workload run)
-     - 134.5 mW: 26.7 mW in each partition, 27.5 mW in the top's own cells and the packet buffer. Clocks run ungated but for the BIST engines, so idle is close to peak
-     - The sign-off command's power check over that window (Runs, Area recovery)
+     - 136.4 mW: 27.1 mW in each partition, 28.2 mW in the top's own cells and the packet buffer. Clocks run ungated but for the BIST engines, so idle is close to peak
+     - The sign-off command's power check over that window (Runs, Outline width)
    * - Static IR drop at peak
-     - 0.23% at the top, 0.045% in each partition
+     - 0.23% at the top, 0.042% in each partition
      - Full sign-off
    * - IR drop at 1.25 times peak, both levels added up
-     - 0.317% on VDD and 0.332% on VSS, against 2%
+     - 0.324% on VDD and 0.345% on VSS, against 2%
      - ``make checks``
    * - Current density at 1.25 times peak
-     - worst 28.3% of the technology LEF's limit at the top and 15.4% in a partition, both on Metal1 rails, against 70%
+     - worst 29.6% of the technology LEF's limit at the top and 15.5% in a partition, both on Metal1 rails, against 70%
      - ``make checks``
 
 Power comes from activity without cell delays, so glitch power is left out.
@@ -95,7 +95,7 @@ All ports are registered inside the block. The block was closed with the externa
      - shift clock
      - half the period, checked in ``shift`` only
 
-In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.527 ns and hold by +0.054 ns in every mode, and flat across the hierarchy by +0.526 ns and +0.088 ns.
+In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.336 ns and hold by +0.078 ns in every mode, and flat across the hierarchy by +0.336 ns and +0.060 ns.
 
 Clock insertion
 ---------------
@@ -113,28 +113,28 @@ Each clock's insertion delay from its port to the register and SRAM clock pins, 
    * - ``clk_core``
      - top's own
      - 3,349
-     - 2.410 to 3.085 ns (2.581)
-     - 1.007 to 1.314 ns (1.064)
+     - 2.362 to 3.146 ns (2.564)
+     - 0.987 to 1.302 ns (1.073)
    * - ``clk_core``
      - partitions
      - 13,664
-     - 2.097 to 2.954 ns (2.736)
-     - 0.908 to 1.268 ns (1.175)
+     - 2.049 to 2.773 ns (2.594)
+     - 0.909 to 1.207 ns (1.126)
    * - ``clk_core``
      - all
      - 17,013
-     - 2.097 to 3.085 ns (2.705)
-     - 0.908 to 1.314 ns (1.153)
+     - 2.049 to 3.146 ns (2.588)
+     - 0.909 to 1.302 ns (1.115)
    * - ``clk_reg``
      - all
      - 51
-     - 0.446 to 0.468 ns (0.460)
-     - 0.187 to 0.195 ns (0.193)
+     - 0.498 to 0.507 ns (0.504)
+     - 0.202 to 0.210 ns (0.208)
    * - ``tck``
      - all
      - 92
-     - 0.745 to 0.760 ns (0.754)
-     - 0.310 to 0.322 ns (0.316)
+     - 0.929 to 0.949 ns (0.936)
+     - 0.403 to 0.406 ns (0.404)
 
 The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers (0.4 ns at the top's packet buffer). The Liberty views give the block's own figures without the port driver, on the flow's extraction, and read up to about 0.25 ns earlier.
 
@@ -183,7 +183,7 @@ Memory BIST
 Known limits
 ------------
 
-* The top's own utilization is 57.8%, against the specification's 60%, and the partition's 63.0%, against 62%, because the strip must carry the wires to the packet buffer's pins in bands of rows along them. The block stays within the specification's die area (both listed open in the sign-off pending list).
+* The block is 5.05 times as wide as it is tall, against the specification's strip of about six: with the strip's height set by the packet buffer's banks and their bands, the die's width that gives the top's own area 60% (59.8%) and the partitions' height at 62% (62.3%) fix the proportion (Montilla-RDO floorplan, section Outline).
 * The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
 * The BIST check runs without delays and injects stuck read data bits (in all 20 memories) and stuck address pins (in two); coupling and write-path faults and faults in the BIST engines were not injected.
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).

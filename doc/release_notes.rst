@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 narrows the partition so that both utilization figures meet the specification. The RTL (frozen at
+commit 53e7f8f), the testbench, the constraints, the specification's limits and the block's ports are those of
+release 1.1; the partition's outline and pins, the block's outline and the layout flow changed.
+
+Changes against 1.1:
+
+* Partition outline. The gap between the SRAMs of each pair and the margins at their sides are 22 um instead of
+  40 um, sized from the nets that cross the upper pair's row (at least 17.6 um) and from the top's own area. The
+  partition is 1,477.44 x 903.42 um (1,334,749 um2, 237 rows) instead of 1,531.68 x 861.84 um, at 62.3% instead
+  of 63.0%. The passages hold no rows. Its bottom pins stand at a 1.44 um pitch instead of 2.4 um, from 691.68 to
+  786.72 um from its left edge, and its region pins 19.20 um apart; every pin moved (Montilla-RDO floorplan,
+  sections Outline and Readout group).
+* Block outline. 5,969.76 x 1,181.36 um (7,052,436 um2) instead of 6,186.72 x 1,139.78 um, 5.05 times as wide as
+  tall instead of 5.43. The strip is unchanged, 71 rows with the packet buffer's banks at its ends; the top's own
+  area is at 59.8% instead of 57.8%.
+* Scan chains in the partition run in bands along the rows, so that each chain crosses each SRAM row once: 8 scan
+  links cross the upper pair's row instead of 64. At 20 um passages the old order left 260 nets for 122 tracks.
+* Layout flow. The partition's ECO round holds slews under 0.6 ns and repairs setup to a margin of 0.8 ns; the
+  top's ECO round repairs setup again in capture mode; the packet buffer's clock lead buffers are buf_4. The top's
+  grid joins partition supply pieces at either die edge and stops where joins of the two nets would meet.
+* Checks. The floorplan check measures the partition's passages and the scan links across its SRAM row, and looks
+  for TopMetal2 supply shorts at the top; ``make outline`` tabulates the outline over a few widths.
+* Both utilization rows left the sign-off pending list.
+
+Figures against release 1.1 (full sign-off of both levels, recorded; ``make checks``; Runs, Outline width):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 partition / top
+     - 1.2 partition / top
+   * - Sign-off verdict
+     - SIGNOFF PASS / SIGNOFF PASS
+     - SIGNOFF PASS / SIGNOFF PASS
+   * - Setup at slow
+     - +1.114 / +0.527 ns
+     - +0.724 / +0.336 ns
+   * - Hold
+     - +0.075 / +0.054 ns
+     - +0.060 / +0.078 ns
+   * - Flat timing, setup and hold
+     - +0.526 and +0.088 ns
+     - +0.336 and +0.060 ns
+   * - Die area
+     - 1,320,063 / 7,051,500 um2
+     - 1,334,749 / 7,052,436 um2
+   * - Utilization, routed
+     - 63.0% / 57.8% of its own area
+     - 62.3% / 59.8% of its own area
+   * - Power at peak
+     - 28.1 / 142.9 mW
+     - 28.4 / 144.7 mW
+   * - Static IR drop at peak
+     - 0.045% / 0.228%
+     - 0.042% / 0.234%
+   * - IR drop at 1.25 times peak, summed, VDD and VSS
+     - 0.317% and 0.332%
+     - 0.324% and 0.345%
+   * - Current density at 1.25 times peak, worst
+     - 15.4% / 28.3%
+     - 15.5% / 29.6%
+   * - Closest wide TopMetal2 lines (TM2.bR, 5 um)
+     - 5.00 um
+     - 10.00 um
+
+Lower margins against 1.1, each with its reason (Runs, Outline width):
+
+* Partition setup, +0.724 ns: the worst path is ``region_valid[1]`` into the region's hit address register, as in
+  1.1 (+1.114 ns), now through two delay cells (1.24 ns) that hold repair put on it for the matrix's clock up to
+  0.2 ns off; the region inputs have half a period outside. A higher ECO setup margin (1.2 ns) gave the same figure.
+* Partition hold, +0.060 ns: a FIFO's staged word into its SRAM's data pin in capture mode, which the ECO round
+  repairs to 0.05 ns in the flow; flat hold across the hierarchy is the same path.
+* Top setup, +0.336 ns: the packet buffer BIST's compare path in capture mode, from its check register to a fail
+  bit, from the banks at the strip's ends to the engine in its middle (+0.091 ns on an earlier layout of this
+  outline, before the ECO round also repaired capture mode).
+* IR drop and current density rise with the 1.3% more peak power; the worst current density is a Metal1 rail in
+  the band under the inner bank ``g_bank[1]``, as in 1.1.
+
 Release 1.1
 -----------
 

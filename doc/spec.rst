@@ -144,17 +144,17 @@ The specification's outline, in its locked limits, holds each level's die area t
      - Standard cells, synthesis
      - Utilization, routed
    * - ``readout_group``
-     - 1,531.68 x 861.84
-     - 1,320,063
+     - 1,477.44 x 903.42
+     - 1,334,749
      - 23,042
-     - 63.0%
+     - 62.3%
    * - ``montilla_rdo``
-     - 6,186.72 x 1,139.78
-     - 7,051,500
+     - 5,969.76 x 1,181.36
+     - 7,052,436
      - 14,672 of its own
-     - 57.8% of its own area
+     - 59.8% of its own area
 
-The top's strip must be as tall as the packet buffer's 220 um macros, a keep-out and a band of rows along their pins, which carries every wire to them (Montilla-RDO floorplan, section Strip). Detailed routing closes with bands of 7 rows, a strip of 71 rows (268.38 um), where 60% of the top's own area with the partition at 62% would leave 68 rows. The partition takes the 226 rows that the die area leaves beside that strip and is sized for 62.8%. Both utilization figures are reported as measured and are open in the sign-off pending list. The die areas are the sign-off command's; the utilization figures are the project's count (``make utilization``) on the routed DEFs of commit 570d38c. Runs, Area recovery, gives the runs.
+The top's strip must be as tall as the packet buffer's 220 um macros, a keep-out and a band of rows along their pins, which carries every wire to them (Montilla-RDO floorplan, section Strip). Detailed routing closes with bands of 7 rows, a strip of 71 rows (268.38 um). With that height fixed, the die's width sets the top's own area: the partition's width comes from its two SRAM pairs and passages of 22 um round them for the region units' wires (at least 17.6 um), and the partition's height from its content at 62% (Montilla-RDO floorplan, section Outline). The outline is 5.05 times as wide as it is tall, under the specification's strip of about six, because at six the die would be over the specification's area and the top's own area would fall to about 55%. The die areas are the sign-off command's; the utilization figures are the project's count (``make utilization``) on the routed DEFs of commit 8f6cfb0. Runs, Outline width, gives the runs.
 
 Units and pipelines
 -------------------

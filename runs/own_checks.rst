@@ -171,3 +171,29 @@ on its pin side. On the placed DEF of commit 76f7404 it passed (27 items). It wa
 input, release 1.0.1's placed DEF from the clean build of commit d116e70, with its own partition abstract: the
 orientation item failed (FS FS FS FS against FS N N FS) and the arrangement item failed (the banks between the
 streams at x 823.20 to 5,363.57 um); 25 items passed, 2 failed.
+
+Floorplan check and outline table for the narrower partition
+------------------------------------------------------------
+
+The partition's floorplan check (``make check``, ``scripts/check_floorplan.py``) now measures the passages round
+the upper SRAM pair, the gap and the margin from each SRAM to the core's side, against the floorplan script's
+passage (within a micron) and against the least passage that the wires across the pair's row need (from the
+script's count of those nets and the fill that routed), and counts the scan links whose driver and scan input lie
+on opposite sides of that row (at most two a chain). The top's check also looks for TopMetal2 supply wires of the
+two nets that overlap.
+
+- On the placed DEF of run W8 (commit 8f6cfb0) the partition's check passed (26 items: passages 21.60, 22.45 and
+  21.97 um, planned 22 um, at least 17.6 um; 8 scan links).
+- It was first seen to fail on a bad input, release 1.1's placed partition from the clean build of commit
+  4df179e: passages 39.84, 40.69 and 39.73 um against the planned 22 um, and 64 scan links across the row; 24
+  items passed, 2 failed.
+- With a copy of the flow folder whose floorplan script sets a routed fill of 0.50, so that the least passage is
+  27.8 um, the passages of W8's placed DEF failed the least width alone; 25 passed, 1 failed.
+- The supply short item was first seen to fail on run W4's placed top, whose partition grid had pieces of both
+  nets side by side in its gap: 4 overlaps of VDD and VSS, the first at x 733.12 to 740.76 um; 27 passed, 1
+  failed. On release 1.1's placed top and on W5's and W8's it passed (28 items).
+
+``scripts/outline_table.py`` (``make outline``) stops with an error when it cannot find four SRAMs in the
+partition and four partitions in the top: given the partition's DEF as the top's it printed "found 4 SRAMs of
+RM_IHPSG13_2P_256x32_c2_bm_bist and 0 partitions, expected 4 each" and exited 1, and given a DEF that does not
+exist it printed "missing DEF" and exited 1.

@@ -538,10 +538,90 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 8,435 and 1,225
      - 
      - Area recovery
+   * - W1: partition passages 20 um, old scan order
+     - readout_group
+     - global route at the routing stage, failed
+     - +1.459 at placement
+     - 
+     - 
+     - 2,968 tracks
+     - 
+     - 420,201 at placement
+     - Outline width
+   * - W2: scan chains in bands along the rows
+     - readout_group
+     - ECO round, routed
+     - +0.645
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 433,208
+     - Outline width
+   * - W3: top on W2's partition, bottom pins at 1.44 um
+     - montilla_rdo
+     - GDS; floorplan check failed (TM2 spacing)
+     - +0.365
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 398,185
+     - Outline width
+   * - W4: partition TopMetal1 offset 25.65 um
+     - montilla_rdo
+     - ECO round left 4 TopMetal2 supply shorts
+     - +0.437
+     - 0
+     - +0.100
+     - 
+     - 4
+     - 
+     - Outline width
+   * - W5: no rows in the passages (commit 16c1cc7), full sign-off
+     - both
+     - SIGNOFF FAIL partition (electrical: one slew), top 29 passed but levels
+     - +0.049 / +0.091
+     - 0
+     - +0.088 / +0.099
+     - 0 / 71 tracks at placement
+     - 0
+     - 435,705 / 398,537
+     - Outline width
+   * - W6: partition ECO holds slews under 0.6 ns (commit f52696c)
+     - both
+     - partition SIGNOFF PASS; top flow only
+     - +0.337 / +0.379 flow
+     - 0
+     - +0.059 / +0.103 flow
+     - 
+     - 0
+     - 437,383 / 394,503
+     - Outline width
+   * - W7: partition ECO setup margin 0.8 ns, top ECO in capture mode, lead buffers buf_4 (commit f3ae9e8)
+     - both
+     - sign-off timing checks pass; top own utilization 60.6%
+     - +0.740 / +0.345
+     - 0
+     - +0.066 / +0.096
+     - 
+     - 0
+     - 437,463 / 407,349
+     - Outline width
+   * - W8: passages 22 um (commit 8f6cfb0): full sign-off, recorded, and make checks
+     - both
+     - SIGNOFF PASS at both levels (29 and 30 passed), own checks pass
+     - +0.724 / +0.336
+     - 0
+     - +0.060 / +0.078
+     - 0 / 0 at placement
+     - 0
+     - 436,634 / 397,664
+     - Outline width
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
 which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
-is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off on
-the specification's outline, at release 1.1 (commit 570d38c).
+is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off of
+release 1.2 (commit 8f6cfb0).

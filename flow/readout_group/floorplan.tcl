@@ -26,13 +26,13 @@ set edge_keepout 5.0
 
 # Set the passages round the upper SRAM pair: the gap between the two SRAMs and a margin at each side. The region
 # units lie above the pair and their FIFOs' pins face the channel below it, so each region's words pass the pair's
-# row. With the scan chains in bands along the rows (placement stage), 171 to 173 routed nets cross it (Runs,
+# row. With the scan chains in bands along the rows (placement stage), 171 to 174 routed nets cross it (Runs,
 # Outline width), about a third in each passage. Metal2 and Metal4 run upright at 0.48 um, 4.17 tracks a micron,
 # and detailed routing closed release 1.1's gap at 79% of its tracks, so the wires need passages of at least
-# 17.5 um. Above that the passages set the die's width, and with it the top's own utilization, since the strip's
+# 17.6 um. Above that the passages set the die's width, and with it the top's own utilization, since the strip's
 # height is fixed: 22 um passages put the top's own area at about 60% with the top's routed content of
 # 997,000 to 1,010,000 um2 (Floorplan, Outline). The passages hold no rows (below).
-set crossing_nets 173
+set crossing_nets 174
 set upright_tracks_per_um [expr {2 / 0.48}]
 set routed_fill 0.79
 set least_passage [expr {$crossing_nets / ($upright_tracks_per_um * $routed_fill) / 3.0}]
