@@ -508,7 +508,7 @@ Checks
 ------
 
 ``make check`` reads each level's placed DEF and holds it to this floorplan: utilization, SRAM keep-outs and
-orientations, the partition's passages against the width that the floorplan derives and the scan links across
+orientations, the partition's passages against the floorplan's 22 um and the wires' least 17.6 um, the scan links across
 its upper SRAM row (at most two a chain), pin sides and order, partition row and gaps, the packet buffer's banks
 at the strip's ends, supply pins, routing layers against the locked limits, TopMetal2 spacing and supply shorts
 at the top, and the stitched scan chains (four in the partition, 20 at the top). It fails when it can't read a file or find an object that it needs.

@@ -83,6 +83,10 @@ Lower margins against 1.1, each with its reason (Runs, Outline width):
 * IR drop and current density rise with the 1.3% more peak power; the worst current density is a Metal1 rail in
   the band under the inner bank ``g_bank[1]``, as in 1.1.
 
+Both levels passed ``signoff run --release`` from a clean checkout of commit f8c6bdf, after ``make signoff`` had
+rebuilt every result there with the same final layouts and figures and every own check had passed (Runs, Release
+1.2).
+
 Release 1.1
 -----------
 

@@ -1,3 +1,50 @@
+Release 1.2
+===========
+
+Release 1.2 was built and judged from a clean checkout of commit f8c6bdf with an empty build folder. It differs
+from release 1.1 in the partition's outline and pins, the block's outline, the layout flow, the floorplan check,
+the documents and the records (Runs, Outline width). The later commits change documents and records only.
+
+Rebuild and full sign-off
+-------------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
+then the project's own checks, in 27 min 56 s. The final DEFs of both levels are identical to the working tree's
+(commit 8f6cfb0's layouts), and the record check compared every figure with runs/signoff.csv (20 of 20 at each
+level):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   flat_timing: mode func corner fast_1p32V_m40C setup 3.019 top 3.073 hold 0.060 top 0.078 PASS
+   ir_drop: PASSED: VDD 0.3236%, VSS 0.3445% of the supply summed over 2 levels at 1.25x, limit 2%
+   tm2_spacing: PASSED: wide TopMetal2 lines keep 5 um wherever they run side by side over 50 um, closest 10.00 um
+   handoff_views: files: PASSED 22 views of commit f8c6bdf1b758 (clean) listed, 22 expected, 22 hashes match (0.3 s)
+
+Every own check passed with the release's figures.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
+(output ``build/release/LEVEL``), from 07:55 to 08:06:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 239 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 359 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+59 checks passed over the two levels and 9 had nothing to judge; none failed. The mutant survivors of the default
+draw are those the design review answers (partition 17, 90, 104; top 1, 8, 15). Every figure equals the README's:
+setup +0.724 and +0.336 ns, hold +0.060 and +0.078 ns, die areas 1,334,749 and 7,052,436 um2, power 28.4 and
+144.7 mW, 23,042 and 14,672 cells after synthesis. The sign-off pending list is empty: both utilization figures,
+62.3% and 59.8% of the top's own area (``make utilization``), are within half a point of the specification.
+
 Release 1.1
 ===========
 

@@ -618,6 +618,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 436,634 / 397,664
      - Outline width
+   * - make signoff from a clean checkout of commit f8c6bdf, then --release
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes
+     - +0.724 / +0.336
+     - 0
+     - +0.060 / +0.078
+     - 
+     - 0
+     - 436,634 / 397,664
+     - Release 1.2
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
