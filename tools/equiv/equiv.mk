@@ -40,3 +40,4 @@ $(addsuffix -equiv-scan,$(LEVELS)): %-equiv-scan: $(BUILD)/%/synth.v
 	@$(call equiv_job,$*_scan.yaml,$(EQUIV_DIR)/$*-scan/in/reference.findings,$(EQUIV_DIR)/$*-scan)
 	@echo "equiv: $* netlist with scan, $(EQUIV_NETLIST), against the RTL"
 	cd $(EQUIV_DIR)/$*-scan && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(EQUIV_DIR)/$*-scan/eqcheck.log; exit $$status
+include tools/equiv/gating.mk
