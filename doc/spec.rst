@@ -66,7 +66,114 @@ Clocks and resets
      - 50 ns (20 MHz)
      - TAP
 
-The three clocks are asynchronous to one another. There is no divided or generated clock. In scan shift every clock runs at 40 ns. Clock gates are instances of the ``clock_gate`` wrapper around ``sg13g2_slgcp_1`` and gate only the BIST engines, which are idle during data taking.
+The three clocks are asynchronous to one another. There is no divided or generated clock. In scan shift every clock runs at 40 ns.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are instances of the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, an integrated gate whose latch opens while the clock is low, so its enable must settle before the rising edge at the gate. Every gate is in the ``clk_core`` domain. A gated group is a set of registers that, in the release 1.2 RTL, keep their value whenever the group's enable is low. The gate replaces that enable: the registers behind it lose their hold multiplexer and load their next value on every gated edge. Where an enable term would come late in the cycle, a gate may use a wider enable and the registers keep their own multiplexer, so that the group still loads exactly what it loaded before.
+
+Every enable below is formed in the cycle of the load, from registers or from signals that the release 1.2 RTL already uses to load the group. None comes from the window's compare of the registered hit with every entry, which is the design's critical path: the compare ends in the update-stage registers, and an entry's enable uses the registered match vector one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated group
+     - Registers
+     - Gates
+     - Enable
+   * - ``region_window``
+     - one entry (base and hitmap)
+     - 23
+     - 18 per region
+     - the entry takes the new hit (slot), the head is removed (the window shifts), or a hit merges into it
+   * - ``region_window``
+     - entry state (used, current, marker)
+     - 54
+     - 1 per region
+     - an entry is removed or appended, a frame end is taken, or the region closes its frame for realignment
+   * - ``region_window``
+     - section counters (duplicates, clusters, dropped, truncated, tag)
+     - 29
+     - 1 per region
+     - a duplicate, a written or dropped cluster, an end written or taken, or a realignment load
+   * - ``region_fifo``
+     - staging word
+     - 32
+     - 1 per region
+     - the window writes a word
+   * - ``region_fifo``
+     - output queue
+     - 96
+     - 1 per region
+     - a word loads into the queue, or the head is popped
+   * - ``group_arbiter``
+     - word path (``grp_word``)
+     - 34
+     - 1 per partition
+     - a head is granted
+   * - ``frame_group_buffer``
+     - one stored word
+     - 34
+     - 7 per group
+     - a word is stored at that entry
+   * - ``frame_group_buffer``
+     - head word
+     - 34
+     - 1 per group
+     - the head loads from the store or from the input
+   * - ``packet_buffer``
+     - one output queue word (staging)
+     - 32
+     - 4
+     - a word is written at that queue position
+   * - ``orbit_table``
+     - one orbit entry
+     - 24
+     - 8
+     - a strobe records its orbit at that entry
+   * - ``orbit_table``
+     - strobe count and strobes ahead, with their flags
+     - 34
+     - 1
+     - a strobe, a frame advance or a missing strobe counted
+   * - ``register_file``
+     - one region's cluster and dropped sums
+     - 32
+     - 16
+     - a region-end event of that region
+   * - ``register_file``
+     - event counters
+     - 64
+     - 1
+     - any of the four counted events
+   * - ``register_file``
+     - configuration registers
+     - 39
+     - 1
+     - a register write
+   * - ``register_file``
+     - region-end event capture
+     - 20
+     - 1
+     - a region-end word is reported
+
+That is 89 gates over 2,534 of the partition's 3,409 registers and 64 gates over 2,077 of the top's 3,485. Outside a burst almost every gate stays closed, because its enable needs a hit, a word, a strobe or a register access.
+
+These registers stay on the free-running clock:
+
+- The window's update stage, which loads in every cycle that the window is not held, with or without a hit, so a gate on it would be open almost always.
+- The FIFO's level, pointers and read tracking, small groups that count in every cycle that a word moves.
+- The registers that capture each SRAM's ``A_DOUT`` and ``B_DOUT``. They load in every cycle, and the BIST compare and the queue read them. A gate on them would change what they hold between reads, which the proof of the enables (below) does not allow, so they draw power at idle.
+- Port registers (the region port registers, the partition's input captures, the stream stages between the partitions and the frame builder) load in every cycle, and their clock arrival is held by the port budgets.
+- The link encoders, the timing decoder and the frame builder's own state, which act in every cycle, idle or not.
+- The register bridge, the TAP and the synchronizers, on other clocks or too small to pay for a gate.
+- The BIST engines keep the gate that they had, opened by ``test_mode``.
+
+In test, each functional gate's test enable is ``scan_en``. In shift mode every gate is open, so every register shifts. In capture mode (``scan_en`` low) the gates follow their enables, so capture tests the enable logic and its timing. A reset clears the control registers through their asynchronous reset pins whether their gate is open or not. The gate's latch is not reset: it takes its enable in the first low phase of the clock, from the reset state, so every gate is closed from the first edge after reset until a load.
+
+Each gated unit is proved equivalent, register by register, to its release 1.2 RTL, with the gates read as enables (Runs, Clock gating). Each gate is placed next to its registers, and the clock tree runs from the root to the gates and the free-running registers, with a subtree below each gate (Montilla-RDO floorplan, section Clock tree).
 
 Each reset is asserted asynchronously and released through a two-stage ``reset_synchronizer`` in its own domain. The partition re-times the core reset once more at its pin, so that its reset tree is local. In test mode the synchronizers pass the reset port straight through, so scan controls it.
 
