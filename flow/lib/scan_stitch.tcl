@@ -287,12 +287,26 @@ namespace eval scan {
   }
   puts "scan: [llength $sequences] chains, $latches lockup latches, domains [lmap item $ranked {join $item :}]"
 
-  # Build the scan enable's buffer tree bottom up, in chain order, so each buffer serves neighbours
+  # Build the scan enable's buffer tree bottom up, in chain order, so each buffer serves neighbours. The clock
+  # gates' test enables and any other loads of the scan enable join the tree after the chains, in row order.
   set root [[lindex $enables 0] getNet]
-  set others_on_root [expr {[$root getITermCount] - [llength $enables]}]
+  set chained [dict create]
+  foreach sink $enables {
+    dict set chained $sink 1
+  }
+  set others {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![dict exists $chained $iterm]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend others [list $iterm $y $x]
+    }
+  }
+  foreach item [lsort -real -index 1 [lsort -real -index 2 $others]] {
+    lappend enables [lindex $item 0]
+  }
   set level 0
   set buffers 0
-  while {[llength $enables] + $others_on_root > $fanout} {
+  while {[llength $enables] > $fanout} {
     incr level
     set master [$db findMaster [expr {$level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
     set next {}
