@@ -3,7 +3,7 @@ Montilla-RDO interface
 
 Montilla-RDO reads out the sixteen regions of a 1,024 x 512 pixel matrix without a trigger. It clusters each region's hits, frames them by the matrix's frame number and sends the frames over two bonded 8b/10b links. This page specifies what you see at the block's ports and registers, bit by bit, so that the block can be verified from it. The design behind it is described in the Montilla-RDO specification.
 
-Every rule on this page holds for any value of the sizing parameter ``WINDOW_DEPTH`` (4 to 18, built with 16).
+Every rule on this page holds for any value of the sizing parameter ``WINDOW_DEPTH`` (4 to 18, built with 18).
 
 Ports
 -----

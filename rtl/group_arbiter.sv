@@ -5,6 +5,7 @@ module group_arbiter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [3:0] head_valid,
   input  logic [3:0][31:0] head_word,
   output logic [3:0] head_pop,
@@ -78,10 +79,17 @@ module group_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      out_word <= {chosen, head_word[chosen]};
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    out_word <= {chosen, head_word[chosen]};
   end
 
   // Check credits and grants

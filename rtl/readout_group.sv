@@ -81,6 +81,7 @@ module readout_group
   region_unit u_region0 (
     .clk(clk_core),
     .rst_n(group_rst_n),
+    .scan_en(scan_en),
     .port_addr(region_addr[15:0]),
     .port_valid(region_valid[0]),
     .port_frame_end(region_frame_end[0]),
@@ -99,6 +100,7 @@ module readout_group
   region_unit u_region1 (
     .clk(clk_core),
     .rst_n(group_rst_n),
+    .scan_en(scan_en),
     .port_addr(region_addr[31:16]),
     .port_valid(region_valid[1]),
     .port_frame_end(region_frame_end[1]),
@@ -117,6 +119,7 @@ module readout_group
   region_unit u_region2 (
     .clk(clk_core),
     .rst_n(group_rst_n),
+    .scan_en(scan_en),
     .port_addr(region_addr[47:32]),
     .port_valid(region_valid[2]),
     .port_frame_end(region_frame_end[2]),
@@ -135,6 +138,7 @@ module readout_group
   region_unit u_region3 (
     .clk(clk_core),
     .rst_n(group_rst_n),
+    .scan_en(scan_en),
     .port_addr(region_addr[63:48]),
     .port_valid(region_valid[3]),
     .port_frame_end(region_frame_end[3]),
@@ -154,6 +158,7 @@ module readout_group
   group_arbiter u_arbiter (
     .clk(clk_core),
     .rst_n(group_rst_n),
+    .scan_en(scan_en),
     .head_valid(head_valid),
     .head_word(head_word),
     .head_pop(head_pop),

@@ -5,6 +5,7 @@ module region_fifo
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Write side
   input  logic write_valid,
@@ -38,10 +39,17 @@ module region_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      staged_word <= write_word;
-    end
+  logic staging_clk;
+
+  clock_gate u_staging_gate (
+    .clk(clk),
+    .enable(write_valid),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staged_word <= write_word;
   end
 
   // Level counts every word from the write register to the head, so room is never overstated.
@@ -73,6 +81,7 @@ module region_fifo
   logic [1:0] queue_count;
   logic [2:0] queue_claimed;
   logic read;
+  logic bypass_free;
   logic bypass;
   logic sram_write;
 
@@ -81,7 +90,8 @@ module region_fifo
   assign read = (stored != '0) & ((queue_claimed != 3'(QUEUE_DEPTH)) | head_pop);
 
   // Bypass the SRAM when it holds nothing and no read is in flight
-  assign bypass = staged_valid & (stored == '0) & ~reading & ~returning & ((queue_count != 2'(QUEUE_DEPTH)) | head_pop);
+  assign bypass_free = staged_valid & (stored == '0) & ~reading & ~returning;
+  assign bypass = bypass_free & ((queue_count != 2'(QUEUE_DEPTH)) | head_pop);
   assign sram_write = staged_valid & ~bypass;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,10 +129,23 @@ module region_fifo
   logic load;
   logic [WORD_W-1:0] load_word;
   logic [1:0] load_position;
+  logic queue_enable;
+  logic queue_clk;
 
   assign load = returning | bypass;
   assign load_word = returning ? read_data : staged_word;
   assign load_position = queue_count - head_pop;
+
+  // Open the queue's gate on a load or a pop. The pop comes late from the arbiter's grant, so it
+  // joins the enable at the last OR. The three words share the gate and keep their own multiplexers.
+  assign queue_enable = returning | (bypass_free & (queue_count != 2'(QUEUE_DEPTH))) | head_pop;
+
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_enable),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,7 +157,7 @@ module region_fifo
 
   for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_queue
     if (j < QUEUE_DEPTH - 1) begin : g_shifting
-      always_ff @(posedge clk) begin
+      always_ff @(posedge queue_clk) begin
         if (load & (load_position == 2'(j))) begin
           queue[j] <= load_word;
         end else if (head_pop) begin
@@ -142,7 +165,7 @@ module region_fifo
         end
       end
     end else begin : g_last
-      always_ff @(posedge clk) begin
+      always_ff @(posedge queue_clk) begin
         if (load & (load_position == 2'(j))) begin
           queue[j] <= load_word;
         end

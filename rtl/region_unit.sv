@@ -7,6 +7,7 @@ module region_unit
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Region port, straight from the partition pins
   input  logic [15:0] port_addr,
@@ -101,6 +102,7 @@ module region_unit
   ) u_window (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .hit_valid(hit_valid),
     .hit_frame_end(hit_frame_end),
     .hit_addr(hit_addr),
@@ -121,6 +123,7 @@ module region_unit
   region_fifo u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_valid(write_valid),
     .write_word(write_word),
     .level(level),

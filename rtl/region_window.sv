@@ -7,6 +7,7 @@ module region_window
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Port register
   input  logic hit_valid,
@@ -219,8 +220,20 @@ module region_window
 
   assign new_hitmap = update_end ? HITMAP_W'({update_resynchronized, update_disabled, duplicates}) : '0;
 
-  // Update the window
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Update the entry state
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = remove | append | end_taken | close_frame;
+
+  clock_gate u_state_gate (
+    .clk(clk),
+    .enable(state_enable),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       used <= '0;
       current <= '0;
@@ -232,16 +245,41 @@ module region_window
     end
   end
 
+  // Update each entry. The enable is formed from the registered match vector, never from this
+  // cycle's compare. Each entry holds its registers in its own variables, because Verilator takes
+  // an array written under a different gated clock per element for a signal with several drivers.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge clk) begin
+    logic entry_enable;
+    logic entry_clk;
+    logic [ADDR_W-1:0] entry_base;
+    logic [HITMAP_W-1:0] entry_hitmap;
+
+    // Open on a new hit, a shift or a merge. Nothing shifts into the top entry.
+    if (i == DEPTH - 1) begin : g_top
+      assign entry_enable = slot[i] | (merge & select[i]);
+    end else begin : g_lower
+      assign entry_enable = slot[i] | remove | (merge & select[i]);
+    end
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_enable),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (slot[i]) begin
-        base[i] <= update_addr;
-        hitmap[i] <= new_hitmap;
+        entry_base <= update_addr;
+        entry_hitmap <= new_hitmap;
       end else begin
-        base[i] <= kept_base[i];
-        hitmap[i] <= kept_hitmap[i];
+        entry_base <= kept_base[i];
+        entry_hitmap <= kept_hitmap[i];
       end
     end
+
+    assign base[i] = entry_base;
+    assign hitmap[i] = entry_hitmap;
   end
 
   assign empty = ~used[0] & ~update_valid;
@@ -278,7 +316,20 @@ module region_window
   assign head_hits = 3'(hitmap[0][0]) + 3'(hitmap[0][1]) + 3'(hitmap[0][2]) + 3'(hitmap[0][3]) + 3'(hitmap[0][4]) + 3'(hitmap[0][5]) + 3'(hitmap[0][6]);
   assign dropped_sum = {1'b0, dropped} + (DROPPED_W + 1)'(head_hits) + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the counters together, so each keeps its own load condition behind the gate
+  logic section_enable;
+  logic section_clk;
+
+  assign section_enable = end_taken | load_frame | duplicate | end_written | cluster_written | cluster_dropped;
+
+  clock_gate u_section_gate (
+    .clk(clk),
+    .enable(section_enable),
+    .test_enable(scan_en),
+    .gated_clk(section_clk)
+  );
+
+  always_ff @(posedge section_clk or negedge rst_n) begin
     if (!rst_n) begin
       duplicates <= '0;
     end else if (end_taken || load_frame) begin
@@ -288,7 +339,7 @@ module region_window
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge section_clk or negedge rst_n) begin
     if (!rst_n) begin
       clusters <= '0;
       dropped <= '0;

@@ -17,9 +17,9 @@ KIT_MODELS := \
 	$(dir $(CELL_MODELS))sg13g2_udp.v \
 	$(CELL_MODELS)
 
-arbiter_FILES := $(RTL)/rdo_pkg.sv $(RTL)/group_arbiter.sv tb_group_arbiter.sv
+arbiter_FILES := $(RTL)/rdo_pkg.sv $(RTL)/clock_gate.sv $(RTL)/group_arbiter.sv tb_group_arbiter.sv
 arbiter_TOP := tb_group_arbiter
-arbiter_MODELS :=
+arbiter_MODELS := $(dir $(CELL_MODELS))sg13g2_udp.v $(CELL_MODELS)
 
 bist_FILES := $(RTL)/rdo_pkg.sv $(RTL)/clock_gate.sv $(RTL)/sram_2p_256x32.sv \
 	$(RTL)/sram_2p_512x32.sv $(RTL)/memory_bist.sv tb_memory_bist.sv

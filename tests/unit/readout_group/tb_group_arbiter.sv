@@ -23,6 +23,7 @@ module tb_group_arbiter;
   group_arbiter u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .head_valid(head_valid),
     .head_word(head_word),
     .head_pop(head_pop),

@@ -12,10 +12,10 @@ TRANSFERS ?= 3000
 JOBS ?= 2
 DEPTHS ?= 4 16
 
-SOURCES := $(RTL)/rdo_pkg.sv $(RTL)/sram_2p_256x32.sv $(RTL)/region_fifo.sv $(RTL)/region_window.sv \
+SOURCES := $(RTL)/rdo_pkg.sv $(RTL)/clock_gate.sv $(RTL)/sram_2p_256x32.sv $(RTL)/region_fifo.sv $(RTL)/region_window.sv \
 	$(RTL)/region_unit.sv $(abspath region_model.sv tb_region_unit.sv)
 MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(dir $(CELL_MODELS))sg13g2_udp.v $(CELL_MODELS)
 DEFINES := +define+FUNCTIONAL
 TIMESCALE := --timescale 1ns/1ps
 TOP := tb_region_unit

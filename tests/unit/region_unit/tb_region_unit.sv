@@ -37,6 +37,7 @@ module tb_region_unit;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .port_addr(port_addr),
     .port_valid(port_valid),
     .port_frame_end(port_frame_end),
