@@ -253,6 +253,18 @@ outline: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(TOP)/final.def
 	  --lef $(TECH_LEF) $(CELL_LEF) $($(PARTITION)_LEFS) $($(TOP)_LEFS)
 early: $(addsuffix -early,$(LEVELS))
 timing: $(addsuffix -timing,$(LEVELS))
+
+# Idle power of each level on its routed layout, the partition first, then both levels and the block against the peak
+IDLE_OUT := $(BUILD)/signoff_idle
+IDLE_CORES ?= 4
+
+.PHONY: idle-power
+idle-power:
+	@for level in $(LEVELS); do \
+	  $(signoff_lock) $(SIGNOFF) run signoff/$$level.idle.toml --only power -j $(IDLE_CORES) --out $(IDLE_OUT)/$$level || exit 1; \
+	done
+	$(PYTHON) scripts/power_table.py --partition $(PARTITION) --top $(TOP) --idle $(IDLE_OUT) \
+	  --peak $(SIGNOFF_OUT) --peak $(BUILD)/signoff
 .PHONY: $(STAGES)
 
 clean:
