@@ -5,10 +5,11 @@ import argparse
 import re
 import sys
 import tomllib
+from collections import Counter
 from pathlib import Path
 
-from layout_files import (LayoutReadError, instance_pin_centre, macro_box, overlap, pin_centre, read_def,
-                          read_lefs)
+from layout_files import (LayoutReadError, _section, _statements, instance_pin_centre, macro_box, overlap, pin_centre,
+                          read_def, read_lefs)
 from utilization import measure
 
 # Targets of the floorplan and test plan, by level
@@ -43,6 +44,10 @@ TM2_WIDE_UM = 5.0
 TM2_SPACE_UM = 5.0
 TM2_RUN_UM = 50.0
 EDGE_TOLERANCE_UM = 1.0
+UPRIGHT_LAYERS = ("Metal2", "Metal4")
+STALE_SETTING = 0.10
+WIRE = re.compile(r"(?:ROUTED|NEW)\s+\w+\s+(?:TAPER\s+)?((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)")
+POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
 
 
 class Checks:
@@ -211,7 +216,7 @@ def check_layers(checks, design, library, limits, flow_lib):
     return supply
 
 
-def check_partition(checks, design, library, targets, flow):
+def check_partition(checks, design, library, targets, flow, placed_def, routed_def):
     srams = sram_components(design, library, targets["sram"], targets["srams"], checks)
     middle = sum(macro_box(sram, library)[1] + macro_box(sram, library)[3] for sram in srams) / 2 / len(srams)
     for sram in srams:
@@ -222,6 +227,10 @@ def check_partition(checks, design, library, targets, flow):
                     f"{sram.orient} in the {'upper' if upper else 'lower'} pair, pins to the channel want {wanted}")
     check_keepouts(checks, design, library, srams, flow)
     check_passages(checks, design, library, srams, flow)
+    try:
+        check_crossing_nets(checks, library, srams, flow, placed_def, routed_def)
+    except LayoutReadError as error:
+        checks.item("wires across the SRAM row", False, str(error))
     check_scan_crossings(checks, design, library, srams, targets["scan_chains"])
 
     ports = region_ports(design, 4)
@@ -257,18 +266,119 @@ def upper_pair(design, library, srams):
 
 def check_passages(checks, design, library, srams, flow):
     """The gap between the upper SRAMs and their margins to the core's sides: each the floorplan's passage to within
-    a site's rounding and a micron, and none narrower than the wires across the pair's row need."""
-    floorplan = flow / "floorplan.tcl"
-    tracks_per_um = 2 / flow_setting(floorplan, "site_width")
-    least = (flow_setting(floorplan, "crossing_nets")
-             / (tracks_per_um * flow_setting(floorplan, "routed_fill")) / 3)
-    passage = flow_setting(floorplan, "passage")
+    a site's rounding and a micron."""
+    passage = flow_setting(flow / "floorplan.tcl", "passage")
     left, right = upper_pair(design, library, srams)
     core = design.core()
     measured = {"left margin": left[0] - core[0], "gap": right[0] - left[2], "right margin": core[2] - right[2]}
-    off = [name for name, value in measured.items() if abs(value - passage) > 1.0 or value < least]
+    off = [name for name, value in measured.items() if abs(value - passage) > 1.0]
     checks.item("SRAM passages", not off, ", ".join(f"{name} {value:.2f}" for name, value in measured.items())
-                + f" um, planned {passage:g} um, at least {least:.1f} um")
+                + f" um, planned {passage:g} um")
+
+
+def upright_tracks(text, layers, low, high, units):
+    """Upright routing tracks of the layers strictly between two x positions, from the DEF's TRACKS."""
+    count = 0
+    for start, steps, step, layer in re.findall(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        if layer not in layers:
+            continue
+        start, steps, step = int(start), int(steps), int(step)
+        first = max(0, (round(low * units) - start) // step + 1)
+        last = min(steps - 1, -(-(round(high * units) - start) // step) - 1)
+        count += max(0, last - first + 1)
+    return count
+
+
+def passage_nets(text, passages, bottom, top, units):
+    """Nets in each passage at its most crowded height of the band, from the routed wires.
+
+    A net counts at a height where one of its upright wires inside the passage runs past it. Nets that turn a
+    little short of the band's edges, onto Metal5 over an SRAM, still hold a track through the rest of it, so the
+    count is taken where the band is most crowded, not over its whole height."""
+    nets = _section(text, "NETS")
+    if nets is None:
+        raise LayoutReadError("the routed DEF has no NETS")
+    spans = {name: {} for name in passages}
+    for statement in _statements(nets):
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", statement):
+            continue
+        net = statement.split()[1]
+        for points in WIRE.findall(statement):
+            previous = None
+            for x, y in POINT.findall(points):
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                if previous and previous[0] == x and previous[1] != y:
+                    low, high = max(min(previous[1], y), bottom), min(max(previous[1], y), top)
+                    for name, (left, right) in passages.items():
+                        if low < high and left * units < x < right * units:
+                            spans[name].setdefault(net, []).append((low, high))
+                previous = (x, y)
+
+    # Sweep each passage's band from the bottom up, one net at a time over its joined wires
+    crowded = {}
+    for name, by_net in spans.items():
+        steps = Counter()
+        for wires in by_net.values():
+            joined = []
+            for low, high in sorted(wires):
+                if joined and low <= joined[-1][1]:
+                    joined[-1][1] = max(joined[-1][1], high)
+                else:
+                    joined.append([low, high])
+            for low, high in joined:
+                steps[low] += 1
+                steps[high] -= 1
+        present = 0
+        crowded[name] = 0
+        for height in sorted(steps):
+            present += steps[height]
+            crowded[name] = max(crowded[name], present)
+    return crowded
+
+
+def check_crossing_nets(checks, library, srams, flow, placed_def, routed_def):
+    """Nets that cross the upper pair's row through its passages, counted on the routed layout, against the
+    passages' upright tracks at the routed fill, and against the count that the floorplan sizes the passages by."""
+    routed_path = Path(routed_def)
+    if not routed_path.is_file():
+        raise LayoutReadError(f"no routed layout {routed_path} to count the wires across the SRAM row")
+    placed_path = Path(placed_def)
+    if routed_path.stat().st_mtime < placed_path.stat().st_mtime:
+        raise LayoutReadError(f"the routed layout {routed_path} is older than the placement {placed_path}")
+    routed = read_def(routed_path, library)
+    placed_srams = sorted((sram.name, sram.x, sram.y, sram.orient) for sram in srams)
+    routed_srams = sorted((sram.name, sram.x, sram.y, sram.orient) for sram in routed.components.values()
+                          if sram.master == srams[0].master)
+    if placed_srams != routed_srams:
+        raise LayoutReadError(f"the SRAMs of {routed_path} stand elsewhere than in the placement")
+
+    # Passages from the die's edges, where wires may also run, to the pair and between them
+    left, right = upper_pair(routed, library, srams)
+    passages = {"left margin": (routed.die[0], left[0]), "gap": (left[2], right[0]),
+                "right margin": (right[2], routed.die[2])}
+    text = routed_path.read_text(errors="replace")
+    units = routed.units
+    crowded = passage_nets(text, passages, round(left[1] * units), round(left[3] * units), units)
+    tracks = {name: upright_tracks(text, UPRIGHT_LAYERS, low, high, units) for name, (low, high) in passages.items()}
+
+    # Compare with the tracks at the fill that detailed routing reaches
+    floorplan = flow / "floorplan.tcl"
+    fill = flow_setting(floorplan, "routed_fill")
+    count, capacity = sum(crowded.values()), sum(tracks.values())
+    if not capacity:
+        raise LayoutReadError(f"{routed_path} has no {' or '.join(UPRIGHT_LAYERS)} tracks in the passages")
+    detail = ", ".join(f"{name} {crowded[name]} of {tracks[name]} ({100 * crowded[name] / tracks[name]:.0f}%)"
+                       for name in passages if tracks[name])
+    checks.item("wires across the SRAM row", count <= capacity * fill,
+                f"{count} nets on {capacity} {' and '.join(UPRIGHT_LAYERS)} tracks, {100 * count / capacity:.1f}% "
+                f"against the routed fill of {100 * fill:.0f}%; {detail}")
+
+    # Keep the floorplan's setting within reach of the measured count
+    setting = flow_setting(floorplan, "crossing_nets")
+    checks.item("crossing_nets setting", count <= setting * (1 + STALE_SETTING),
+                f"{count} nets measured, the floorplan sizes the passages for {setting:g}, "
+                f"at most {100 * STALE_SETTING:.0f}% more allowed")
 
 
 def check_scan_crossings(checks, design, library, srams, chains):
@@ -429,7 +539,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", required=True, type=Path)
     parser.add_argument("--flow", required=True, type=Path, help="the level's flow folder")
+    parser.add_argument("--routed-def", help="routed DEF of the same placement (default: final.def beside --def)")
     args = parser.parse_args()
+    routed_def = args.routed_def or str(Path(args.def_file).with_name("final.def"))
 
     checks = Checks()
     targets = TARGETS[args.level]
@@ -447,7 +559,7 @@ def main():
         if args.level == "montilla_rdo":
             check_top(checks, design, library, targets, supply, args.flow)
         else:
-            check_partition(checks, design, library, targets, args.flow)
+            check_partition(checks, design, library, targets, args.flow, args.def_file, routed_def)
         check_scan(checks, design, library, targets["scan_chains"])
     except (LayoutReadError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"  FAIL read: {error}")

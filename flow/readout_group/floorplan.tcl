@@ -32,6 +32,8 @@ set edge_keepout 5.0
 # 17.6 um. Above that the passages set the die's width, and with it the top's own utilization, since the strip's
 # height is fixed: 22 um passages put the top's own area at about 60% with the top's routed content of
 # 997,000 to 1,010,000 um2 (Floorplan, Outline). The passages hold no rows (below).
+# The floorplan check counts these nets again on every routed layout, and fails where they fill more than
+# routed_fill of the passages' upright tracks or outnumber crossing_nets by more than 10%.
 set crossing_nets 174
 set upright_tracks_per_um [expr {2 / 0.48}]
 set routed_fill 0.79
