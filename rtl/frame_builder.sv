@@ -5,6 +5,7 @@ module frame_builder
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Group streams after their top pipelines
   input  logic [3:0] group_valid,
@@ -115,6 +116,7 @@ module frame_builder
     frame_group_buffer u_buffer (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .in_valid(group_valid[g]),
       .in_word(group_word[g]),
       .head_valid(head_valid[g]),
@@ -149,6 +151,7 @@ module frame_builder
   orbit_table u_orbit_table (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .strobe(strobe),
     .strobe_orbit(strobe_orbit),
     .orbit_reset(orbit_reset),

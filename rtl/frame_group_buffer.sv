@@ -5,6 +5,7 @@ module frame_group_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic in_valid,
   input  logic [33:0] in_word,
   output logic head_valid,
@@ -56,19 +57,41 @@ module frame_group_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_from_store) begin
-      head_word <= store_head;
-    end else if (head_from_input) begin
-      head_word <= in_word;
-    end
+  // Gate the head and the entries on their exact load conditions, although both take pop from the frame
+  // builder's grant. Pop arrives about 4.4 ns into the cycle in the release 1.2 layout, about 2 ns ahead of the
+  // gates' setup.
+  logic head_word_clk;
+
+  clock_gate u_head_word_gate (
+    .clk(clk),
+    .enable(head_from_store || head_from_input),
+    .test_enable(scan_en),
+    .gated_clk(head_word_clk)
+  );
+
+  always_ff @(posedge head_word_clk) begin
+    head_word <= head_from_store ? store_head : in_word;
   end
 
   // Store the words behind the head
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      entries[write_pointer] <= in_word;
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
+
+    logic entry_clk;
+    logic [33:0] word;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(store_write && (write_pointer == POINTER_W'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= in_word;
     end
+
+    assign entries[i] = word;
+
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

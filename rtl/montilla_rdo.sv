@@ -366,6 +366,7 @@ module montilla_rdo
   frame_builder u_frame_builder (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .group_valid(builder_valid),
     .group_word(builder_word),
     .group_credit(builder_credit),
@@ -395,6 +396,7 @@ module montilla_rdo
   packet_buffer u_packet_buffer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write(buffer_write),
     .write_word(buffer_word),
     .free_words(free_words),
@@ -475,6 +477,7 @@ module montilla_rdo
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .clk_reg(clk_reg),
     .rst_reg_n(rst_reg_n),

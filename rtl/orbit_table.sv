@@ -3,6 +3,7 @@
 module orbit_table (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Decoded timing commands
   input  logic strobe,
@@ -26,9 +27,20 @@ module orbit_table (
   logic [7:0][23:0] entries;
   logic [15:0] strobes_ahead;
 
+  // Open the count gate on any event that moves a count. Not every register changes on each (the strobe count
+  // holds on a frame advance, the others on a strobe with a frame advance), so they keep their own hold.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_missing || strobe || frame_advance),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
   // Keep the strobe count less the frame number in a register of its own, to avoid a subtraction
   // ahead of every frame decision
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobes_ahead <= '0;
     end else if (count_missing) begin
@@ -41,7 +53,7 @@ module orbit_table (
   end
 
   // Prepare the flags of the next count in registers as well, so the frame decision starts from flops
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_arrived <= 1'b0;
       entry_overwritten <= 1'b0;
@@ -60,7 +72,7 @@ module orbit_table (
   assign frame_orbit = entries[frame_number[2:0]];
 
   // Count strobes, or take the missing one as received
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_count <= '0;
     end else if (count_missing) begin
@@ -71,10 +83,24 @@ module orbit_table (
   end
 
   // Record the orbit of each strobe
-  always_ff @(posedge clk) begin
-    if (strobe) begin
-      entries[strobe_count[2:0]] <= strobe_orbit;
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+
+    logic entry_clk;
+    logic [23:0] orbit;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(strobe && (strobe_count[2:0] == 3'(k))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      orbit <= strobe_orbit;
     end
+
+    assign entries[k] = orbit;
+
   end
 
   // Count parity errors that no missing strobe has explained yet. A saturated count no longer

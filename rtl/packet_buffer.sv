@@ -5,6 +5,7 @@ module packet_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Write side, from the frame builder
   input  logic write,
@@ -116,10 +117,24 @@ module packet_buffer
   assign queue_write = bypass | return_valid;
   assign queue_input = bypass ? write_word : bank_data[return_bank];
 
-  always_ff @(posedge clk) begin
-    if (queue_write) begin
-      queue_word[queue_write_index] <= queue_input;
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
+
+    logic queue_word_clk;
+    logic [31:0] word;
+
+    clock_gate u_queue_word_gate (
+      .clk(clk),
+      .enable(queue_write && (queue_write_index == 2'(q))),
+      .test_enable(scan_en),
+      .gated_clk(queue_word_clk)
+    );
+
+    always_ff @(posedge queue_word_clk) begin
+      word <= queue_input;
     end
+
+    assign queue_word[q] = word;
+
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@ module register_file
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Access from the register port
   input  logic access,
@@ -70,13 +71,22 @@ module register_file
   endfunction
 
   // Writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic configuration_clk;
+
+  clock_gate u_configuration_gate (
+    .clk(clk),
+    .enable(access && access_write),
+    .test_enable(scan_en),
+    .gated_clk(configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk or negedge rst_n) begin
     if (!rst_n) begin
       region_enable <= 16'hFFFF;
       throttle_high <= THROTTLE_HIGH_RESET;
       throttle_low <= THROTTLE_LOW_RESET;
       bist_enable <= 1'b0;
-    end else if (access & access_write) begin
+    end else begin
       case (access_address)
         ADDRESS_REGION_ENABLE: region_enable <= access_data;
         ADDRESS_THROTTLE_HIGH: throttle_high <= access_data[10:0];
@@ -113,21 +123,36 @@ module register_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_valid) begin
-      end_event_region <= end_region;
-      end_event_clusters <= end_clusters;
-      end_event_dropped <= end_dropped;
-    end
+  logic end_capture_clk;
+
+  clock_gate u_end_capture_gate (
+    .clk(clk),
+    .enable(end_valid),
+    .test_enable(scan_en),
+    .gated_clk(end_capture_clk)
+  );
+
+  always_ff @(posedge end_capture_clk) begin
+    end_event_region <= end_region;
+    end_event_clusters <= end_clusters;
+    end_event_dropped <= end_dropped;
   end
 
-  // Count events
+  // Count events. A counter without its own event adds zero, so the gate opens on any of the four.
   logic [15:0] parity_errors;
   logic [15:0] stale_words;
   logic [15:0] late_words;
   logic [15:0] orbit_flagged_frames;
+  logic counter_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(parity_error_event || stale_word_event || late_word_event || orbit_flagged_event),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_errors <= '0;
       stale_words <= '0;
@@ -144,15 +169,38 @@ module register_file
   // Sum each region's counts, one region-end word per cycle through one pair of adders
   logic [REGIONS-1:0][15:0] cluster_sum;
   logic [REGIONS-1:0][15:0] dropped_sum;
+  logic [15:0] cluster_total;
+  logic [15:0] dropped_total;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cluster_sum <= '0;
-      dropped_sum <= '0;
-    end else if (end_event) begin
-      cluster_sum[end_event_region] <= saturating_add(cluster_sum[end_event_region], end_event_clusters);
-      dropped_sum[end_event_region] <= saturating_add(dropped_sum[end_event_region], end_event_dropped);
+  assign cluster_total = saturating_add(cluster_sum[end_event_region], end_event_clusters);
+  assign dropped_total = saturating_add(dropped_sum[end_event_region], end_event_dropped);
+
+  for (genvar r = 0; r < REGIONS; r++) begin : g_region
+
+    logic sum_clk;
+    logic [15:0] clusters;
+    logic [15:0] dropped;
+
+    clock_gate u_sum_gate (
+      .clk(clk),
+      .enable(end_event && (end_event_region == 4'(r))),
+      .test_enable(scan_en),
+      .gated_clk(sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clusters <= '0;
+        dropped <= '0;
+      end else begin
+        clusters <= cluster_total;
+        dropped <= dropped_total;
+      end
     end
+
+    assign cluster_sum[r] = clusters;
+    assign dropped_sum[r] = dropped;
+
   end
 
   // Read multiplexer; unlisted addresses read zero

@@ -6,6 +6,7 @@ module top_control
   input  logic clk_core,
   input  logic core_rst_n,
   input  logic rst_core_n,
+  input  logic scan_en,
   input  logic test_mode,
 
   // Register port
@@ -89,6 +90,7 @@ module top_control
   register_file u_registers (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access(access),
     .access_write(access_write),
     .access_address(access_address),
