@@ -11,10 +11,10 @@ SEED ?= 1
 JOBS ?= 2
 
 builder_FILES := $(addprefix $(RTL)/, \
-	rdo_pkg.sv stream_pipe.sv timing_decoder.sv orbit_table.sv frame_group_buffer.sv frame_builder.sv) \
+	rdo_pkg.sv clock_gate.sv stream_pipe.sv timing_decoder.sv orbit_table.sv frame_group_buffer.sv frame_builder.sv) \
 	$(CURDIR)/tb_frame_builder.sv
 builder_TOP := tb_frame_builder
-builder_MODELS :=
+builder_MODELS := $(dir $(CELL_MODELS))sg13g2_udp.v $(CELL_MODELS)
 
 smoke_FILES := $(RTL)/rdo_pkg.sv $(filter-out $(RTL)/rdo_pkg.sv,$(sort $(wildcard $(RTL)/*.sv))) \
 	$(CURDIR)/tb_montilla_smoke.sv

@@ -100,6 +100,7 @@ module tb_frame_builder;
   frame_builder u_frame_builder (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .group_valid(group_valid),
     .group_word(group_word),
     .group_credit(group_credit),

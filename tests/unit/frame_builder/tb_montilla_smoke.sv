@@ -16,9 +16,21 @@ module tb_montilla_smoke;
   always #12.5 clk_reg = ~clk_reg;
   always #25 tck = ~tck;
 
-  logic rst_core_n = 1'b0;
-  logic rst_reg_n = 1'b0;
-  logic trst_n = 1'b0;
+  // Drop the resets just after time zero, with test_mode high over the first nanosecond. The simulator clears a
+  // register on its reset's falling edge only, and a register behind a closed clock gate would keep its start value.
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic trst_n = 1'b1;
+  logic power_up_test_mode = 1'b1;
+
+  initial begin
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    trst_n = 1'b0;
+    #1.0;
+    power_up_test_mode = 1'b0;
+  end
 
   logic [255:0] region_addr = '0;
   logic [15:0] region_valid = '0;
@@ -73,7 +85,7 @@ module tb_montilla_smoke;
     .trst_n(trst_n),
     .tdo(tdo),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(power_up_test_mode),
     .scan_in('0),
     .scan_out(scan_out)
   );

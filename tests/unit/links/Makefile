@@ -14,9 +14,9 @@ SRAM_FILES := \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
-buffer_FILES := $(RTL)/rdo_pkg.sv $(RTL)/sram_2p_512x32.sv $(RTL)/packet_buffer.sv tb_packet_buffer.sv
+buffer_FILES := $(RTL)/rdo_pkg.sv $(RTL)/clock_gate.sv $(RTL)/sram_2p_512x32.sv $(RTL)/packet_buffer.sv tb_packet_buffer.sv
 buffer_TOP := tb_packet_buffer
-buffer_MODELS := $(SRAM_FILES)
+buffer_MODELS := $(SRAM_FILES) $(dir $(CELL_MODELS))sg13g2_udp.v $(CELL_MODELS)
 
 encoder_FILES := $(RTL)/rdo_pkg.sv $(RTL)/encoder_8b10b.sv $(RTL)/link_encoder.sv tb_link_encoder.sv
 encoder_TOP := tb_link_encoder

@@ -26,6 +26,7 @@ module tb_packet_buffer;
   packet_buffer u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write(write),
     .write_word(write_word),
     .free_words(free_words),

@@ -10,7 +10,7 @@ BUILD := $(ROOT)/build/unit/top_control
 SEED ?= 1
 JOBS ?= 2
 
-CONTROL_FILES := $(CELL_PRIMITIVES) $(CELL_MODELS) $(RTL)/rdo_pkg.sv $(RTL)/synchronizer.sv $(RTL)/reset_synchronizer.sv \
+CONTROL_FILES := $(CELL_PRIMITIVES) $(CELL_MODELS) $(RTL)/rdo_pkg.sv $(RTL)/clock_gate.sv $(RTL)/synchronizer.sv $(RTL)/reset_synchronizer.sv \
 	$(RTL)/register_bridge.sv $(RTL)/register_file.sv $(RTL)/jtag_tap.sv $(RTL)/bist_sequencer.sv \
 	$(RTL)/top_control.sv
 

@@ -71,6 +71,7 @@ module tb_register_port;
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .rst_core_n(rst_core_n),
+    .scan_en(1'b0),
     .test_mode(1'b0),
     .clk_reg(clk_reg),
     .rst_reg_n(rst_reg_n),
