@@ -16,6 +16,10 @@ def steps(threads):
     for unit in UNITS:
         yield f"unit tests {unit}", ["make", "-C", f"tests/unit/{unit}", "all"]
 
+    # Clock gating: each gated unit against its release 1.2 RTL, and the proof failing on a faulty enable
+    yield "clock gating proofs", ["make", "gating-proofs"]
+    yield "clock gating proof of a faulty enable", ["make", "gating-proof-fault"]
+
     # Sign-off of the function: lock, design, bench and mutants
     for level in LEVELS:
         yield f"sign-off function {level}", ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
