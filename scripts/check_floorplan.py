@@ -383,7 +383,9 @@ def check_crossing_nets(checks, library, srams, flow, placed_def, routed_def):
 
 def check_scan_crossings(checks, design, library, srams, chains):
     """Scan links that cross the upper pair's row: a chain in bands along the rows crosses it going up and once
-    more to its scan output, so at most two a chain."""
+    more to its scan output. The placement after stitching moves a few flops that stand between a region's window
+    and its FIFO's pins across the row, each adding two links, so at most four a chain; chains in bands up and
+    down the partition crossed it 64 times."""
     boxes = upper_pair(design, library, srams)
     bottom, top = min(box[1] for box in boxes), max(box[3] for box in boxes)
 
@@ -407,8 +409,8 @@ def check_scan_crossings(checks, design, library, srams, chains):
                 sink_y = y_of(*sink)
                 if min(driver_y, sink_y) < bottom and max(driver_y, sink_y) > top:
                     crossings += 1
-    checks.item("scan links across the SRAM row", crossings <= 2 * chains,
-                f"{crossings} links cross the upper pair's row, at most {2 * chains} for {chains} chains")
+    checks.item("scan links across the SRAM row", crossings <= 4 * chains,
+                f"{crossings} links cross the upper pair's row, at most {4 * chains} for {chains} chains")
 
 
 def bottom_pin_names(component, library):
