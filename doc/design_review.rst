@@ -309,6 +309,154 @@ what was done and the runs that answer it (Runs, Outline width):
      - Not addressed in release 1.2; the bench is release 1.1's.
      - Section Mutant survivors
 
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed for power and for what its figures rest on. Each finding, with what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The idle figures came from a copy of each level's sign-off configuration kept outside the repository, so
+       no checkout could rebuild them.
+     - serious
+     - Each level's idle configuration is committed beside its own, differing only in its power window, and
+       ``make idle-power`` runs both with a table against peak. Its window is 34,200 to 35,600 ns of the
+       workload run. The old window of 160 to 510 ns was not idle: the core reset was held until 177.9 ns and
+       frame 0's hits and words ran from 442 ns.
+     - Runs, Idle power
+   * - R6-2
+     - The floorplan took the nets that cross the upper SRAM pair's row as a fixed 174, and the floorplan check
+       read that setting back, so the count could go stale.
+     - minor
+     - The floorplan check counts the crossing nets on the routed partition and fails where they fill more than
+       79% of the passages' upright tracks, or outnumber the floorplan's setting by more than 10%. It was seen
+       to fail on a copy of the layout with every crossing net doubled.
+     - ``make check``; Runs, Own checks
+   * - R3-3
+     - Power: only the BIST engines are clock-gated, and idle power is 93% of peak.
+     - serious
+     - Functional clock gating (section Clock gating review).
+     - Runs, Clock gating
+
+Clock gating review
+-------------------
+
+The clock gating plan (Montilla-RDO specification, section Clock gating) was worked through, before the RTL,
+by one reader who had no part in it and had only the specification, the interface and the plan. The cases
+were a hit merging into an entry in the cycle that the entry closes, a frame end with a full window, a reset in
+mid-frame with gates closed, shift to capture to functional, and BIST with the functional gates closed. Rows
+that hold are not repeated here: a merge into an entry that closes at its frame end, a mid-frame reset and the
+first cycles after it, shift mode, what BIST reads and writes with the gates closed, and the return to data
+taking after BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-4
+     - An end marker appended into a free slot without a shift: the entry enable named a new hit, a head
+       removal and a merge, and the marker's flags and duplicate count sit in the slot's base and hitmap
+       registers, so a closed gate would leave the last cluster's values there.
+     - serious
+     - The entry enable is the slot's append, which takes clusters and end markers alike; the plan now says so.
+     - Proof of ``region_window``; testbench runs ``window`` and ``fill``
+   * - G-1
+     - A merge in the cycle after an eviction: an enable taken from the registered match vector would open the
+       entry one position too high.
+     - minor
+     - The merge term uses release 1.2's merge select on the kept (shifted) positions, and a head removal opens
+       every entry gate.
+     - Proof of ``region_window``
+   * - G-3
+     - A full window held behind a frame end: an enable without the hold would let the state registers take
+       the accepted state early.
+     - minor
+     - Every window enable is formed from the terms that release 1.2 loads on (append and removal are false
+       while the window holds).
+     - Proof of ``region_window``; testbench run ``fill``
+   * - G-5
+     - The staging word must load on every word the window writes, the region-end word from the update stage
+       and clusters at realignment too.
+     - minor
+     - Its enable is the window's write valid, which covers every source; the plan says so.
+     - Proof of ``region_fifo``
+   * - G-8
+     - "Every gate closed after reset" holds only where every enable source is reset.
+     - minor
+     - Registers without reset stay as in release 1.2; a gate whose enable comes from one is unknown only
+       until that register loads. The reset check on the final netlists finds any control output left unknown.
+     - ``make checks`` (control outputs known after reset)
+   * - G-10, G-15
+     - The BIST engines' gate has ``test_mode`` as its test enable, so capture does not test its enable.
+     - minor
+     - Kept from release 1.2, which this change does not touch; the engines' registers are a small group.
+     - Design review, Mutant survivors (top 17)
+   * - G-11, G-12
+     - ``scan_en`` must be low at every gate before the first capture edge, and the block starts from pattern
+       data after a scan test.
+     - minor
+     - The integration notes ask for a dead cycle of the shift clock between the last shift and the first
+       capture edge, and for a core reset with ``test_mode`` low after every scan test.
+     - Montilla-RDO integration notes, section Test
+   * - G-17
+     - ``grp_word`` is a partition output register behind a gate, where the other port registers run free.
+     - minor
+     - The arbiter's word path stays gated, as the plan requires; ``grp_valid`` runs free. The clock check
+       reports the port registers' arrival with the gated ones counted apart, and the top's timing with the
+       partition's views covers the paths from ``grp_word``.
+     - Own clock check; full sign-off at the top; flat timing
+   * - G-18
+     - Late enables: the arbiter's grant, the group buffer's head load, the output queue's pop.
+     - minor
+     - Sign-off times every gate's enable in every mode. The clock check reports each gate's enable slack.
+     - Own clock check; full sign-off
+   * - G-19
+     - Hold and skew between gated and free registers, with drive-1 gates over groups of up to 96 registers.
+     - minor
+     - The tree builder puts a subtree under each gate; hold is repaired in the flow and judged at sign-off.
+     - Full sign-off (hold, clocks); own clock check (gated and free skew)
+   * - G-20
+     - Registers of one group with different load conditions must keep their own selects.
+     - minor
+     - The plan now says so; each such register keeps its selection and loses only the hold.
+     - Proofs of every gated unit
+   * - G-21
+     - The unexplained parity-error count and the suspect flag were not placed in a group.
+     - minor
+     - They stay on the free clock; the plan lists them.
+     - Proof of ``orbit_table``
+   * - G-22
+     - The SRAM capture registers run free: 64 at each macro.
+     - minor
+     - Kept free, since the proofs compare register by register at the unit's ports, where their values show.
+       Their idle power is recorded as what remains (Runs, Clock gating).
+     - ``make idle-power``
+   * - G-24
+     - The interface said ``WINDOW_DEPTH`` is built with 16 where the specification and RTL have 18, and the
+       plan's register counts differed from the specification's.
+     - minor
+     - The interface now says 18; the plan's counts come from the synthesized netlist.
+     - Synthesis report
+   * - G-25
+     - The proof reads gates as enables and sees neither the latch nor the test modes.
+     - minor
+     - The testbench's runs on the final netlists, the scan shift simulation and the reset check run with the
+       kit's gate model.
+     - Full sign-off (bench on the final netlist); ``make checks``
+
 Mutant survivors
 ----------------
 
@@ -443,6 +591,66 @@ after, is listed with the test that now catches it, or with the reason why no po
      - rtl/jtag_tap.sv:107, the Capture-IR arm never taken
      - The instruction register shifts out the last instruction in place of 0001
      - Every instruction load now checks the captured 0001 (``test=tap``)
+
+Mutant survivors of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating changed the RTL, and with it the default draw. The full sign-off runs of release 1.3 caught 29 of 30
+in the partition (16 of 20 in control logic) and 26 of 30 at the top (20 of 20), with the gate's test pin held low
+proved equivalent at both levels. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Level, draw, number
+     - Mutant
+     - What it changes
+     - Answer
+   * - partition, default, 17 and 96
+     - rtl/region_fifo.sv:169 and 170, ``load`` or the whole load condition stuck at 1 in the queue word's load
+     - Writes a queue word that is not loaded, now behind the queue's gate, which opens only on a load or a pop
+     - No port can show it, as for release 1.1's 17 and 100 above: the slot written is empty and is written
+       again before it holds a word.
+   * - partition, default, 92
+     - rtl/memory_bist.sv:155, ``check_valid[1:0] != '0`` inverted in ``request_enable``
+     - As release 1.1's 90 above
+     - No port can show it (above).
+   * - partition, default, 103
+     - rtl/region_window.sv:227, ``end_taken`` stuck at 0 in the entry state gate's enable
+     - A gate with one condition removed: the state registers miss a frame end taken with no append or removal
+     - No port can show it from a reset. A frame end is taken either with an append (an end marker) or, in an
+       empty window, straight to the FIFO; no entry is current then, so the state does not change. The term
+       matters only from a start state that no reset reaches, which is why the unit's proof (from any start)
+       ends without an answer when it is removed (Runs, Clock gating). Not a bench weakness: a gate forced
+       partly closed that no reachable state can show.
+   * - partition, default, 108
+     - rtl/region_window.sv:158, ``~hold`` stuck at 1 in ``append``
+     - As release 1.1's 104 above
+     - No port can show it (above).
+   * - top, default, 1
+     - rtl/region_fifo.sv:97, ``reading`` never reset
+     - As release 1.1's top 1 above
+     - No port can show it under the specified resets (above).
+   * - top, default, 9
+     - rtl/encoder_8b10b.sv:81, ``!six_disparity`` stuck at 1 on lane 0
+     - As release 1.1's top 8 above
+     - No port can show it on lane 0 (above).
+   * - top, default, 15
+     - rtl/reset_synchronizer.sv:13, the register port reset's first stage stuck at 1
+     - As release 1.1's top 15 above
+     - Guards no port-visible register (above).
+   * - top, default, 18
+     - rtl/group_arbiter.sv:58, the grant stuck at 1 as the condition of the round-robin pointer in
+       ``u_group3``
+     - The pointer moves past the chosen head in every cycle, granted or not, so the order in which the
+       group's regions are granted changes
+     - No port can show it against the specification: the interface (section Frames) leaves the interleaving
+       of sections open beyond round robin, and every region is still granted in turn. The bench checks each
+       section's words in order, not their interleaving. The gate on ``grp_word`` keeps its own enable.
+
+No mutant of a gate's enable survives that forces a gate closed in a state a reset reaches, so no new bench
+weakness joins the two of release 1.1 (orbit bit 23, the duplicate count of a frame end in a held window).
 
 Limits of the testbench
 -----------------------

@@ -30,77 +30,77 @@ The outline follows from four figures, each derived below:
 With the strip's height fixed, the top's own area is almost all strip, so it grows with the die's width alone,
 and the top's own utilization is set by the partition's width. ``make outline`` holds each level's routed content
 of the current layouts and gives the outline for other passages round the SRAM pairs (estimates, except for the
-built one; Runs, Outline width):
+built one). On the layouts of release 1.3, with clock gating, the partition holds 827,189 um2 and the top
+965,635 um2:
 
 .. list-table::
    :header-rows: 1
 
    * - Passages (um)
      - Partition width (um)
+     - Rows
      - Partition
+     - Partition die (um2)
      - Die (um)
      - Die area (um2)
      - Top's own area
-     - Width / height
    * - 40
      - 1,451.52
-     - 62.1%
-     - 5,866.08 x 1,200.26
-     - 7,040,821
-     - 60.8%
-     - 4.89
+     - 243
+     - 62.3%
+     - 1,344,253, over
+     - 5,866.08 x 1,204.04
+     - 7,062,995
+     - 58.7%
    * - 50
      - 1,461.60
-     - 62.2%
-     - 5,906.40 x 1,192.70
-     - 7,044,563
-     - 60.4%
-     - 4.95
+     - 241
+     - 62.4%
+     - 1,342,538, over
+     - 5,906.40 x 1,196.48
+     - 7,066,889
+     - 58.3%
    * - 60
      - 1,471.68
-     - 62.3%
-     - 5,946.72 x 1,185.14
-     - 7,047,696
-     - 60.0%
-     - 5.02
+     - 239
+     - 62.5%
+     - 1,340,671, over
+     - 5,946.72 x 1,188.92
+     - 7,070,174, over
+     - 58.0%
    * - 66, built
      - 1,477.44
-     - 62.3%
+     - 237
+     - 62.7%
+     - 1,334,749
      - 5,969.76 x 1,181.36
      - 7,052,436
-     - 59.8%
-     - 5.05
-   * - 70
-     - 1,481.76
-     - 62.4%
-     - 5,987.04 x 1,177.58
-     - 7,050,219
-     - 59.7%
-     - 5.08
+     - 57.7%
    * - 80
      - 1,491.84
-     - 62.2%
-     - 6,027.36 x 1,173.80
-     - 7,074,915, over the specification's 7,070,000
-     - 59.3%
-     - 5.13
-   * - 120, release 1.1
-     - 1,531.68
-     - 62.5%
-     - 6,186.72 x 1,147.34
-     - 7,098,271, over the specification's 7,070,000
-     - 57.8%
-     - 5.39
+     - 236
+     - 62.4%
+     - 1,342,119, over
+     - 6,027.36 x 1,177.58
+     - 7,097,699, over
+     - 57.2%
 
-The wires that cross the SRAM row need passages of at least 17.6 um each (section Readout group). The built
-passages are 22 um each, 66 um in all, which puts the top's own area at 59.8% and the partition at 62.3%
-(``make utilization`` on the final DEFs of commit 8f6cfb0), both within half a point of the specification, in a
-die of 7,052,436 um2. Passages of 50 to 70 um hold both targets within half a point on these contents, and from
-80 um the die would be over the specification's area. The top's content varies from one layout to the next: on
-the same outline with 20 um passages it was 997,000 to 1,010,000 um2, the top's own area 59.8% to 60.6% (Runs,
-Outline width). 22 um passages keep the top within half a point over that whole range (59.6% to 60.4% by the
-same count), and 70 um would reach the half point's edge at its low end (59.5% to 60.3%); so the proportion,
-5.05, is the nearest to six that both targets allow with a margin for that spread.
+The table sizes each partition's height for 62.5% at most, and "over" marks a die above the specification's
+area. Clock gating took about 35,000 um2 of routed cells out of the top, whose group buffers, register sums and
+orbit entries lost their hold multiplexers, and added about 2,300 um2 to each partition, whose 89 gates and
+their subtrees outweigh the multiplexers they replace. Neither target can then be met within the die areas:
+
+- The partition's content at 62% needs a core of 1,334,000 um2 and a die of about 1,351,000 um2, over the
+  specification's 1,340,000 um2 for a partition at every width. The floorplan keeps 237 rows, the most that the
+  die area allows at 22 um passages, and the partition routes at 62.7%.
+- The top's own area reaches 58.7% only with passages of 13 um, narrower than the 17.6 um that the wires
+  across the SRAM row need, and about 58.2% at that least width.
+
+The passages stay at 22 um, which keeps the 178 crossing nets at 61% of the passages' tracks (``make check``)
+and the partition's height and die as in release 1.2, so the partition routes at 62.7% and the top's own area
+at 57.7% (``make utilization`` on the final DEFs of release 1.3). Narrowing them to the wires' least would gain
+the top about half a point and still leave it short of 60%. Both figures are listed in the sign-off pending list with
+these limits. Release 1.2's outline, with the same passages, had 62.3% and 59.8% on its ungated content.
 
 The proportion, 5,969.76 / 1,181.36 = 5.05, is under the specification's strip about six times as wide as it is
 tall, and no outline that meets both utilization targets comes near six. The top's own area at 60% is about

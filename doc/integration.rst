@@ -170,6 +170,26 @@ Bring-up
 
 A link receiver aligns on the K28.5 comma, which starts every idle word and precedes every frame.
 
+Scan test
+---------
+
+The block's scan chains run through each partition and the top (section Timing at the boundary names their
+ports). The clock gates (Montilla-RDO specification, section Clock gating) take ``scan_en`` as their test enable, so you see
+them as follows:
+
+* In ``shift`` (``scan_en`` and ``test_mode`` high) every gate is open and every register shifts at 40 ns.
+* In ``capture`` (``test_mode`` high, ``scan_en`` low) each gate follows its functional enable, formed from the
+  shifted-in state, so a capture pulse loads a gated register only where its enable is set. Your patterns
+  must model the gates as the netlist has them (``sg13g2_slgcp_1``: the latch is open while the clock is low).
+* The gates latch ``scan_en`` while the clock is low, so ``scan_en`` must fall at least one shift period before
+  the first capture edge, and rise one before the first shift edge after it. The constraints time ``scan_en`` in
+  neither change.
+* The BIST engines' gate takes ``test_mode`` as its test enable and is open in both test modes.
+
+After a scan test, drop ``test_mode`` and apply a core reset with the clocks running before you take data: the
+registers and the reset synchronizers hold pattern data, and the reset also closes every gate until its first
+load.
+
 Memory BIST
 -----------
 

@@ -71,7 +71,7 @@ The three clocks are asynchronous to one another. There is no divided or generat
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are instances of the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, an integrated gate whose latch opens while the clock is low, so its enable must settle before the rising edge at the gate. Every gate is in the ``clk_core`` domain. A gated group is a set of registers that, in the release 1.2 RTL, keep their value whenever the group's enable is low. The gate replaces that enable: the registers behind it lose their hold multiplexer and load their next value on every gated edge. Where an enable term would come late in the cycle, a gate may use a wider enable and the registers keep their own multiplexer, so that the group still loads exactly what it loaded before.
+Clock gates are instances of the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, an integrated gate whose latch opens while the clock is low, so its enable must settle before the rising edge at the gate. Every gate is in the ``clk_core`` domain. A gated group is a set of registers that, in the release 1.2 RTL, keep their value whenever the group's enable is low. The gate replaces the hold term of that enable: a register that loads under one condition loses its hold multiplexer, and one that chooses between several loads (a shift or a new value, a count or a clear) keeps that choice and loses only the hold. Where an enable term would come late in the cycle, a gate may use a wider enable and the registers keep their own multiplexer, so that the group still loads exactly what it loaded before.
 
 Every enable below is formed in the cycle of the load, from registers or from signals that the release 1.2 RTL already uses to load the group. None comes from the window's compare of the registered hit with every entry, which is the design's critical path: the compare ends in the update-stage registers, and an entry's enable uses the registered match vector one cycle later.
 
@@ -87,7 +87,7 @@ Every enable below is formed in the cycle of the load, from registers or from si
      - one entry (base and hitmap)
      - 23
      - 18 per region
-     - the entry takes the new hit (slot), the head is removed (the window shifts), or a hit merges into it
+     - a cluster or an end marker is appended at the entry, the head is removed (the window shifts), or a hit merges into it
    * - ``region_window``
      - entry state (used, current, marker)
      - 54
@@ -102,7 +102,7 @@ Every enable below is formed in the cycle of the load, from registers or from si
      - staging word
      - 32
      - 1 per region
-     - the window writes a word
+     - the window writes a word (a cluster, a region-end word from the window or straight from the update stage)
    * - ``region_fifo``
      - output queue
      - 96
@@ -159,21 +159,22 @@ Every enable below is formed in the cycle of the load, from registers or from si
      - 1
      - a region-end word is reported
 
-That is 89 gates over 2,534 of the partition's 3,409 registers and 64 gates over 2,077 of the top's 3,485. Outside a burst almost every gate stays closed, because its enable needs a hit, a word, a strobe or a register access.
+That is 89 gates over 2,534 of the partition's 3,408 registers and 64 gates over 2,077 of the top's 3,482, counted in the synthesized netlists of release 1.3, where the BIST engines' gate makes 90 and 65. Outside a burst almost every gate stays closed, because its enable needs a hit, a word, a strobe or a register access.
 
 These registers stay on the free-running clock:
 
 - The window's update stage, which loads in every cycle that the window is not held, with or without a hit, so a gate on it would be open almost always.
 - The FIFO's level, pointers and read tracking, small groups that count in every cycle that a word moves.
+- The orbit table's count of unexplained parity errors and its suspect flag, nine registers.
 - The registers that capture each SRAM's ``A_DOUT`` and ``B_DOUT``. They load in every cycle, and the BIST compare and the queue read them. A gate on them would change what they hold between reads, which the proof of the enables (below) does not allow, so they draw power at idle.
-- Port registers (the region port registers, the partition's input captures, the stream stages between the partitions and the frame builder) load in every cycle, and their clock arrival is held by the port budgets.
+- Port registers (the region port registers, the partition's input captures, ``grp_valid``, the stream stages between the partitions and the frame builder) load in every cycle, and their clock arrival is held by the port budgets. The one gated port group is the arbiter's ``grp_word``, which loads only on a grant: the tree builder balances its gated branch against the free one, and the clock check measures its arrival with the other port registers.
 - The link encoders, the timing decoder and the frame builder's own state, which act in every cycle, idle or not.
 - The register bridge, the TAP and the synchronizers, on other clocks or too small to pay for a gate.
 - The BIST engines keep the gate that they had, opened by ``test_mode``.
 
 In test, each functional gate's test enable is ``scan_en``. In shift mode every gate is open, so every register shifts. In capture mode (``scan_en`` low) the gates follow their enables, so capture tests the enable logic and its timing. A reset clears the control registers through their asynchronous reset pins whether their gate is open or not. The gate's latch is not reset: it takes its enable in the first low phase of the clock, from the reset state, so every gate is closed from the first edge after reset until a load.
 
-Each gated unit is proved equivalent, register by register, to its release 1.2 RTL, with the gates read as enables (Runs, Clock gating). Each gate is placed next to its registers, and the clock tree runs from the root to the gates and the free-running registers, with a subtree below each gate (Montilla-RDO floorplan, section Clock tree).
+Sign-off times each gate's enable against the clock at the gate, which comes earlier than at its registers, in every mode. The project's clock check reports the enable slack of every gate, the insertion delay and skew of gated, free and port registers, and the clock slew at every pin of the tree (Montilla-RDO floorplan, section Clock tree). Each gated unit is proved equivalent to its release 1.2 RTL at its ports in every cycle, from any start state (Runs, Clock gating). The proof reads each gate as a cell and leaves out the test modes, which the scan shift simulation and the capture-mode timing cover, and the gates' behaviour at gate level, which the testbench's runs on the final netlists cover. Each gate is placed next to its registers, and the clock tree runs from the root to the gates and the free-running registers, with a subtree below each gate (Montilla-RDO floorplan, section Clock tree).
 
 Each reset is asserted asynchronously and released through a two-stage ``reset_synchronizer`` in its own domain. The partition re-times the core reset once more at its pin, so that its reset tree is local. In test mode the synchronizers pass the reset port straight through, so scan controls it.
 
@@ -235,7 +236,7 @@ Modes
 RTL freeze
 ----------
 
-The RTL is frozen at commit 53e7f8f. A later change needs a reason from a sign-off or run report, a review finding or a failing test, and the same review as the plan.
+The RTL was frozen at commit 53e7f8f and changed once since, at commit 7af0ce5, for the clock gating above, whose reason is the design review's power finding (R3-3). A later change needs a reason from a sign-off or run report, a review finding or a failing test, and the same review as the plan.
 
 Outline
 ~~~~~~~

@@ -197,3 +197,42 @@ two nets that overlap.
 partition and four partitions in the top: given the partition's DEF as the top's it printed "found 4 SRAMs of
 RM_IHPSG13_2P_256x32_c2_bm_bist and 0 partitions, expected 4 each" and exited 1, and given a DEF that does not
 exist it printed "missing DEF" and exited 1.
+
+Checks added with clock gating
+------------------------------
+
+Each new or changed check was first seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Check
+     - Bad input
+     - Result
+   * - Clock gating proofs (``make gating-proofs``)
+     - The arbiter's word gate without the credit check (``make gating-proof-fault``), and one condition taken
+       out of one gate in each other unit (Runs, Clock gating)
+     - NOT-EQUIVALENT (exit 1) in seven units; no answer (exit 2, a failure) in two
+   * - Wires across the upper SRAM pair's row (``make check``), counted on the routed partition
+     - A copy of release 1.2's routed DEF with every crossing net doubled
+     - 348 nets on 294 Metal2 and Metal4 tracks, 118.4%, and 348 nets against the floorplan's 174: both items
+       failed; with 15% more nets only the setting item failed (200 against 174); with no routed DEF the item
+       failed
+   * - Idle power table (``make idle-power``, ``scripts/power_table.py``)
+     - Copies of the reports without ``power_mw``, with the power check set to fail, and with the top's report
+       removed
+     - "has no figure power_mw", "the power check ... is fail", "no report at ...", each exit 1
+   * - Clock check (``make check-clock-insertion-slow`` and ``-fast``): gated, free and port registers, each
+       gate's enable slack, the slew at every pin of each tree
+     - A slew bar of 0.010 ns; a constraint copy with a 2.5 ns core clock; a copy with 1.0 ns of hold
+       uncertainty; a Liberty copy without the clock gate attribute
+     - "28095 pins of the clk_core tree over the slew bar of 0.010 ns"; "4 clock gate enables with negative
+       setup slack" (-0.203 ns); "5 clock gate enables with negative hold slack" (-0.567 ns); "no clock gate
+       found"
+
+On release 1.2's layouts the clock check passed at both corners. Its first bar, the sign-off command's 150 ps
+held at every pin of the tree at slow, failed there on 576 pins of the top's trunk (up to 0.427 ns on a
+``buf_1`` driving four leaf buffers), while every clock pin stayed under it (0.140 ns). The sign-off command
+judges only the clock pins, at typical, so the project's check holds every pin of the tree at each corner to the
+0.6 ns transition that the flow's repair keeps on every net, and reports the worst clock-pin slew beside it.
