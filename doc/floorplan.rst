@@ -111,6 +111,68 @@ would need a die of about 6,580 x 1,097 um, 7,219,000 um2, over the specificatio
 area would be about 1,833,000 um2 (55%), and partitions about 1,630 um wide and 819 um tall would leave
 passages of about 219 um round the SRAM pairs for wires that need 60.
 
+Clock tree
+----------
+
+``clk_core`` enters each level at its pin and runs through a tree of buffers that the tree builder makes, with
+clusters of at most 8 sinks, to the free-running registers, the SRAMs' clock pins and the clock gates
+(Montilla-RDO specification, section Clock gating). Each gate drives a subtree of its own to its registers, 23 to
+96 of them. The placer puts each gate among its registers, because its output net ties it to them, and the tree
+builder then treats the gate as one sink of the main tree. The partition has 90 gates and the top 65, the BIST
+engines' included. The sign-off command checks that the tree is built and that the port registers arrive near
+the mean; the project's clock check (``make check-clock-insertion-slow`` and ``-fast``) measures the tree flat,
+with the partitions' netlists under the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` registers at slow
+     - Gates
+     - Count
+     - Insertion, min to max (mean)
+     - Skew
+   * - Top, behind gates
+     - 65
+     - 2,125
+     - 3.145 to 3.320 ns (3.230)
+     - 0.175 ns
+   * - Top, free
+     - 
+     - 1,216
+     - 3.058 to 3.974 ns (3.282)
+     - 0.916 ns
+   * - Partitions, behind gates
+     - 360
+     - 10,316
+     - 2.842 to 3.275 ns (3.040)
+     - 0.433 ns
+   * - Partitions, free
+     - 
+     - 3,316
+     - 2.865 to 3.273 ns (3.051)
+     - 0.409 ns
+   * - Registers at the block's ports
+     - 
+     - 81
+     - 2.900 to 3.252 ns (3.129)
+     - 0.352 ns
+   * - Registers at the partitions' pins
+     - 
+     - 248, 136 of them gated
+     - 2.900 to 3.267 ns (3.131)
+     - 0.368 ns
+
+The gated branches arrive within the free ones' spread, so no path between a gated and a free register sees more
+skew than two free registers could. The widest spread is in the top's free registers, whose latest is a DOUT
+register of the packet buffer's bank 2 (3.974 ns), clocked after its macro as planned. At fast the same groups span 1.204 to 1.351 ns
+in the partitions and 1.251 to 1.586 ns in the top.
+
+Every gate's enable meets its setup at slow by 0.836 ns or more, the least at the frame builder's group buffer
+entries, whose enable waits for the merge's pop, and its hold at fast by 0.307 ns or more. The largest transition
+anywhere in the tree at slow is 0.417 ns, inside the top's trunk, and 0.128 ns at a register's or SRAM's clock
+pin (the sign-off command reads 54 ps in the partition and 80 ps at the top at typical, against 150 ps). The figures come from the
+final layouts of release 1.3 with the sign-off command's extraction (Runs, Clock gating).
+
 Readout group
 -------------
 

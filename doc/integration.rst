@@ -32,7 +32,7 @@ Each view is built from the committed sources, and none of them is committed. ``
 Pins and supply
 ---------------
 
-The partition ``readout_group`` is 1,477.44 x 903.42 um (1,531.68 x 861.84 um in release 1.1). Its region pins lie on its top edge, each region centred over its own quarter 19.20 um apart, and its stream, control, BIST and scan pins on its bottom edge at a 1.44 um pitch from 691.68 to 786.72 um from its left edge, all on Metal4; its supply pins are TopMetal1 straps over its full height, 68.4 um apart for each net. Release 1.2 changed its width, its height and the places of all its pins. Inside the block the partitions stand in a row along the top edge, 20 um apart, over the strip that holds the packet buffer and the top's logic.
+The partition ``readout_group`` is 1,477.44 x 903.42 um (1,531.68 x 861.84 um in release 1.1). Its region pins lie on its top edge, each region centred over its own quarter 19.20 um apart, and its stream, control, BIST and scan pins on its bottom edge at a 1.44 um pitch from 691.68 to 786.72 um from its left edge, all on Metal4; its supply pins are TopMetal1 straps over its full height, 68.4 um apart for each net. Release 1.2 changed its width, its height and the places of all its pins, and release 1.3 keeps them. Inside the block the partitions stand in a row along the top edge, 20 um apart, over the strip that holds the packet buffer and the top's logic.
 
 Region ports enter on the top edge, each straight above the partition pin that it feeds, from left to right in region order, and within a region in bit order (address bits 0 to 15, valid, frame end, ready). Link, timing and clock ports stand in the middle of the bottom edge, and the register, TAP and test ports just left of them. Signals use Metal1 to Metal5 only.
 
@@ -45,19 +45,19 @@ Supply enters on five ``VDD`` and five ``VSS`` block pins on TopMetal2, 20 x 25 
      - Value
      - Run
    * - Power at peak, the workload's central-collision burst (515 to 15,899 ns)
-     - 144.7 mW: 28.4 mW in each partition, 31.1 mW in the top's own cells and the packet buffer
+     - 78.3 mW: 15.0 mW in each partition, 18.3 mW in the top's own cells and the packet buffer (release 1.2: 144.7 mW)
      - Full sign-off
-   * - Power at idle, clocks running and the links sending idle words, no hits (160 to 510 ns of the workload run)
-     - 136.4 mW: 27.1 mW in each partition, 28.2 mW in the top's own cells and the packet buffer. Clocks run ungated but for the BIST engines, so idle is close to peak
-     - The sign-off command's power check over that window (Runs, Outline width)
+   * - Power at idle, clocks running, no hits, the links sending idle words (34,200 to 35,600 ns of the workload run)
+     - 47.6 mW: 8.5 mW in each partition, 13.5 mW in the top's own cells. Most of it is the clock tree above the gates and the registers on the free-running clock (release 1.2 on the same window: 134.1 mW)
+     - ``make idle-power`` (Runs, Clock gating)
    * - Static IR drop at peak
-     - 0.23% at the top, 0.042% in each partition
+     - 0.146% at the top, 0.042% in each partition
      - Full sign-off
    * - IR drop at 1.25 times peak, both levels added up
-     - 0.324% on VDD and 0.345% on VSS, against 2%
+     - 0.207% on VDD and 0.235% on VSS, against 2%
      - ``make checks``
    * - Current density at 1.25 times peak
-     - worst 29.6% of the technology LEF's limit at the top and 15.5% in a partition, both on Metal1 rails, against 70%
+     - worst 24.9% of the technology LEF's limit at the top and 15.4% in a partition, both on Metal1 rails, against 70%
      - ``make checks``
 
 Power comes from activity without cell delays, so glitch power is left out.
@@ -95,7 +95,7 @@ All ports are registered inside the block. The block was closed with the externa
      - shift clock
      - half the period, checked in ``shift`` only
 
-In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.336 ns and hold by +0.078 ns in every mode, and flat across the hierarchy by +0.336 ns and +0.060 ns.
+In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.360 ns and hold by +0.100 ns in every mode, and flat across the hierarchy by +0.358 ns and +0.035 ns. The flat hold figure is on ``scan_in[19]`` into the top's first flop of that chain: its input budget is set at the block's mean clock arrival, which flat includes the partitions' registers behind their gates.
 
 Clock insertion
 ---------------
@@ -113,30 +113,30 @@ Each clock's insertion delay from its port to the register and SRAM clock pins, 
    * - ``clk_core``
      - top's own
      - 3,349
-     - 2.362 to 3.146 ns (2.564)
-     - 0.987 to 1.302 ns (1.073)
+     - 3.058 to 3.974 ns (3.249)
+     - 1.251 to 1.586 ns (1.327)
    * - ``clk_core``
      - partitions
      - 13,664
-     - 2.049 to 2.773 ns (2.594)
-     - 0.909 to 1.207 ns (1.126)
+     - 2.196 to 3.275 ns (3.041)
+     - 0.928 to 1.351 ns (1.279)
    * - ``clk_core``
      - all
      - 17,013
-     - 2.049 to 3.146 ns (2.588)
-     - 0.909 to 1.302 ns (1.115)
+     - 2.196 to 3.974 ns (3.082)
+     - 0.928 to 1.586 ns (1.288)
    * - ``clk_reg``
      - all
      - 51
-     - 0.498 to 0.507 ns (0.504)
-     - 0.202 to 0.210 ns (0.208)
+     - 0.499 to 0.516 ns (0.511)
+     - 0.203 to 0.215 ns (0.210)
    * - ``tck``
      - all
      - 92
-     - 0.929 to 0.949 ns (0.936)
-     - 0.403 to 0.406 ns (0.404)
+     - 0.895 to 0.914 ns (0.908)
+     - 0.357 to 0.376 ns (0.373)
 
-The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers (0.4 ns at the top's packet buffer). The Liberty views give the block's own figures without the port driver, on the flow's extraction, and read up to about 0.25 ns earlier.
+The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers (0.4 ns at the top's packet buffer). Of the registers, 12,441 of 17,013 are behind the 425 clock gates; at slow they see 2.842 to 3.275 ns in the partitions and 3.145 to 3.320 ns in the top, within the free registers' spread (Montilla-RDO floorplan, section Clock tree). Release 1.2, without the gates, had 2.049 to 3.146 ns. The Liberty views give the block's own figures without the port driver, on the flow's extraction, and read up to about 0.25 ns earlier.
 
 Resets
 ------
@@ -203,7 +203,7 @@ Memory BIST
 Known limits
 ------------
 
-* The block is 5.05 times as wide as it is tall, against the specification's strip of about six: with the strip's height set by the packet buffer's banks and their bands, the die's width that gives the top's own area 60% (59.8%) and the partitions' height at 62% (62.3%) fix the proportion (Montilla-RDO floorplan, section Outline).
+* The block is 5.05 times as wide as it is tall, against the specification's strip of about six, with the outline of release 1.2 (Montilla-RDO floorplan, section Outline). With clock gating the partition routes at 62.7% and the top's own area at 57.7%, against the specification's 62% and 60%: the partition's die area binds its height, and the top's content fell below what its strip holds at 60%. Both stand in the sign-off pending list.
 * The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
 * The BIST check runs without delays and injects stuck read data bits (in all 20 memories) and stuck address pins (in two); coupling and write-path faults and faults in the BIST engines were not injected.
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).
