@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds functional clock gating, for the power finding of the design review (R3-3). The testbench, the
+constraints, the specification's limits, the block's ports and the outline are those of release 1.2; the RTL
+changed for the gates alone (commit 7af0ce5 and the partition's before it).
+
+Changes against 1.2:
+
+* Clock gates. 89 gates in each partition (the window's entries, entry state and section counters, the FIFOs'
+  staging words and output queues, the arbiter's word path) and 64 at the top (the frame builder's group buffer
+  entries and heads, the packet buffer's queue words, the orbit table's entries and counts, the register file's
+  sums, counters, configuration and end capture), each an ``sg13g2_slgcp_1`` behind ``clock_gate`` with
+  ``scan_en`` as its test enable. Registers behind a gate lost the hold multiplexer that the gate replaces. Every
+  unit with a gate gained a ``scan_en`` input (Montilla-RDO specification, section Clock gating).
+* Proofs. Each gated unit is proved equivalent to its release 1.2 RTL by ``make gating-proofs``, and ``make
+  gating-proof-fault`` must find a gate with an enable condition removed; CI runs both.
+* Review. The plan was reviewed before the RTL by one reader with no part in it; its findings and the mutant
+  survivors of the new draw are in the design review (sections Review of release 1.2, Clock gating review and
+  Mutant survivors of release 1.3).
+* Layout flow. The scan enable's buffer tree takes the gates' test enables among its loads (the old loop never
+  ended with them and placement ran out of memory). The floorplan check counts the nets across the upper SRAM
+  pair's row on the routed partition and allows four scan links a chain across it.
+* Checks. The clock check reports gated, free and port registers, every gate's enable slack and the slew at every
+  pin of each tree; ``make idle-power`` runs the committed idle configurations of both levels.
+* Idle power is taken over 34,200 to 35,600 ns of the workload run. Release 1.2's 160 to 510 ns held the core
+  reset and frame 0's data, so its idle figures (136.4 mW) were not idle; on the new window release 1.2 draws
+  134.1 mW.
+* Both utilization figures are open again and stand in the sign-off pending list: the partition routes at 62.7%
+  within its die area, and the top's own area at 57.7% with the lighter top (Montilla-RDO floorplan, section
+  Outline).
+* The unit benches connect ``scan_en`` and compile the kit's clock gate model; the interface now says that
+  ``WINDOW_DEPTH`` is built with 18.
+
+Figures against release 1.2 (full sign-off of both levels, recorded; ``make checks``; ``make idle-power``; Runs,
+Clock gating):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 partition / top
+     - 1.3 partition / top
+   * - Sign-off verdict
+     - SIGNOFF PASS / SIGNOFF PASS
+     - SIGNOFF PASS / SIGNOFF PASS
+   * - Setup at slow
+     - +0.724 / +0.336 ns
+     - +0.776 / +0.360 ns
+   * - Hold
+     - +0.060 / +0.078 ns
+     - +0.087 / +0.100 ns
+   * - Flat timing, setup and hold
+     - +0.336 and +0.060 ns
+     - +0.358 and +0.035 ns
+   * - Cells after synthesis
+     - 23,042 / 14,672
+     - 23,086 / 10,207
+   * - Utilization, routed
+     - 62.3% / 59.8% of its own area
+     - 62.7% / 57.7% of its own area
+   * - Power at peak
+     - 28.4 / 144.7 mW
+     - 15.0 / 78.3 mW
+   * - Power at idle (34,200 to 35,600 ns)
+     - 26.5 / 134.1 mW
+     - 8.5 / 47.6 mW
+   * - Static IR drop at peak
+     - 0.042% / 0.234%
+     - 0.042% / 0.146%
+   * - IR drop at 1.25 times peak, summed
+     - 0.324% / 0.345% (VDD / VSS)
+     - 0.207% / 0.235%
+   * - Current density at 1.25 times peak
+     - 15.5% / 29.6%
+     - 15.4% / 24.9%
+   * - Mutants, default draw
+     - 29 of 30 / 27 of 30
+     - 29 of 30 / 26 of 30
+
+Flat hold is lower than release 1.2's: the worst flat hold path is ``scan_in[19]`` into the top's first flop of
+that chain, whose input budget is set at the block's mean clock arrival, and flat that mean includes the
+partitions' registers behind their gates (the top alone reads +0.100 ns). The top's mutant draw changed with the
+RTL; its survivors are answered in the design review.
+
 Release 1.2
 -----------
 

@@ -628,10 +628,50 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 436,634 / 397,664
      - Release 1.2
+   * - C1: gated partition RTL through release 1.2's flow
+     - readout_group
+     - placement ran out of memory: the scan enable's buffer tree never ended with the gates' test enables on it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock gating
+   * - C2: every gate, scan enable tree over all its loads (commit 7af0ce5)
+     - both
+     - routed, ECO; floorplan check failed on 9 scan links across the SRAM row (at most 8)
+     - +0.845 / +0.410 flow
+     - 0
+     - +0.104 / +0.053 flow
+     - 
+     - 0
+     - 442,122 / 363,030
+     - Clock gating
+   * - C3: scan bands cut at the SRAM pairs' rows
+     - readout_group
+     - placement; still 9 links, not kept
+     - +0.731 flow
+     - 0
+     - 
+     - 
+     - 
+     - 423,581 placed
+     - Clock gating
+   * - C2 layouts: full sign-off, recorded, make checks, make idle-power
+     - both
+     - SIGNOFF PASS at both levels (29 and 30 passed), own checks pass; idle 8.52 / 47.61 mW
+     - +0.776 / +0.360
+     - 0
+     - +0.087 / +0.100
+     - 
+     - 0
+     - 442,122 / 363,030
+     - Clock gating
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
 which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
 is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off of
-release 1.2 (commit 8f6cfb0).
+release 1.3 (built by the flow of commit 7af0ce5).
