@@ -693,6 +693,16 @@ if {[catch {
   puts $file [join $lines \n]
   close $file
 
+  # Keep every gate's enable slack beside the result, worst setup first
+  set file [open "[file rootname $result]_gates.txt" w]
+  puts $file "corner $corner, slack at every clock gate's enable"
+  puts $file [format $enable_format gate "setup ns" "hold ns" registers]
+  foreach enable $enables {
+    lassign $enable setup hold gate_name
+    puts $file [format $enable_format $gate_name [format %.3f $setup] [format %.3f $hold] [dict get $gate_rows $gate_name]]
+  }
+  close $file
+
   if {[llength $faults] > 0} {
     error [join $faults ", "]
   }
