@@ -138,31 +138,62 @@ release do not change:
 
    * - Figure
      - ``readout_group``
-     - Release 1.2
+     - ``montilla_rdo``
+     - Release 1.2, partition / top
    * - Verdict
      - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS / SIGNOFF PASS
    * - Setup, slow
      - +0.776 ns, ``region_valid[0]`` to ``hit_addr[11]``
-     - +0.724 ns
+     - +0.360 ns, ``frame_number[5]`` to a group buffer's head word
+     - +0.724 / +0.336 ns
    * - Hold, fast
      - +0.087 ns
-     - +0.060 ns
+     - +0.100 ns
+     - +0.060 / +0.078 ns
    * - Static IR drop at peak
      - 0.042%
-     - 0.042%
+     - 0.146%
+     - 0.042% / 0.234%
    * - Power at peak
      - 15.0 mW
-     - 28.4 mW
+     - 78.3 mW, each partition counted with its own run
+     - 28.4 / 144.7 mW
    * - Clock slew at the clock pins, typical
      - 54 ps
-     -
+     - 80 ps
+     - 
    * - Port registers' clock spread, slow
      - 0.171 ns
-     -
+     - 0.131 ns (``clk_core``)
+     - 
    * - Mutants, default draw
      - 29 of 30; control 16 of 20
-     - 29 of 30; 18 of 20
+     - 26 of 30; control 20 of 20
+     - 29 of 30 and 18 of 20 / 27 of 30 and 20 of 20
+
+``make checks`` on the same layouts passed every own check: scan shift through every chain (4 chains of 3,406
+flops in the partition, 20 chains of 16,998 in the block), control outputs known after reset, IR drop summed at
+1.25 times peak 0.207% on VDD and 0.235% on VSS, current density 15.4% in the partition and 24.9% at the top,
+TopMetal2 spacing 10.00 um at the closest, flat timing +0.358 ns setup and +0.035 ns hold in every mode, the ten
+BIST scenarios on the final netlists and the hand-off views (setup +0.911 ns, hold +0.146 ns at the block's pins).
+Flat hold is lower than release 1.2's +0.060 ns: its worst path is ``scan_in[19]`` into the top's first flop of
+that chain, whose input budget is set at the block's mean clock arrival, and flat that mean includes the
+partitions' gated registers (the top alone reads +0.100 ns).
+
+The clock check lists every gate's enable slack in ``build/checks/clock_insertion_CORNER_gates.txt``. The worst
+at slow are the frame builder's group buffer entries, whose enables wait for the merge's pop, and at fast the
+register file's end capture and the window entries:
+
+.. code-block:: text
+
+   gate                                                          setup ns   hold ns registers
+   u_frame_builder.g_group[1].u_buffer.g_entry[4].u_entry_gate.u_cell     0.836     1.127        34
+   u_frame_builder.g_group[1].u_buffer.g_entry[5].u_entry_gate.u_cell     0.857     1.425        34
+   u_group0/u_region1.u_window.u_section_gate.u_cell                1.646     1.464        29
+   (fast) u_top_control.u_registers.u_end_capture_gate.u_cell       7.029     0.307        20
+   (fast) u_group0/u_region0.u_window.g_entry[2].u_entry_gate.u_cell 5.248    0.355        23
 
 Idle power
 ----------
