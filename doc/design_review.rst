@@ -372,7 +372,7 @@ taking after BIST.
        registers, so a closed gate would leave the last cluster's values there.
      - serious
      - The entry enable is the slot's append, which takes clusters and end markers alike; the plan now says so.
-     - Proof of ``region_window``; testbench runs ``window`` and ``fill``
+     - Proof of ``region_window``
    * - G-1
      - A merge in the cycle after an eviction: an enable taken from the registered match vector would open the
        entry one position too high.
