@@ -1,3 +1,54 @@
+Release 1.3
+===========
+
+Release 1.3 was built and judged from a clean checkout of commit 08ccc0c with an empty build folder. It differs
+from release 1.2 in the RTL (functional clock gates), the unit benches, the scan enable's buffer tree, the
+floorplan and clock checks, the idle power configurations, the documents and the records (Runs, Clock gating).
+The later commits change documents, records, the tool notes, and the clock check, which now also writes every
+gate's enable slack to a file of its own.
+
+Rebuild and full sign-off
+-------------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
+then the project's own checks, in 32 min 33 s, while a CI run went on beside it. The final DEFs of both levels are
+identical to the working tree's (the layouts built from commit 7af0ce5), and the record check compared every
+figure with runs/signoff.csv (20 of 20 at each level):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   ir_drop: PASSED: VDD 0.2065%, VSS 0.2351% of the supply summed over 2 levels at 1.25x, limit 2%
+   clock_insertion: PASSED corner fast_1p32V_m40C: ... 425 clock gates over 12441 registers, enable setup slack 4.901 ns, hold 0.307 ns
+   handoff_views: files: PASSED 22 views of commit 08ccc0c7264e (clean) listed, 22 expected, 22 hashes match (0.4 s)
+
+Every own check passed with the release's figures.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
+(output ``build/release/LEVEL``), and ``make idle-power`` after them:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 374 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 480 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   block idle (4 x readout_group)          47.61          21.35          25.84           0.42           0.00   34200-35600
+   power_table: PASSED
+
+59 checks passed over the two levels and 9 had nothing to judge; none failed. The mutant survivors of the default
+draw are those the design review answers (partition 17, 92, 96, 103, 108; top 1, 9, 15, 18). Every figure equals
+the README's: setup +0.776 and +0.360 ns, hold +0.087 and +0.100 ns, die areas 1,334,749 and 7,052,436 um2, peak
+power 15.0 and 78.3 mW, idle power 8.52 and 47.61 mW, 23,086 and 10,207 cells after synthesis. The sign-off pending
+list holds the two utilization figures, 62.7% and 57.7% of the top's own area (``make utilization``), which no
+check of the sign-off command judges.
+
 Release 1.2
 ===========
 

@@ -668,6 +668,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 442,122 / 363,030
      - Clock gating
+   * - make signoff from a clean checkout of commit 08ccc0c, then --release and make idle-power
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes; idle 8.52 / 47.61 mW
+     - +0.776 / +0.360
+     - 0
+     - +0.087 / +0.100
+     - 
+     - 0
+     - 442,122 / 363,030
+     - Release 1.3
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
