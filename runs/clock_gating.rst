@@ -121,6 +121,11 @@ Layout
        above the pair and its FIFO's pins below it, and which the timing-driven placement after stitching moves
        across the row. Not kept. The check now allows four links a chain (nine were measured; bands up and down
        the partition gave 64). The wires across the row count 178 nets, 61% of the passages' tracks.
+   * - C4
+     - Each clock gate moved to the median of its registers before the clock tree, then legalized
+     - Partition after the ECO +0.826 ns, hold +0.025 ns at fast (C2: +0.845 / +0.104). The top's global
+       routing failed (GRT-0116): 409 nets had to cross the die's bottom edge beside bank 2 where the router
+       counted 248 tracks. Not kept; the flow went back to C2, whose layouts the rebuild reproduced exactly.
 
 Synthesis counts 23,086 standard cells in the partition (release 1.2: 23,042) and 10,207 at the top (14,672):
 the top's group buffers, register sums, orbit entries and queue words lost their hold multiplexers. Routed, the

@@ -658,6 +658,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 
      - 423,581 placed
      - Clock gating
+   * - C4: each clock gate moved to the median of its registers before the tree
+     - both
+     - partition routed; top global routing failed (GRT-0116) beside bank 2; not kept
+     - +0.826 / +0.330 cts
+     - 0
+     - +0.025 / -0.034 cts
+     - 409 nets for 248 tracks
+     - 
+     - 443,935 / 349,729 cts
+     - Clock gating
    * - C2 layouts: full sign-off, recorded, make checks, make idle-power
      - both
      - SIGNOFF PASS at both levels (29 and 30 passed), own checks pass; idle 8.52 / 47.61 mW
