@@ -117,13 +117,12 @@ Clock tree
 ``clk_core`` enters each level at its pin and runs through a tree of buffers that the tree builder makes, with
 clusters of at most 8 sinks, to the free-running registers, the SRAMs' clock pins and the clock gates
 (Montilla-RDO specification, section Clock gating). Each gate drives a subtree of its own to its registers, 23 to
-96 of them. The placer puts each gate where its enable logic and its registers pull it, and the tree builder then
-treats the gate as one sink of the main tree. A gated group is spread wide, since each bit stands by the logic
+96 of them. The placer puts each gate where its nets pull it, and the tree builder then treats the gate as one sink of the
+main tree. A gated group is spread wide, since each bit stands by the logic
 that it feeds: in the placed partition the registers of one gate span a box of 310 um half-perimeter (median), and
 the gate stands 89 um from their centroid (median), inside their box for 85 of 90 gates. At the top the groups
 span 257 um and the gates stand 110 um from their centroid, inside the box for 25 of 65. Of the other 40, 38 are the
-frame builder's group buffer and orbit table gates, which stand by the merge and strobe logic that forms their
-enables. Moving every gate to the
+frame builder's group buffer and orbit table gates. Moving every gate to the
 median of its registers before the tree was tried and not kept: the top's global routing then overflowed beside
 the packet buffer's bank 2, and the partition's hold margin fell (Runs, Clock gating, run C4). The partition has 90 gates and the top 65, the BIST
 engines' included. The sign-off command checks that the tree is built and that the port registers arrive near
