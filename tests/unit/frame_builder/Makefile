@@ -10,6 +10,10 @@ BUILD := $(ROOT)/build/unit/frame_builder
 SEED ?= 1
 JOBS ?= 2
 
+# Sources that a mutant copy can replace. Give such a run its own BUILD folder below this one.
+ORBIT_TABLE_RTL ?= $(RTL)/orbit_table.sv
+TIMING_DECODER_RTL ?= $(RTL)/timing_decoder.sv
+
 builder_FILES := $(addprefix $(RTL)/, \
 	rdo_pkg.sv clock_gate.sv stream_pipe.sv timing_decoder.sv orbit_table.sv frame_group_buffer.sv frame_builder.sv) \
 	$(CURDIR)/tb_frame_builder.sv
@@ -26,7 +30,13 @@ smoke_MODELS := \
 	$(dir $(CELL_MODELS))sg13g2_udp.v \
 	$(CELL_MODELS)
 
-TESTS := builder smoke
+# Orbit count over its whole range
+orbit_FILES := $(addprefix $(RTL)/, rdo_pkg.sv clock_gate.sv frame_group_buffer.sv frame_builder.sv) \
+	$(TIMING_DECODER_RTL) $(ORBIT_TABLE_RTL) $(CURDIR)/tb_orbit_count.sv
+orbit_TOP := tb_orbit_count
+orbit_MODELS := $(builder_MODELS)
+
+TESTS := builder smoke orbit
 
 DEFINES := +define+FUNCTIONAL
 TIMESCALE := --timescale 1ns/1ps
