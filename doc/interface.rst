@@ -208,7 +208,27 @@ A frame consists of
 2. one section for each of the sixteen regions, interleaved as granted, each ending with exactly one region-end word,
 3. two trailer words, written once all sixteen sections have ended.
 
-Region-end words that the frame builder writes for disabled regions follow the headers, in ascending region order. Within a section the words keep the order in which the region wrote them. The interleaving of sections is not specified beyond round robin: any two regions' words may come in either order.
+Region-end words that the frame builder writes for disabled regions follow the headers, in ascending region order. Within a section the words keep the order in which the region wrote them. The sections are interleaved by the arbiters' round robin (see Arbitration). Which of two regions' words comes first depends on when each reached its FIFO, unless both were waiting.
+
+Arbitration
+~~~~~~~~~~~
+
+Two arbiters decide the interleaving. In each partition a group arbiter takes words from its four regions' FIFOs (regions 4g to 4g+3 of group g), and the frame builder merges the four group streams. Both follow one rule, in which a requester is a region of the group, or a group.
+
+1. The arbiter keeps a pointer to one of its four requesters. A core reset sets it to the first (region 4g, or group 0).
+2. A grant takes exactly one word. In a cycle in which the arbiter can grant and at least one requester is waiting, it grants the first waiting requester in the order pointer, pointer + 1, pointer + 2, pointer + 3, counted modulo 4.
+3. After a grant the pointer moves to the requester after the granted one. It doesn't move in a cycle without a grant, and it isn't set back at a frame's start.
+
+A region is waiting when its FIFO's head is a word whose frame tag is not newer than the open frame. A region whose head belongs to a later frame is held back by its tag. It is passed over as if its FIFO were empty, and the pointer moves past the region granted in its place, so the held region is taken in its turn once its frame opens. The group arbiter can grant in a cycle in which it holds a credit.
+
+A group is waiting when the head of its buffer in the frame builder is a word of the open frame whose region's section hasn't ended. Stale and late heads are discarded without a grant and leave the pointer where it is. The frame builder can grant in the body of a frame, once every pending region-end word of a disabled region is written, while the packet buffer has room for the word.
+
+The cycles in which grants are made are not specified: they follow the credits, the room in the packet buffer, the header, trailer and disabled words, and the pipeline stages between the units. The order among waiting requesters is specified. So, of requesters that wait through a stretch of grants, each is granted once before any is granted twice, and no FIFO or buffer that holds a word of the open frame waits more than three grants of its arbiter.
+
+The links show both orders. A word carries its region, and the frame builder's buffers keep each group stream's order, so the words of one group in a frame come out in the order its arbiter granted them, and the sequence of groups is the frame builder's order. Words that the frame builder discards were granted by a group arbiter but don't reach the links.
+
+Discards
+~~~~~~~~
 
 A word whose frame tag is older than the open frame is discarded and counted as stale. A word of a region whose section of the open frame has already ended is discarded and counted as late. A disabled region sends a region-end word marked disabled for every frame, and the frame builder usually writes its own first, so such a word is discarded without a count when it is stale or late. None of these reaches the links.
 
