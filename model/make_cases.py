@@ -624,6 +624,42 @@ def backpressure_case(depth):
     return case
 
 
+ARBITRATION_PATTERNS = 5
+ARBITRATION_FRAMES = 2 * ARBITRATION_PATTERNS
+
+
+def arbitration_empty(pattern):
+    """Regions with empty sections in the frame of a busy pattern that leaves some requesters empty:
+    one whole group, one region of group 0, and every other region of the remaining groups."""
+    empty_group = 1 + pattern % 3
+    empty = {4 * empty_group + k for k in range(4)} | {pattern % 4}
+    for region in range(4, 16):
+        if region // 4 != empty_group and (region + pattern) % 2 == 0:
+            empty.add(region)
+    return empty
+
+
+def arbitration_case(depth, bulk=140):
+    """Frame 0 fills the packet buffer behind busy links. Each later frame is queued whole in the
+    region FIFOs before it opens, so that every region and group with words left in it is waiting
+    at each grant: frames 1, 3, 5, 7 and 9 load every region, frames 2, 4, 6, 8 and 10 leave some
+    regions and one group empty. Each region pauses after each of these frames."""
+    case = Case("arbitration", depth)
+    for region in range(16):
+        case.hits(region, single_clusters(0x0100 + 0x0C00 * region, bulk))
+        case.frame_end(region)
+    for frame in range(1, ARBITRATION_FRAMES + 1):
+        pattern = (frame - 1) // 2
+        empty = arbitration_empty(pattern) if frame % 2 == 0 else set()
+        for region in range(16):
+            if region not in empty:
+                count = 30 + (7 * region + 11 * frame) % 27
+                case.hits(region, single_clusters(0x0200 + 0x0400 * frame + 0x0E00 * region, count))
+            case.frame_end(region)
+            case.pause(region, frame)
+    return case
+
+
 def enables_case(depth, silent_from=20):
     """Region enables: a dead region, disables with words in flight, re-enables, and the regions
     of group 0 disabled and silent until they are 64 frames behind."""
@@ -699,6 +735,42 @@ def enables_case(depth, silent_from=20):
     return case
 
 
+def enable_burst_case(depth, burst=72):
+    """Regions 0 to 3 are disabled after frame 3 and take hits in frames 4 to 7. Then every region
+    ends a burst of empty frames, one frame end a cycle, in which the testbench sets their enables
+    again, and frames with hits follow. The frame end at which an enable arrives is not known in
+    advance, so these regions' sections of the burst may be disabled, or empty and enabled, and the
+    monitor's rule decides their resynchronized bits. The testbench disables the regions only once
+    frames 0 to 3 are out, so those sections are predicted whole."""
+    rng = random.Random(909)
+    case = Case("enable_burst", depth)
+    for frame in range(8):
+        for region in range(16):
+            if region < 4 and frame == 4:
+                case.pause(region, 1)
+                case.regions[region].set_enable(False)
+            case.hits(region, clustered(rng, rng.randrange(0, 0xE000), rng.randint(4, 16), sizes=(1, 4)))
+            case.frame_end(region)
+
+    first = case.frames()
+    for region in range(16):
+        case.pause(region, 2)
+        if region < 4:
+            case.regions[region].set_enable(True)
+        for _ in range(burst):
+            case.frame_end(region)
+        if region < 4:
+            for section in case.regions[region].sections[first:]:
+                section.mode = model.ENABLING
+                section.resynchronized = False
+
+    for frame in range(4):
+        for region in range(16):
+            case.hits(region, clustered(rng, rng.randrange(0, 0xE000), rng.randint(8, 24)))
+            case.frame_end(region)
+    return case
+
+
 def strobes_case(depth):
     """Light frames; every region disabled for frames 10 to 19, region 0 holds frame 30."""
     rng = random.Random(505)
@@ -759,7 +831,8 @@ def main():
     print(f"make_cases: WINDOW_DEPTH {depth}")
     decode_table(args.out)
     for case in (window_case(depth), workload_case(depth), latency_case(depth),
-                 backpressure_case(depth), enables_case(depth), strobes_case(depth),
+                 backpressure_case(depth), arbitration_case(depth), enables_case(depth), enable_burst_case(depth),
+                 strobes_case(depth),
                  traffic_case("traffic", depth, 48, 606, 24), drain_case(depth),
                  full_case(depth), long_case(depth), links_case(depth),
                  fill_case("fill_a", depth, 15, (0, 2, 4, 6, 8, 10), (1, 3, 5, 7, 9, 11), stagger=True),

@@ -159,6 +159,7 @@ def cluster_frame(hits, depth):
 NORMAL = 0
 DISABLED = 1
 EITHER = 2
+ENABLING = 3
 
 
 @dataclass
@@ -168,7 +169,9 @@ class Section:
     A normal section carries every cluster and its region-end word. A disabled
     section is any leading part of its clusters followed by a region-end word
     with the disabled bit set. A section whose words were in flight when its
-    region was disabled may take either form.
+    region was disabled may take either form. A section that ends while the
+    region's enable is being set, at a frame end that can't be told in advance,
+    is either disabled or normal, and its resynchronized bit is not predicted.
     """
     region: int
     frame: int
@@ -438,6 +441,8 @@ def check_section(expected, seen, drops_allowed=False):
     if dropped and not drops_allowed:
         faults.append(f"{len(dropped)} clusters missing")
     wanted = expected.end_fields(dropped)
+    if expected.mode == ENABLING:
+        del wanted["resynchronized"]
     for name, value in wanted.items():
         if end[name] != value:
             faults.append(f"{name} is {end[name]}, expected {value}")

@@ -15,7 +15,7 @@ PERIOD_NS := 7.692
 SEED ?= 1
 BINARY := $(BUILD)/verilator/montilla_rdo_tb
 
-.PHONY: all cases model build runs sim sim-random clean $(addprefix run-,$(RUNS))
+.PHONY: all cases model build runs plants sim sim-random clean $(addprefix run-,$(RUNS))
 
 all: model runs
 
@@ -47,6 +47,13 @@ $(addprefix run-,$(RUNS)): run-%: $(BINARY)
 	    "$$(echo "$$(date +%s.%N) - $$start" | bc)"; \
 	  grep -E '^FIGURE' $(BUILD)/$*.log || true; \
 	  grep -qx 'BENCH PASS' $(BUILD)/$*.log && ! grep -q 'BENCH FAIL' $(BUILD)/$*.log
+
+# Faults planted in copies of the RTL, each of which one run must catch with its own message
+PLANT_JOBS ?= 3
+
+plants: $(BUILD)/files.f
+	cd $(ROOT) && python3 scripts/run_plants.py --files $(BUILD)/files.f --build $(BUILD)/plants \
+	  --verilator "$(VERILATOR)" --period-ns $(PERIOD_NS) --jobs $(PLANT_JOBS)
 
 # The simulator in four states, and from a random two-state start; the seed and start-state
 # options come from the tool settings as SIM_SEED and SIM_RANDOM_START

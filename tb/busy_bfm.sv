@@ -9,12 +9,14 @@ module busy_bfm
 );
 
   int burst;
+  int phase;
   int unsigned random_state;
 
   initial begin
     link0_busy = 1'b0;
     link1_busy = 1'b0;
     burst = 0;
+    phase = 0;
     random_state = 32'h2545_F491;
   end
 
@@ -38,6 +40,11 @@ module busy_bfm
           if ((random_state & 32'h70) == 0)
             next = random_state[8] ? 2'b01 : 2'b10;
         end
+      end
+      // Both lines busy in the first busy_length cycles of every busy_period
+      BUSY_PERIODIC: begin
+        next = phase < busy_length ? 2'b11 : 2'b00;
+        phase = phase + 1 >= busy_period ? 0 : phase + 1;
       end
       BUSY_BOTH: next = 2'b11;
       BUSY_LINK0: next = 2'b01;

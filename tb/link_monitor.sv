@@ -37,6 +37,15 @@ module link_monitor
   int idle_words;
   int progress_every = 8;
 
+  // Round robin: the last region granted in each group, the last group, and the groups seen in the frame
+  int last_member [4];
+  bit member_known [4];
+  int last_group;
+  bit [3:0] groups_seen;
+
+  // Regions whose last section on the links was marked disabled
+  logic [REGIONS-1:0] after_disabled;
+
   // Data words per link and cluster words per region and frame
   int link_data_words [2];
   int cluster_words [REGIONS][HISTORY];
@@ -56,7 +65,77 @@ module link_monitor
     idle_words = 0;
     link_data_words[0] = 0;
     link_data_words[1] = 0;
+    after_disabled = '0;
+    reset_arbitration();
   end
+
+  // A core reset points both arbiters at their first requester
+  function automatic void reset_arbitration();
+    for (int g = 0; g < 4; g++) begin
+      last_member[g] = 3;
+      member_known[g] = 1;
+    end
+    last_group = 3;
+    groups_seen = '0;
+  endfunction
+
+  // Check a grant against round robin. In a frame that was queued whole before it opened, every region
+  // whose section is still open waits at its group arbiter, and every group that has sent a word of the
+  // frame and still has an open section waits at the frame builder.
+  function automatic void check_grant(int region);
+    int group = region / 4;
+    int member = region % 4;
+    int passed;
+    bit queued = arbitration_frame[frame_number % HISTORY];
+    logic [3:0] waiting;
+
+    // Grants that the links can't show leave the group arbiter's pointer unknown
+    if (discards_allowed || open_enables[4 * group +: 4] != 4'hF || region_enable_shadow[4 * group +: 4] != 4'hF)
+      member_known[group] = 0;
+
+    // Group arbiter
+    if (queued && member_known[group]) begin
+      waiting = ~ended[4 * group +: 4];
+      waiting[member] = 1'b0;
+      if (waiting != '0)
+        arbitration_region_choices[frame_number % HISTORY]++;
+      for (int step = 1; step < 4; step++) begin
+        passed = (last_member[group] + step) % 4;
+        if (passed == member)
+          break;
+        if (waiting[passed]) begin
+          arbitration_misses++;
+          fail($sformatf("frame %0d: region %0d granted after region %0d while region %0d waited", frame_number, region,
+                         4 * group + last_member[group], 4 * group + passed));
+          break;
+        end
+      end
+    end
+
+    // Frame builder
+    if (queued) begin
+      for (int g = 0; g < 4; g++)
+        waiting[g] = groups_seen[g] && ended[4 * g +: 4] != 4'hF && g != group;
+      if (waiting != '0)
+        arbitration_group_choices[frame_number % HISTORY]++;
+      for (int step = 1; step < 4; step++) begin
+        passed = (last_group + step) % 4;
+        if (passed == group)
+          break;
+        if (waiting[passed]) begin
+          arbitration_misses++;
+          fail($sformatf("frame %0d: group %0d merged after group %0d while group %0d waited", frame_number, group,
+                         last_group, passed));
+          break;
+        end
+      end
+    end
+
+    last_member[group] = member;
+    member_known[group] = 1;
+    last_group = group;
+    groups_seen[group] = 1'b1;
+  endfunction
 
   // Decode one symbol on one link, updating its running disparity
   function automatic bit decode(int link, int where, logic [9:0] symbol, output logic [7:0] value, output bit control);
@@ -123,6 +202,7 @@ module link_monitor
   endfunction
 
   function automatic void reset_frame();
+    groups_seen = '0;
     word_count = 0;
     ended = '0;
     truncation = '0;
@@ -322,8 +402,17 @@ module link_monitor
         in_flight_whole++;
     end
 
+    // Check that only the first section after disabled ones is marked resynchronized
+    if (end_word[25])
+      check(after_disabled[region], $sformatf("%s: section marked resynchronized without a disabled section before it",
+                                              where));
+    else if (!end_word[24])
+      check(!after_disabled[region], $sformatf("%s: first section after a disabled one not marked resynchronized",
+                                               where));
+    after_disabled[region] = end_word[24];
+
     // Disabled: a leading part of the clusters and a disabled region-end word
-    if (mode == MODE_DISABLED || mode == MODE_EITHER && end_word[24]) begin
+    if (mode == MODE_DISABLED || (mode == MODE_EITHER || mode == MODE_ENABLING) && end_word[24]) begin
       check(end_word[24], $sformatf("%s: region-end word %08h lacks the disabled bit", where, end_word));
       check(!end_word[25], $sformatf("%s: disabled section marked resynchronized", where));
       check(seen - 1 <= want.size(), $sformatf("%s: disabled section has %0d clusters, at most %0d expected", where, seen - 1, want.size()));
@@ -337,6 +426,8 @@ module link_monitor
     end
 
     check(!end_word[24], $sformatf("%s: region-end word %08h marked disabled", where, end_word));
+    if (mode == MODE_ENABLING)
+      want_end[25] = end_word[25];
 
     // Normal: every expected cluster in order, or with drops accounted for
     for (int k = 0; k < want.size(); k++) begin
@@ -437,6 +528,8 @@ module link_monitor
           fail($sformatf("frame %0d: word %08h of region %0d after its region-end word", frame_number, word, region));
           return;
         end
+        if (!(leading_disabled && word[31:30] == 2'b01 && word[25:3] == 23'h20_0000 && !open_enables[region]))
+          check_grant(region);
         if (section_count[region] < SECTION_WORDS)
           section[region][section_count[region]++] = word;
         if (word[31:30] == 2'b01) begin
@@ -497,6 +590,8 @@ module link_monitor
       leaving_reset[0] = 1;
       leaving_reset[1] = 1;
       since_reset = 0;
+      reset_arbitration();
+      after_disabled = '0;
       state = WAIT_HEADER;
       previous_idle = 1;
     end else begin

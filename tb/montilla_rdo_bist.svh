@@ -114,6 +114,14 @@ task automatic run_bist();
     faulty_bist($sformatf("read bits stuck, turn %0d", turn), failing);
   end
 
+  // A read bit stuck on one port alone, so that each port's own pass must find it
+  sram_fault_pkg::clear_faults();
+  sram_fault_pkg::stick_port_read_bit(1, 0, 9, 1'b1);
+  sram_fault_pkg::stick_port_read_bit(2, 1, 22, 1'b0);
+  sram_fault_pkg::stick_port_read_bit(16, 0, 3, 1'b0);
+  sram_fault_pkg::stick_port_read_bit(19, 1, 30, 1'b1);
+  faulty_bist("read bits stuck on port A of SRAMs 1 and 16, on port B of SRAMs 2 and 19", 20'h90006);
+
   // Cells stuck at a middle address
   sram_fault_pkg::clear_faults();
   sram_fault_pkg::stick_cell(2, 'h5A, 17, 1'b1);

@@ -416,6 +416,7 @@ module montilla_rdo_tb;
   longint watchdog_cycles = 400000;
 
   `include "montilla_rdo_tests.svh"
+  `include "montilla_rdo_enables.svh"
 
   // Watchdog
   initial begin

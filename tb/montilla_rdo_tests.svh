@@ -474,6 +474,88 @@ task automatic run_backpressure();
     check(truncated_by_region[r] > 0, $sformatf("region %0d dropped nothing with its FIFO full", r));
   note($sformatf("backpressure: %0d sections truncated behind the held frame", truncated_sections - truncated_before));
   check_counters();
+
+  arbitration_rounds();
+endtask
+
+// Round robin under periodic and random busy patterns, with every requester loaded and with some empty.
+// Each checked frame is queued whole in the region FIFOs while the frame before it is still open, and
+// the packet buffer stays nearly full, so that grants follow the links' pattern.
+task automatic wait_register(logic [7:0] addr, int at_least, string what, int limit = 20000);
+  logic [15:0] data;
+  longint started = cycle;
+  reg_read(addr, data);
+  while (data < at_least && cycle - started < limit)
+    reg_read(addr, data);
+  check(data >= at_least, $sformatf("%s: register 0x%02h reads %0d after %0d cycles, %0d expected", what, addr, data,
+                                    cycle - started, at_least));
+endtask
+
+task automatic arbitration_pattern(int frame);
+  int period = 2 + (frame - 1) / 2;
+  if (period > 5) begin
+    busy_mode = BUSY_RANDOM;
+    busy_percent = 35;
+    busy_burst_max = 4;
+  end else begin
+    busy_mode = BUSY_PERIODIC;
+    busy_period = period;
+    busy_length = period / 2;
+  end
+  note($sformatf("arbitration: frame %0d under %s", frame,
+                 period > 5 ? "random busy" : $sformatf("busy %0d of every %0d cycles", period / 2, period)));
+endtask
+
+task automatic arbitration_rounds();
+  localparam int FRAMES = 10;
+  logic [15:0] data;
+  watchdog_cycles = cycle + 60000;
+  drops_allowed = 0;
+  gap_percent = 0;
+  start_traffic("arbitration");
+  pacer_on = 0;
+  reg_write(REG_THROTTLE_HIGH, 2047);
+  reg_write(REG_THROTTLE_LOW, 2047);
+  busy_mode = BUSY_BOTH;
+  strobe();
+  strobe();
+
+  for (int frame = 1; frame <= FRAMES; frame++) begin
+    // Queue the whole frame, then make sure that it has not opened yet
+    for (int r = 0; r < REGIONS; r++)
+      wait_paused(r, frame);
+    cycles(64);
+    reg_read(REG_FRAME_NUMBER, data);
+    check(data < frame, $sformatf("arbitration: frame %0d open before all its words were queued", frame));
+    arbitration_frame[frame] = data < frame;
+
+    // Fill the packet buffer behind the busy links, then change the pattern as the frame opens
+    if (frame == 1) begin
+      wait_register(REG_BUFFER_LEVEL, 2000, "arbitration: packet buffer behind busy links");
+    end else begin
+      wait_register(REG_FRAME_NUMBER, frame, "arbitration: frame before the checked one");
+    end
+    arbitration_pattern(frame);
+
+    // Queue the next frame while this one is merged
+    if (frame < FRAMES) begin
+      strobe();
+      regions_resume(16'hFFFF);
+    end
+  end
+  wait_register(REG_FRAME_NUMBER, FRAMES + 1, "arbitration: last checked frame");
+  busy_mode = BUSY_FREE;
+  finish_case(40000);
+
+  // Every checked frame made choices at both arbiters
+  for (int frame = 1; frame <= FRAMES; frame++) begin
+    note($sformatf("arbitration: frame %0d, %0d group arbiter and %0d frame builder grants with another requester waiting",
+                   frame, arbitration_region_choices[frame], arbitration_group_choices[frame]));
+    check(arbitration_region_choices[frame] >= 100 && arbitration_group_choices[frame] >= 20,
+          $sformatf("arbitration: frame %0d checked too few grants", frame));
+  end
+  check(arbitration_misses == 0, $sformatf("arbitration: %0d grants out of round robin", arbitration_misses));
+  check_counters();
 endtask
 
 // Region enables: a dead region, words in flight, re-enable behind queued frames
@@ -588,6 +670,7 @@ task automatic run_enables();
   check(resynchronized_sections == 6, $sformatf("%0d resynchronized sections, expected 6", resynchronized_sections));
   note($sformatf("enables: %0d sections in flight at a disable were cut, %0d came whole, %0d disabled sections",
                  in_flight_cut, in_flight_whole, disabled_sections));
+  enable_in_burst();
   check_counters(0);
 endtask
 

@@ -27,6 +27,7 @@ package rdo_tb_pkg;
   localparam int MODE_NORMAL = 0;
   localparam int MODE_DISABLED = 1;
   localparam int MODE_EITHER = 2;
+  localparam int MODE_ENABLING = 3;
 
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -118,10 +119,18 @@ package rdo_tb_pkg;
   } tap_command_t;
   tap_command_t tap_command;
 
-  typedef enum int {BUSY_FREE, BUSY_RANDOM, BUSY_BOTH, BUSY_LINK0, BUSY_LINK1} busy_mode_t;
+  typedef enum int {BUSY_FREE, BUSY_RANDOM, BUSY_BOTH, BUSY_LINK0, BUSY_LINK1, BUSY_PERIODIC} busy_mode_t;
   busy_mode_t busy_mode = BUSY_FREE;
   int busy_percent = 5;
   int busy_burst_max = 32;
+  int busy_period = 2;
+  int busy_length = 1;
+
+  // Arbitration checks: frames whose every word was in its FIFO before the frame opened
+  bit arbitration_frame [HISTORY];
+  int arbitration_region_choices [HISTORY];
+  int arbitration_group_choices [HISTORY];
+  int arbitration_misses = 0;
 
   // Region BFM status
   int region_frame [REGIONS];

@@ -6,9 +6,10 @@ package sram_fault_pkg;
   localparam int SRAMS = 20;
   localparam int REGION_SRAMS = 16;
 
-  // Read data bits stuck on both ports' DOUT
+  // Read data bits stuck on DOUT, on both ports unless one is named
   logic [31:0] read_mask [SRAMS] = '{default: '0};
   logic [31:0] read_value [SRAMS] = '{default: '0};
+  logic [1:0] read_ports [SRAMS] = '{default: 2'b11};
 
   // One memory cell stuck, given as its address and a one-hot bit
   logic [8:0] cell_address [SRAMS] = '{default: '0};
@@ -23,6 +24,7 @@ package sram_fault_pkg;
     for (int s = 0; s < SRAMS; s++) begin
       read_mask[s] = '0;
       read_value[s] = '0;
+      read_ports[s] = 2'b11;
       cell_address[s] = '0;
       cell_mask[s] = '0;
       cell_value[s] = '0;
@@ -34,6 +36,12 @@ package sram_fault_pkg;
   function automatic void stick_read_bit(int sram, int bit_index, bit value);
     read_mask[sram][bit_index] = 1'b1;
     read_value[sram][bit_index] = value;
+  endfunction
+
+  // Stick a read data bit on one port alone: 0 for A, 1 for B
+  function automatic void stick_port_read_bit(int sram, int port, int bit_index, bit value);
+    stick_read_bit(sram, bit_index, value);
+    read_ports[sram] = port == 0 ? 2'b01 : 2'b10;
   endfunction
 
   function automatic void stick_cell(int sram, int address, int bit_index, bit value);

@@ -36,6 +36,7 @@ module sram_fault_site #(
   logic [31:0] cell_value_here;
   logic [31:0] read_mask_here;
   logic [31:0] read_value_here;
+  logic [1:0] read_ports_here;
 
   // Select this macro's faults; a macro whose number is unknown stays fault-free
   assign known = sram >= 0 && sram < SRAMS;
@@ -46,6 +47,7 @@ module sram_fault_site #(
   assign cell_value_here = known ? cell_value[sram] : '0;
   assign read_mask_here = known ? read_mask[sram] : '0;
   assign read_value_here = known ? read_value[sram] : '0;
+  assign read_ports_here = known ? read_ports[sram] : '0;
 
   // Stick address bits on every address pin, so they hold whichever one the core's multiplexer takes
   assign a_addr_seen = (a_addr & ~address_mask_here) | (address_value_here & address_mask_here);
@@ -64,8 +66,8 @@ module sram_fault_site #(
                            (b_bist_din & ~cell_mask_here) | (cell_value_here & cell_mask_here) : b_bist_din;
 
   // Stick read data bits after the core's output registers
-  assign a_dout_seen = (a_dout & ~read_mask_here) | (read_value_here & read_mask_here);
-  assign b_dout_seen = (b_dout & ~read_mask_here) | (read_value_here & read_mask_here);
+  assign a_dout_seen = read_ports_here[0] ? (a_dout & ~read_mask_here) | (read_value_here & read_mask_here) : a_dout;
+  assign b_dout_seen = read_ports_here[1] ? (b_dout & ~read_mask_here) | (read_value_here & read_mask_here) : b_dout;
 
 endmodule
 
