@@ -20,6 +20,9 @@ def steps(threads):
     yield "clock gating proofs", ["make", "gating-proofs"]
     yield "clock gating proof of a faulty enable", ["make", "gating-proof-fault"]
 
+    # Faults planted in copies of the RTL, each caught by the testbench's check of its invariant
+    yield "testbench checks on planted faults", ["make", "-C", "tb", "plants", f"PLANT_JOBS={max(1, threads // 2)}"]
+
     # Sign-off of the function: lock, design, bench and mutants
     for level in LEVELS:
         yield f"sign-off function {level}", ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
