@@ -103,13 +103,16 @@ the top about half a point and still leave it short of 60%. Both figures are lis
 these limits. Release 1.2's outline, with the same passages, had 62.3% and 59.8% on its ungated content.
 
 The proportion, 5,969.76 / 1,181.36 = 5.05, is under the specification's strip about six times as wide as it is
-tall, and no outline that meets both utilization targets comes near six. The top's own area at 60% is about
-1,662,000 um2, and with the strip's 71 rows (268.38 um) and the band above the partitions (9.56 um) it fixes the
-die's width near 5,950 um. The partitions at 62% then need about 1,320,000 um2 each, 907 um of height at that
-width, and the die's height is that plus 278 um. With the same partition area and strip, a proportion of six
-would need a die of about 6,580 x 1,097 um, 7,219,000 um2, over the specification's 7,070,000 um2; the top's own
-area would be about 1,833,000 um2 (55%), and partitions about 1,630 um wide and 819 um tall would leave
-passages of about 219 um round the SRAM pairs for wires that need 60.
+tall, and no outline that meets both utilization targets comes near six. On release 1.3's routed content of
+965,635 um2 the top's own area at 60% is about 1,609,000 um2. With the strip's 71 rows (268.38 um) and the band
+above the partitions (9.56 um) that fixes the die's width near 5,726 um, where ``make outline`` gives passages of
+about 5 um in all, far under the 52.8 um (three of 17.6 um) that the wires across the SRAM row need. The
+partitions at 62% need about 1,351,000 um2 of die each, 249 rows at that width, and the die's height is the
+partition's plus 278 um. With the same partition area and strip, a proportion of six would need a die of about
+6,614 x 1,102 um, 7,291,000 um2, over the specification's 7,070,000 um2. The top's own area would then be about
+1,887,000 um2 (51%), and partitions about 1,639 um wide and 825 um tall would leave passages of about 227 um in
+all round the SRAM pairs. These figures are estimates from the routed contents, with the margins of the built
+outline.
 
 Clock tree
 ----------

@@ -1,0 +1,235 @@
+Montilla-RDO testbench
+======================
+
+The top-level testbench drives every port of ``montilla_rdo`` and checks what comes out of the links and the
+register port against the Montilla-RDO interface. Each port has a procedural bus-functional model, driven through
+command records in the bench package by the test code, as in "Designing Procedural-Based Behavioral Bus
+Functional Models for High Performance Verification" (sections "Modeling Devices as BFMs" and "BFM High-Level
+Testing Methods"). The link monitor decodes both links, assembles the frames and compares every section with the
+sections that the reference model expects for the case being run. The sign-off command builds the bench from
+``design.json`` and runs it once for each of its twelve runs, on the RTL, on the synthesized and final netlists
+and against every drawn mutant. The partition's sign-off runs the same bench, with ``u_group0`` as the
+partition.
+
+Parts
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``tb/montilla_rdo_tb.sv``
+     - Clocks, power-up reset, the models, the strobe pacer, the run selection and the watchdog
+   * - ``tb/rdo_tb_pkg.sv``
+     - Command records, the case arrays, the checks' state and counters, ``check`` and ``fail``
+   * - ``tb/region_bfm.sv``
+     - One region port: plays its stream of the case (hits, frame ends, pauses, halts), holds valid against
+       ready, counts hits, stalls and frame ends
+   * - ``tb/timing_bfm.sv``, ``tb/busy_bfm.sv``
+     - Timing commands with their parity, and the link busy lines (free, random bursts, periodic, held)
+   * - ``tb/register_bfm.sv``, ``tb/jtag_bfm.sv``
+     - The register port's four-phase handshake, and the TAP
+   * - ``tb/link_monitor.sv``
+     - The 8b/10b decoder, frame assembly, the header, trailer and section checks and the round-robin check
+   * - ``tb/montilla_rdo_tests.svh`` and the other ``.svh`` files
+     - The runs
+   * - ``tb/sram_models.sv``, ``tb/sram_fault_pkg.sv``
+     - The SRAM macros' models with injected faults for BIST, around the kit's core model
+   * - ``model/make_cases.py``
+     - The cases: each region's stimulus and the sections that the reference model expects, written to
+       ``tests/cases/NAME.stim.hex`` and ``NAME.expect.hex``
+
+Regenerate the cases with ``make -C tb cases`` after a change of the model or of ``WINDOW_DEPTH``. Build and run
+the bench outside the sign-off command with ``make -C tb runs``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - The peak burst: every region offered a hit per cycle with full windows. Measures each region's intake
+       and marks the burst as the window of peak activity for power.
+   * - ``latency``
+     - Frame end to trailer in the three uncontended cases, each region's end word alone, and the tag lead.
+   * - ``backpressure``
+     - Bursty busy, one busy line, throttle, full FIFOs under a long busy and behind a held frame, then the
+       round-robin frames (section Round robin).
+   * - ``enables``
+     - Region enables: a dead region, words in flight, disables in mid-frame, realignment 64 frames behind,
+       then enables set inside a burst of frame ends (section Enables).
+   * - ``strobes``
+     - Frames waiting for strobes, overwritten and missing strobes, parity errors, combined commands.
+   * - ``registers``
+     - Reset values and access of every register, counters, every data byte on both links at both
+       disparities.
+   * - ``resets``
+     - Each reset alone and together, at its minimum length, in each cycle of a transfer, in mid-traffic and in
+       capture mode, with an access in the first cycle after it.
+   * - ``tap``
+     - IDCODE, BYPASS, the instruction register's capture, and the BIST start rules through the TAP.
+   * - ``window``
+     - Every clustering corner in every region at one hit per cycle.
+   * - ``random``
+     - Random gaps, busy bursts and strobe pacing.
+   * - ``bist``
+     - Memory BIST on fault-free memories, with read bits stuck on both ports or on one, and with stuck cells
+       and address bits.
+   * - ``fill``
+     - Every region's FIFO filled to its last word behind a held frame, with ready checked in every cycle.
+
+Checks of the specification's invariants
+----------------------------------------
+
+Each invariant below has a check in the link monitor that fails when it breaks. Each was seen to fail on a fault
+planted in a copy of the RTL: ``make -C tb plants`` builds the bench once for each fault listed in
+``tests/cases/plants.txt``, runs the named run with the RTL's assertions off, as the mutant check runs, and passes
+only if the run ends with BENCH FAIL and prints the check's message. ``make ci`` runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 20 16
+
+   * - Invariant
+     - Check and message
+     - Planted fault
+     - Run
+   * - Frames in order, with no gap in the numbers
+     - Each header's number against the frame before it: "frame N follows frame M"
+     - ``frame_order``, bit 0 of the header's number inverted
+     - ``workload``
+   * - A section for every region, empty and truncated ones included
+     - At the first trailer word every region has ended its section: "trailer with sections M ended"
+     - ``section_every_region``, the trailer written once fifteen sections have ended
+     - ``latency``
+   * - A frame closes only after every frame end
+     - Every section against the model's, cluster by cluster, up to its region-end word: "N clusters missing",
+       "cluster N is W, expected W"; no word of a region after its region-end word
+     - ``close_after_frame_ends``, a region's section ended by its first word
+     - ``workload``
+   * - Round robin, one word per grant, at the group arbiter
+     - "region R granted after region Q while region P waited" (section Round robin)
+     - ``group_round_robin``, the pointer moving in every cycle
+     - ``backpressure``
+   * - Round robin at the frame builder
+     - "group G merged after group F while group E waited"
+     - ``merge_round_robin``, the pointer moving in every cycle
+     - ``backpressure``
+   * - One word per grant
+     - Every section against the model's: "cluster N is W, expected W"
+     - ``group_word_per_grant``, a grant that sends a word without taking it from the FIFO
+     - ``backpressure``
+   * - A dropped hit flagged in its frame's trailer
+     - The trailer's truncation mask against the sections' truncated flags: "truncation mask M, sections give
+       S"; each truncated section's dropped-hit count against the clusters missing
+     - ``trailer_drop_flag``, the trailer's mask held at zero
+     - ``backpressure``
+   * - A region whose enable is set discards until its next frame end, and its next section is marked
+       resynchronized
+     - In every run, the first section without the disabled bit after disabled ones, and only that one, is
+       marked resynchronized: "first section after a disabled one not marked resynchronized"
+     - ``enable_after_frame_end``, a frame end taken while disabled leaving the region enabled at once
+     - ``enables``
+   * - Memory BIST tests each port of every SRAM
+     - The fail bits read through the TAP against the faulty SRAMs: "fail bits M, expected F"
+     - ``bist_port_passes``, an engine that alternates its ports
+     - ``bist``
+
+Round robin
+-----------
+
+The order of grants is specified among requesters that are waiting (Montilla-RDO interface, section
+Arbitration), and the ports show a requester's waiting only where the bench knows that the requester's words
+were in its FIFO before it could be granted. The ``backpressure`` run therefore ends with frames that are queued
+whole before they open. Frame 0 of the case ``arbitration`` holds 140 clusters in every region, more than the
+packet buffer holds, and fills it behind held links. Each later frame is sent whole while the frame before it is
+still open, so its words wait in the region FIFOs behind their tag. The bench reads FRAME_NUMBER after the last
+of them has had 64 cycles to reach its FIFO and marks the frame as queued only if it hasn't opened yet. Once it
+opens, every region whose section hasn't ended is waiting at its group arbiter at every grant, and every group
+that has sent a word of the frame and still has an open section stays waiting at the frame builder, whose
+buffers cover the credit round trip.
+
+The link monitor then checks each grant of a queued frame. For a word of region r after a word of region q of
+the same group, no region between q and r in the group's order may still have an open section. For a word of
+group g after a word of group f, no group between f and g may have sent a word of the frame and still have an
+open section. The pointer of each arbiter is known from the core reset, since every grant of the group arbiter
+reaches the links in these frames.
+
+The packet buffer stays nearly full through the queued frames, so the frame builder grants as the links free
+room, and the group arbiters grant as their buffers return credits. The links' busy pattern changes as each
+frame opens, within about 40 cycles, which is how long a register read takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames
+     - Busy lines
+     - Requesters
+   * - 1, 2
+     - busy 1 of every 2 cycles
+     - 1: every region loaded (30 to 56 clusters); 2: nine regions empty, among them all of one group
+   * - 3, 4
+     - busy 1 of every 3 cycles
+     - as 1, 2, with other regions empty
+   * - 5, 6
+     - busy 2 of every 4 cycles
+     - as 1, 2
+   * - 7, 8
+     - busy 2 of every 5 cycles
+     - as 1, 2
+   * - 9, 10
+     - random bursts of 1 to 4 cycles
+     - as 1, 2
+
+Each queued frame must give at least 100 group arbiter grants and 20 frame builder grants with another requester
+waiting. The run on the RTL gave 263 to 705 and 264 to 726.
+
+The check can't see:
+
+* the cycle of a grant, only the order, so a grant made later than it could have been passes,
+* the order in frames that are not queued whole before they open, where a requester's words may not have reached
+  its FIFO; in those frames the bench checks each section's words in order and nothing of their interleaving,
+* the frame builder's order before a group's first word of the frame reaches its buffer, since the four streams
+  have different lengths,
+* grants of words that the frame builder discards (stale, late, a disabled region's own end words), which never
+  reach the links; the group arbiter's pointer is then unknown until its group's next grant, and the queued
+  frames have no such words.
+
+Planted by hand, the pointer moving in every cycle, granted or not, failed every queued frame at each arbiter
+(``make -C tb plants``, faults ``group_round_robin`` and ``merge_round_robin``).
+
+Enables
+-------
+
+The enables run ends with the case ``enable_burst``. Regions 0 to 3 are disabled after frame 3, and their hits
+in frames 4 to 7 are discarded. Every region then ends 72 empty frames, one frame end a cycle, all released by
+strobes beforehand, and twelve cycles into the burst the bench writes REGION_ENABLE to set the four enables. The
+run checks that the burst came at one frame end a cycle, that ``reg_req`` rose after its first frame end, and
+that its last frame end came at least ten cycles after ``reg_ack`` (eight for the enable to reach the regions,
+two for the disabled and the resynchronized sections). The frame end at which the enable arrives can't be
+predicted, so the model gives these sections a mode of their own: each may be disabled, or empty and enabled,
+and its resynchronized bit is left to the monitor's rule above. The frame builder's own disabled words count as
+disabled sections, and a core reset clears the rule's history.
+
+The rule doesn't cover a region that is enabled again while its frames are behind the frame builder's open
+frame: its resynchronized section may then be discarded as stale or late, and no run does this.
+
+Tests beside the bench
+----------------------
+
+Some behaviour needs more cycles than the bench's 40 s allow, and runs in unit tests that ``make ci`` runs
+(``tests/unit``). The sign-off command's mutant check doesn't run them, so a mutant that only they catch is still
+counted as a survivor there (Montilla-RDO design review, section Mutant survivors of release 1.3.1).
+
+* Orbit count (``tests/unit/frame_builder``, test ``orbit``): the timing decoder and the frame builder with one
+  heartbeat a cycle through all 2^24 orbits and across the wrap to zero. It checks the orbit count in every
+  cycle and the header orbit of each of 2,061 frames against the bench's model, with strobes placed so that
+  every entry of the orbit table records each of bits 16 to 23 both set and clear. Bit 23 of the count is
+  reached only after 8,388,608 heartbeats, over 64 ms of ``clk_core``. The test fails with entry 6's bit 23 held
+  at 0, with the table's read of that bit held at 0, and with bit 22 of the decoder's count stuck at 0.
