@@ -50,6 +50,13 @@ module jtag_bfm
         repeat (tap_command.length)
           step(1'b0);
       end
+      // Drive the given TMS bits, first bit first, and leave TMS low
+      TAP_WALK: begin
+        for (int k = 0; k < tap_command.length; k++)
+          step(tap_command.data_in[k]);
+        @(negedge tck);
+        tms <= 1'b0;
+      end
       TAP_SHIFT_IR: begin
         step(1'b1);
         step(1'b1);

@@ -1089,6 +1089,17 @@ task automatic run_tap();
   check(out[31:0] == 32'h1052_D001, $sformatf("IDCODE instruction reads %08h", out[31:0]));
   note("tap: IDCODE and BYPASS done");
 
+  // TMS walks toward Shift-DR while trst_n is low: the TAP must stay in Test-Logic-Reset and leave it with IDCODE
+  fork
+    apply_resets(0.0, 0.0, 600.0);
+  join_none
+  #150;
+  tap_run(TAP_WALK, 4, 64'b0010, out);
+  wait (trst_n);
+  tap_run(TAP_IDLE, 3, 0, out);
+  tap_data(32, 0, out);
+  check(out[31:0] == 32'h1052_D001, $sformatf("IDCODE after TMS moved during trst_n reads %08h", out[31:0]));
+
   // TAP resets during traffic never start BIST, with and without the BIST enable
   busy_mode = BUSY_RANDOM;
   busy_percent = 3;

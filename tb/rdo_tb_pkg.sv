@@ -109,7 +109,7 @@ package rdo_tb_pkg;
   } register_command_t;
   register_command_t register_command;
 
-  typedef enum int {TAP_RESET, TAP_IDLE, TAP_SHIFT_IR, TAP_SHIFT_DR} tap_op_t;
+  typedef enum int {TAP_RESET, TAP_IDLE, TAP_SHIFT_IR, TAP_SHIFT_DR, TAP_WALK} tap_op_t;
   typedef struct {
     bit busy;
     tap_op_t op;
