@@ -15,7 +15,11 @@ mutant_jobs = $(shell $(PYTHON) tests/mutants/mutant_proof.py --list $(MUTANT_LI
 MUTANT_FAULT_JOB := fifo_queue_load_region1
 MUTANT_FAULT := fifo_bypass_free
 
-.PHONY: mutant-proofs mutant-weaknesses mutant-proof-fault mutant-reset-equivalence
+# A marker made current must fail the held frame end checks, which are proved by k-induction
+MUTANT_INDUCTION_FAULT_JOB := unit_held_end
+MUTANT_INDUCTION_FAULT := window_marker_current
+
+.PHONY: mutant-proofs mutant-weaknesses mutant-proof-fault mutant-proof-faults-all mutant-reset-equivalence
 mutant-proofs:
 	@rm -f $(MUTANT_DIR)/proved.txt
 	@mkdir -p $(MUTANT_DIR)
@@ -38,6 +42,23 @@ mutant-proof-fault:
 	@$(MUTANT_PROOF) --job $(MUTANT_FAULT_JOB) --mutant $(MUTANT_FAULT) --expect differs \
 	  || { echo "mutant-proof-fault: the proof did not find the mutant that the bench kills"; exit 1; }
 	@echo "mutant-proof-fault: the proof found the mutant that the bench kills, as it must"
+	@$(MUTANT_PROOF) --job $(MUTANT_INDUCTION_FAULT_JOB) --mutant $(MUTANT_INDUCTION_FAULT) --expect differs \
+	  || { echo "mutant-proof-fault: the held frame end checks missed the current marker"; exit 1; }
+	@echo "mutant-proof-fault: the held frame end checks found the current marker, as they must"
+
+# Every fault that names its job, each to end as listed; outside CI
+mutant-proof-faults-all:
+	@rm -f $(MUTANT_DIR)/faults.txt
+	@mkdir -p $(MUTANT_DIR)
+	@for entry in $$($(PYTHON) tests/mutants/mutant_proof.py --list $(MUTANT_LIST) --faults); do \
+	  job=$${entry%%:*}; rest=$${entry#*:}; fault=$${rest%%:*}; expect=$${rest#*:}; \
+	  $(MUTANT_PROOF) --job $$job --mutant $$fault --expect $$expect > /dev/null \
+	    && echo "$$job-$$fault $$expect as listed" >> $(MUTANT_DIR)/faults.txt \
+	    || echo "$$job-$$fault not $$expect: see $(MUTANT_DIR)/$$job-$$fault" >> $(MUTANT_DIR)/faults.txt; \
+	  cat $(MUTANT_DIR)/$$job-$$fault/result >> $(MUTANT_DIR)/faults.txt 2>/dev/null; \
+	done
+	@cat $(MUTANT_DIR)/faults.txt
+	@! grep -q " not " $(MUTANT_DIR)/faults.txt
 
 # The equivalence checker's sequential mode from reset on the first FIFO job, kept as the record of what it gives
 MUTANT_CHECKER_DIR = $(realpath $(BUILD))/mutproofs/checker_reset
