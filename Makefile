@@ -274,6 +274,7 @@ FORCE:
 
 # Continuous integration: the README's test command
 include tools/equiv/equiv.mk
+include tools/equiv/mutants.mk
 CI_STAGE ?= finish
 
 .PHONY: ci ci-flow $(addsuffix -scan-check,$(LEVELS)) $(addsuffix -equiv-last,$(LEVELS))

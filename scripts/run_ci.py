@@ -20,6 +20,10 @@ def steps(threads):
     yield "clock gating proofs", ["make", "gating-proofs"]
     yield "clock gating proof of a faulty enable", ["make", "gating-proof-fault"]
 
+    # Mutant survivors proved from reset, and a proof that must find a mutant the bench kills
+    yield "mutant proofs from reset", ["make", "mutant-proofs"]
+    yield "mutant proof of a caught mutant", ["make", "mutant-proof-fault"]
+
     # Faults planted in copies of the RTL, each caught by the testbench's check of its invariant
     yield "testbench checks on planted faults", ["make", "-C", "tb", "plants", f"PLANT_JOBS={max(1, threads // 2)}"]
 
