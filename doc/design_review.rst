@@ -346,6 +346,54 @@ Release 1.2 was reviewed for power and for what its figures rest on. Each findin
      - Functional clock gating (section Clock gating review).
      - Runs, Clock gating
 
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed for what its testbench shows. Each finding, with what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - The top's survivor 18 (the group arbiter's pointer moving in every cycle, granted or not) was answered as
+       invisible because every region is still granted in turn. With all four regions waiting and a credit
+       every fourth cycle, the same region takes every grant. The bench checked each section's words in order
+       but not the order of grants, so nothing checked the specified round robin at either arbiter.
+     - serious
+     - The interface states the rule (Montilla-RDO interface, section Arbitration). The ``backpressure`` run
+       ends with ten frames queued whole before they open, under busy patterns of period 2 to 5 and a random
+       one, with every requester loaded and with some empty, and the link monitor checks every grant of those
+       frames at both arbiters (Montilla-RDO testbench, section Round robin). The old answer to survivor 18 is
+       replaced below (section Mutant survivors of release 1.3).
+     - ``test=backpressure``; ``make -C tb plants`` (``group_round_robin``, ``merge_round_robin``); the
+       mutant check, default draw
+   * - R4-1
+     - Bit 23 of the orbit count is never reached, and the duplicate count of a frame end that waits in a held
+       window is not caught; the top's seed-2 draw caught 25 of 30.
+     - serious
+     - Bit 23: the unit test ``orbit`` (``tests/unit/frame_builder``, in ``make ci``) counts through the whole
+       24-bit range and fails with the table's bit held at 0 and with its read held at 0. The sign-off
+       command's draw still counts it as a survivor (top, seed 2, 12), since its bench can't reach bit 23.
+       The held window: a proof from reset shows that no input sequence reaches a held frame end with
+       duplicates counted (``mutant-proof-unit_held_end``), and that the mutant's window equals the unit's
+       own at every output (``mutant-proof-window_end_taken_hold``). On release 1.3's RTL the top's seed-2
+       draw catches 26 of 30, which meets the bar.
+     - ``make ci`` (unit tests, ``make mutant-proofs``); the mutant check with ``--seed 2``
+   * - R7-2
+     - The floorplan's derivation of the outline's proportion took the top's own area at 60% from release 1.2's
+       content (about 1,662,000 um2).
+     - minor
+     - Derived again from release 1.3's routed content of 965,635 um2: about 1,609,000 um2 at 60%, a die near
+       5,726 um wide, and at a proportion of six a die of about 7,291,000 um2 (Montilla-RDO floorplan, section
+       Outline).
+     - ``scripts/outline_table.py`` on the routed DEFs of release 1.3
+
 Clock gating review
 -------------------
 
@@ -482,11 +530,12 @@ after, is listed with the test that now catches it, or with the reason why no po
      - rtl/memory_bist.sv:155, ``check_valid[1:0] != '0`` inverted in ``request_enable``
      - The macros' BIST enable falls two cycles early after the last BIST read and then stays high until start
        drops
-     - No port can show it. The last read is taken by the macro at the edge before the enable falls, and the
-       engine drives no access while the enable differs. The functional ports are idle then, because BIST
-       overwrites the FIFOs and the interface specification (section Memory BIST) requires a core reset before
-       data taking, which clears the enable. The macro pins were logged with and without the mutant: the
-       accesses the macro performed were identical, and so was every output of all 12 runs.
+     - A listed weakness since release 1.3.1. The reasoning was that the engine drives no access while the
+       enable differs and that the functional ports are idle until the core reset that the interface requires
+       before data taking, and the macro pins logged with and without the mutant performed identical
+       accesses in all 12 runs. The proof from reset at the engine finds the enable falling two cycles early
+       and then staying high until start drops, and no proof that the ports can't show it could be had
+       (section Mutant survivors of release 1.3.1).
    * - partition, default, 12
      - rtl/region_unit.sv:187, ``u_region3.claimed[6]`` stuck at 1
      - Ready drops for a cycle after a frame end taken at a fill of 191 words
@@ -495,38 +544,35 @@ after, is listed with the test that now catches it, or with the reason why no po
    * - partition, default, 17; seed 2, 100
      - rtl/region_fifo.sv:146, ``load`` stuck at 1 in the queue load
      - Writes the FIFO's output queue slot ``queue_count - head_pop`` when nothing is loaded
-     - No port can show it. That slot is the first empty slot after the cycle, and it is written again before it
-       holds a word. The group arbiter uses ``head_word`` only while ``head_valid`` is high, and loads its output
-       register only on a grant.
+     - Proved from reset by ``mutant-proof-fifo_queue_load_region1`` and ``mutant-proof-fifo_queue_load_region0``
+       on release 1.3's RTL: with the group arbiter reading the heads, the FIFO's outputs, the group stream and
+       the SRAM accesses agree in every cycle.
    * - partition, default, 104
      - rtl/region_window.sv:157, ``~hold`` stuck at 1 in ``append``
      - Appends while the window is held
-     - No port can show it. Hold needs a full window whose head is a blocked end marker, so nothing is removed,
-       every entry is used and the append finds no free slot.
+     - Proved from reset by ``mutant-proof-window_append_hold`` on release 1.3's RTL: a held window is full
+       and removes nothing, so the append finds no slot.
    * - top, default, 1; partition, seed 2, 92; top, seed 2, 4 and 14
      - ``reading`` in rtl/region_fifo.sv:87, ``staged_valid`` in rtl/region_fifo.sv:33, ``active`` in
        rtl/memory_bist.sv:107 and ``parity_error`` in rtl/timing_decoder.sv:46 never reset
      - Each register keeps its value through a reset until the first clock edge
-     - No port can show it under the specified resets. In reset each register loads zero at the first clock
-       edge, because every register that feeds it is reset (``read``, ``write_valid``, the engine's ``issuing``
-       and ``check_valid``, the registered command). The interface specification (section Resets) requires each
-       reset to last at least 150 ns with its clocks running, which holds at least 19 edges of ``clk_core``, and
-       the engine's clock gate is open while ``active`` is high.
+     - Proved from reset on release 1.3's RTL, with each reset held for the 19 ``clk_core`` edges that its
+       specified 150 ns give: ``mutant-proof-fifo_reading_reset``, ``mutant-proof-fifo_staged_reset``,
+       ``mutant-proof-bist_active_reset`` and ``mutant-proof-timing_parity_reset``.
    * - top, default, 8
      - rtl/encoder_8b10b.sv:81, ``!six_disparity`` stuck at 1 in ``alternate``, lane 0
      - The alternate code D.x.A7 for D.17.7, D.18.7 and D.20.7 after positive disparity
-     - No port can show it on lane 0, which carries packet bits 31 to 24. The frame builder sends there only
-       0x00 to 0x7F, 0x80, 0xA0, 0xC0, 0xE0 or K28.5, never 0xF1, 0xF2 or 0xF4. The same fault on lanes 1 to 3
-       is caught by ``test=registers``, whose new links case sends every data byte at both running disparities
-       on both links and fails when one is missing.
+     - Lane 0 carries packet bits 31 to 24, and the frame builder writes there only 0x00 to 0x7F, 0x80, 0xA0,
+       0xC0, 0xE0 or K28.5, never 0xF1, 0xF2 or 0xF4. Since release 1.3.1 that is proved for every word the
+       frame builder writes (``mutant-proof-builder_word_kinds``) and for the link encoder given such words
+       (``mutant-proof-encoder_lane0_alternate``), but not for the packet buffer between them: a listed
+       weakness. The same fault on lanes 1 to 3 is caught by ``test=registers``.
    * - top, default, 15
      - rtl/reset_synchronizer.sv:13, ``u_bridge.u_reg_reset.stage1`` stuck at 1
      - The register port's ``u_reg_reset`` releases one ``clk_reg`` edge early
-     - No port can show it. That synchronizer resets only ``ack_observed``, the acknowledge synchronizer and
-       ``reg_rdata``. The request and ``reg_ack`` are held by the handshake reset, which has its own two stages,
-       and the core's acknowledge is low about 31 ns into any reset of 75 ns or more, so the early release
-       samples only zeros. ``test=resets`` now checks the register port's first sampling edge after the release,
-       as the interface specification states it, and fails on a stage removed from the handshake reset.
+     - Proved from reset by ``mutant-proof-bridge_reset_stage`` on release 1.3's RTL, with ``clk_core`` and
+       ``clk_reg`` in any phase: the early release samples only zeros. ``test=resets`` checks the register
+       port's first sampling edge after the release, and fails on a stage removed from the handshake reset.
    * - top, default, 92; partition, seed 2, 111
      - rtl/memory_bist.sv:103, ``address_last`` stuck at 1; rtl/memory_bist.sv:127, the descending elements'
        start address inverted
@@ -564,29 +610,31 @@ after, is listed with the test that now catches it, or with the reason why no po
    * - partition, seed 2, 23
      - rtl/region_unit.sv:74, ``hit_disabled`` loaded during hold
      - The port register's disabled flag changes while the update stage holds
-     - No port can show it. It matters only if the port register holds a frame end during a hold, and ready
-       prevents that: taking a transfer behind the held one needs at most 254 words claimed, and a blocked end
-       marker needs 256 a cycle later, which one cluster write cannot reach. A probe in a private copy found the
-       port register never valid in 1,972 cycles of hold over 14 regions in all runs.
+     - Proved from reset by ``mutant-proof-unit_hit_disabled_equal`` on release 1.3's RTL: the port register is
+       empty whenever the window holds (``mutant-proof-unit_held_end``), which the probe had shown in 1,972
+       cycles of hold.
    * - top, seed 2, 11
      - rtl/orbit_table.sv:60, entry 6's bit 23 stuck at 0
      - Bit 23 of a recorded orbit
-     - Not caught, a long counter. The orbit count reaches bit 23 only after 8,388,608 heartbeats, over 64 ms of
-       ``clk_core``, far beyond the bench's 40 s of simulation. The lower bits of the table are checked in every
-       header.
+     - Not caught by the sign-off bench, whose runs can't reach bit 23 (8,388,608 heartbeats, over 64 ms of
+       ``clk_core``). Since release 1.3.1 the unit test ``orbit`` (``tests/unit/frame_builder``, in ``make
+       ci``) counts through the whole range and fails on it; the sign-off command's draw still counts it as a
+       survivor.
    * - top, seed 2, 17
      - rtl/clock_gate.sv:10, the BIST engine's clock gate test pin inverted
      - The packet buffer's engine is clocked always in functional mode, and gated in test mode
-     - No port can show it. While the gate's enable is low (engine idle, start equal to done), every register of
-       the engine loads its own value: no launch, nothing issued, ``check_valid`` empty, done held.
+     - Proved from reset by ``mutant-proof-bist_gate_test_pin`` on release 1.3's RTL: an idle engine reloads its
+       own values.
    * - top, seed 2, 26
      - rtl/region_window.sv:151, ``~hold`` stuck at 1 in ``end_taken``
      - Clears the frame's duplicate count while its frame end waits in a held window, so the region-end word
        shows no duplicates
-     - Not caught, a listed weakness. ``test=fill`` holds a frame end in the window in 14 regions, but only
-       for frames without duplicates: a duplicate hit is one more transfer, and the frame end then comes after
-       the region has dropped ready for the full FIFO, so the hold never forms. Seven layouts of the fill frames
-       were tried.
+     - Proved from reset by ``mutant-proof-window_end_taken_hold`` on release 1.3's RTL (section Mutant
+       survivors of release 1.3.1). ``test=fill`` holds a frame end in the window in 14 regions, but only for
+       frames without duplicates, and the proof shows why no layout of the frames can do more: a duplicate takes
+       an update cycle without an append, so the window fills again only behind a marker blocked at 256 words,
+       and the FIFO's level then stays at 254 or more, never the 253 that a held end needs
+       (``mutant-proof-unit_held_end``).
    * - top, seed 2, 108
      - rtl/jtag_tap.sv:107, the Capture-IR arm never taken
      - The instruction register shifts out the last instruction in place of 0001
@@ -610,47 +658,156 @@ proved equivalent at both levels. The survivors:
    * - partition, default, 17 and 96
      - rtl/region_fifo.sv:169 and 170, ``load`` or the whole load condition stuck at 1 in the queue word's load
      - Writes a queue word that is not loaded, now behind the queue's gate, which opens only on a load or a pop
-     - No port can show it, as for release 1.1's 17 and 100 above: the slot written is empty and is written
-       again before it holds a word.
+     - Proved from reset by ``mutant-proof-fifo_queue_load_region1`` and ``mutant-proof-fifo_queue_condition``
+       (section Mutant survivors of release 1.3.1).
    * - partition, default, 92
      - rtl/memory_bist.sv:155, ``check_valid[1:0] != '0`` inverted in ``request_enable``
      - As release 1.1's 90 above
-     - No port can show it (above).
+     - A listed weakness: its proof from reset finds a difference at the engine's pins (section Mutant
+       survivors of release 1.3.1).
    * - partition, default, 103
      - rtl/region_window.sv:227, ``end_taken`` stuck at 0 in the entry state gate's enable
      - A gate with one condition removed: the state registers miss a frame end taken with no append or removal
-     - No port can show it from a reset. A frame end is taken either with an append (an end marker) or, in an
-       empty window, straight to the FIFO; no entry is current then, so the state does not change. The term
-       matters only from a start state that no reset reaches, which is why the unit's proof (from any start)
-       ends without an answer when it is removed (Runs, Clock gating). Not a bench weakness: a gate forced
-       partly closed that no reachable state can show.
+     - Proved from reset by ``mutant-proof-window_state_gate``, with the window's invariants proved by
+       ``mutant-proof-window_invariants``: a frame end taken with no append or removal finds an empty window.
+       The term matters only from a start state that no reset reaches, which is why the unit's gating proof
+       (from any start) ends without an answer when it is removed (Runs, Clock gating).
    * - partition, default, 108
      - rtl/region_window.sv:158, ``~hold`` stuck at 1 in ``append``
      - As release 1.1's 104 above
-     - No port can show it (above).
+     - Proved from reset by ``mutant-proof-window_append_hold``.
    * - top, default, 1
      - rtl/region_fifo.sv:97, ``reading`` never reset
      - As release 1.1's top 1 above
-     - No port can show it under the specified resets (above).
+     - Proved from reset by ``mutant-proof-fifo_reading_reset``.
    * - top, default, 9
      - rtl/encoder_8b10b.sv:81, ``!six_disparity`` stuck at 1 on lane 0
      - As release 1.1's top 8 above
-     - No port can show it on lane 0 (above).
+     - Proved at the link encoder for every word that the frame builder writes, not through the packet
+       buffer: a listed weakness (section Mutant survivors of release 1.3.1).
    * - top, default, 15
      - rtl/reset_synchronizer.sv:13, the register port reset's first stage stuck at 1
      - As release 1.1's top 15 above
-     - Guards no port-visible register (above).
+     - Proved from reset by ``mutant-proof-bridge_reset_stage``.
    * - top, default, 18
      - rtl/group_arbiter.sv:58, the grant stuck at 1 as the condition of the round-robin pointer in
        ``u_group3``
      - The pointer moves past the chosen head in every cycle, granted or not, so the order in which the
        group's regions are granted changes
-     - No port can show it against the specification: the interface (section Frames) leaves the interleaving
-       of sections open beyond round robin, and every region is still granted in turn. The bench checks each
-       section's words in order, not their interleaving. The gate on ``grp_word`` keeps its own enable.
+     - Caught by ``test=backpressure`` since release 1.3.1 (finding R7-1). The old answer, that no port can
+       show it because every region is still granted in turn, was wrong: with all four regions waiting and a
+       credit every fourth cycle the same region takes every grant. The interface now states the round robin
+       (Montilla-RDO interface, section Arbitration), and the link monitor checks every grant of frames queued
+       whole before they open (Montilla-RDO testbench, section Round robin).
 
-No mutant of a gate's enable survives that forces a gate closed in a state a reset reaches, so no new bench
-weakness joins the two of release 1.1 (orbit bit 23, the duplicate count of a frame end in a held window).
+No mutant of a gate's enable survives that forces a gate closed in a state a reset reaches.
+
+Mutant survivors of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check ran at both levels with the default draw and with ``--seed 2`` and ``--seed 3`` on the bench of
+release 1.3.1 (Runs, Mutant survivors, section Release 1.3.1). Every draw meets the bars. Each survivor is answered
+below by a test that kills it, by a proof from reset that no port can show it, or as a listed weakness where
+neither could be had. A proof from reset runs the unit with the mutant beside the unit without it, both from the
+same state, with each reset held for the 19 ``clk_core`` edges that its specified 150 ns give and the inputs
+following the interface, and compares every output in every cycle (``make mutant-proofs``; ``tests/mutants``).
+The same survivor found in several draws is listed once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - Level, draw, number
+     - Mutant
+     - Answer
+   * - partition, default, 17; seed 2, 101
+     - rtl/region_fifo.sv:169, ``load`` stuck at 1 in the last queue word's load
+     - Proved from reset by ``mutant-proof-fifo_queue_load_region1`` and ``mutant-proof-fifo_queue_load_region0``:
+       with the group arbiter reading the heads, the FIFO's outputs, the group stream and the SRAM accesses
+       agree in every cycle.
+   * - partition, default, 96
+     - rtl/region_fifo.sv:170, the whole load condition stuck at 1
+     - Proved from reset by ``mutant-proof-fifo_queue_condition``, as above.
+   * - partition, default, 92
+     - rtl/memory_bist.sv:155, ``check_valid[1:0] != '0`` inverted in ``request_enable``
+     - A listed weakness. The proof from reset at the engine (``mutant-weaknesses``, job ``bist_enable_check``)
+       shows the macros' BIST enable falling two cycles early after the last read and then staying high until
+       start drops. The ports could show that only through functional accesses between the end of BIST and the
+       core reset that the interface requires before data taking, and no proof of that at the partition could be
+       had.
+   * - partition, default, 103
+     - rtl/region_window.sv:227, ``end_taken`` stuck at 0 in the entry state gate's enable
+     - Proved from reset by ``mutant-proof-window_state_gate``, with the window's invariants proved by
+       ``mutant-proof-window_invariants``: a frame end taken with no append or removal finds an empty window.
+   * - partition, default, 108
+     - rtl/region_window.sv:158, ``~hold`` stuck at 1 in ``append``
+     - Proved from reset by ``mutant-proof-window_append_hold``: a held window is full and removes nothing, so
+       the append finds no slot.
+   * - partition, seed 2, 5
+     - rtl/clock_gate.sv:10, the group arbiter's word gate's test pin stuck at 1
+     - Proved from reset by ``mutant-proof-arbiter_word_gate_stages1`` and ``_stages2``: the stream stages and the
+       frame builder's group buffer take a word only with its valid.
+   * - partition, seed 2, 23
+     - rtl/region_unit.sv:75, ``hit_disabled`` loaded during hold
+     - Proved from reset by ``mutant-proof-unit_hit_disabled_equal``: the port register is empty whenever the
+       window holds (``mutant-proof-unit_held_end``), so the value loaded during a hold is never read, and every
+       output and SRAM access of the unit stays equal.
+   * - partition, seed 2, 93
+     - rtl/region_fifo.sv:34, ``staged_valid`` never reset
+     - Proved from reset by ``mutant-proof-fifo_staged_reset``: the window writes nothing in reset
+       (``mutant-proof-window_quiet_in_reset``).
+   * - partition, seed 3, 90
+     - rtl/region_window.sv:285, ``update_valid`` stuck at 0 in ``empty``
+     - A listed weakness. The proof from reset at the region unit (``mutant-weaknesses``, job
+       ``window_empty_update``) finds a difference when a region that took a hit in the cycle before is 64
+       frames behind the open frame as it is disabled, where the region realigns with the hit still in its
+       update stage. In that proof the open frame is free to jump, which the frame builder never does, and
+       whether an input sequence at the block's ports reaches the state was not decided.
+   * - top, default, 1
+     - rtl/region_fifo.sv:97, ``reading`` never reset
+     - Proved from reset by ``mutant-proof-fifo_reading_reset``: the first edge of any reset clears ``reading``.
+   * - top, default, 9
+     - rtl/encoder_8b10b.sv:81, ``!six_disparity`` stuck at 1 on lane 0
+     - A listed weakness, proved in part: no word that the frame builder writes has 1111 in bits 31 to 28
+       (``mutant-proof-builder_word_kinds``), and given such words the link encoder's lane 0 is unchanged
+       (``mutant-proof-encoder_lane0_alternate``). That the packet buffer passes on only words written since the
+       reset is not proved.
+   * - top, default, 15; seed 2, 15
+     - rtl/reset_synchronizer.sv:13, the register port reset's first stage stuck at 1; rtl/timing_decoder.sv:46,
+       ``parity_error`` never reset
+     - Proved from reset by ``mutant-proof-bridge_reset_stage``, with ``clk_core`` and ``clk_reg`` in any phase at
+       three to four core edges a register period (the early release samples only zeros), and by
+       ``mutant-proof-timing_parity_reset``, whose outputs agree once the reset is released; both of its readers
+       are registers cleared by the same reset.
+   * - top, seed 2, 4
+     - rtl/memory_bist.sv:107, ``active`` never reset
+     - Proved from reset by ``mutant-proof-bist_active_reset``: the engine sees no start in reset
+       (``mutant-proof-partition_start_in_reset``).
+   * - top, seed 2, 12
+     - rtl/orbit_table.sv:72, entry 6's bit 23 read as 0
+     - Killed by the unit test ``orbit`` (``tests/unit/frame_builder``, in ``make ci``): "frame 1030 orbit
+       00ca49 from entry 6, expected 80ca49". The sign-off command's draw still counts it as a survivor, since
+       its bench can't reach bit 23.
+   * - top, seed 2, 27
+     - rtl/region_window.sv:152, ``~hold`` stuck at 1 in ``end_taken``
+     - Proved from reset by ``mutant-proof-window_end_taken_hold``: the window with ``end_taken =
+       update_end`` gives the same outputs and words as the unit's own. A held window waits behind an end
+       marker with no duplicates counted (``mutant-proof-unit_held_end``), so the current flags and duplicate
+       count that the mutant clears early are never read.
+   * - top, seed 3, 1
+     - rtl/region_window.sv:79, entry 3's base bit 0 stuck at 0 in the near compare
+     - Proved from reset by ``mutant-proof-window_near_entry3``: the changed compare fires only for a hit equal to
+       the base, which is a duplicate either way.
+   * - top, seed 3, 106
+     - rtl/memory_bist.sv:61, the packet buffer engine's clock gate enable stuck at 1
+     - Proved from reset by ``mutant-proof-bist_gate_open``: an idle engine reloads its own values (start low in
+       reset by ``mutant-proof-sequencer_start_in_reset``).
+
+Three survivors of release 1.3's bench are killed by the bench of release 1.3.1: top, default, 18 (the group
+arbiter's pointer moving in every cycle) by ``test=backpressure``; partition, seed 3, 13 (the BIST engine
+mixing its two ports' passes) by ``test=bist``; partition, seed 3, 21 (a region's disabled state cleared at a
+frame end) by ``test=enables``. A fourth, top, seed 3, 21 (the TAP's reset synchronizer never asserting its
+output), was found by its proof from reset to be visible, and ``test=tap`` now kills it.
 
 Limits of the testbench
 -----------------------

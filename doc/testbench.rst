@@ -73,7 +73,8 @@ Runs
      - Each reset alone and together, at its minimum length, in each cycle of a transfer, in mid-traffic and in
        capture mode, with an access in the first cycle after it.
    * - ``tap``
-     - IDCODE, BYPASS, the instruction register's capture, and the BIST start rules through the TAP.
+     - IDCODE, BYPASS, the instruction register's capture, TMS moving while ``trst_n`` is low, and the BIST
+       start rules through the TAP.
    * - ``window``
      - Every clustering corner in every region at one hit per cycle.
    * - ``random``
@@ -136,6 +137,11 @@ only if the run ends with BENCH FAIL and prints the check's message. ``make ci``
        marked resynchronized: "first section after a disabled one not marked resynchronized"
      - ``enable_after_frame_end``, a frame end taken while disabled leaving the region enabled at once
      - ``enables``
+   * - ``trst_n`` holds the TAP in Test-Logic-Reset
+     - IDCODE read after TMS walked toward Shift-DR under ``trst_n``: "IDCODE after TMS moved during trst_n reads
+       V"
+     - ``tap_reset_ignored``, the TAP's reset synchronizer never asserting its output
+     - ``tap``
    * - Memory BIST tests each port of every SRAM
      - The fail bits read through the TAP against the faulty SRAMs: "fail bits M, expected F"
      - ``bist_port_passes``, an engine that alternates its ports
@@ -233,3 +239,24 @@ counted as a survivor there (Montilla-RDO design review, section Mutant survivor
   every entry of the orbit table records each of bits 16 to 23 both set and clear. Bit 23 of the count is
   reached only after 8,388,608 heartbeats, over 64 ms of ``clk_core``. The test fails with entry 6's bit 23 held
   at 0, with the table's read of that bit held at 0, and with bit 22 of the decoder's count stuck at 0.
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant check draws mutants of the RTL and counts a survivor where no run fails. Each
+survivor gets a test that kills it, or a proof from reset that no port can show it, or is listed as a weakness
+where neither could be had (Montilla-RDO design review, sections Mutant survivors to Mutant survivors of release
+1.3.1). The proofs are in ``tests/mutants``: each job runs the unit with the mutant beside the unit without it,
+from one start state, with each reset held as the interface allows and the inputs following its rules, and
+compares every output in every cycle. ``make mutant-proofs`` runs them, and ``make mutant-proof-fault`` must find
+two mutants that the bench kills. ``make mutant-weaknesses`` repeats the counterexamples of the survivors that
+stay weaknesses.
+
+Limits
+------
+
+The bench doesn't simulate the functional power-up reset from a random start (Montilla-RDO design review,
+section Limits of the testbench), and the checks above can't see what section Round robin lists. These
+survivors are listed weaknesses: the BIST engine's enable falling early after its last read, a realignment with
+a hit in the update stage (whose proof leaves the open frame free), and the link encoder's lane 0 behind the
+packet buffer.

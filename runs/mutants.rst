@@ -80,3 +80,57 @@ on both netlists, and every recorded figure equal to release 1.0's (setup +0.423
 The ``--seed 2`` draw was repeated at both levels in the clean checkout of commit d116e70 after the release runs
 (Runs, Release 1.0.1): the same survivors, partition 23, 92 and 100 (29 of 30 and 18 of 20), top 4, 11, 14, 17 and
 26 (25 of 30 and 20 of 20).
+
+Release 1.3.1
+-------------
+
+The bench gained the round-robin frames (``test=backpressure``), the enable burst (``test=enables``), BIST
+faults on one port (``test=bist``) and TMS moving under ``trst_n`` (``test=tap``); the RTL is release 1.3's. The
+mutant check ran at both levels with ``--seed 2`` and ``--seed 3`` on the bench of commit bfa9404, the release's
+(output ``build/mutfinal2``, one core each), and with the default draw in the release's full sign-off (Runs,
+Release 1.3.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Level, draw
+     - All
+     - Control
+     - Survivors
+   * - ``readout_group``, default
+     - 29 of 30 (one proved equivalent)
+     - 16 of 20 (one set aside)
+     - 17; 92, 96, 103, 108
+   * - ``readout_group``, seed 2
+     - 28 of 30 (one set aside)
+     - 18 of 20 (two set aside)
+     - 5, 23; 93, 101
+   * - ``readout_group``, seed 3
+     - 30 of 30 (two proved equivalent)
+     - 19 of 20 (one proved equivalent)
+     - 90
+   * - ``montilla_rdo``, default
+     - 27 of 30 (two proved equivalent, one set aside)
+     - 20 of 20 (one proved equivalent)
+     - 1, 9, 15
+   * - ``montilla_rdo``, seed 2
+     - 26 of 30
+     - 20 of 20 (one proved equivalent)
+     - 4, 12, 15, 27
+   * - ``montilla_rdo``, seed 3
+     - 29 of 30 (two proved equivalent)
+     - 19 of 20
+     - 1; 106
+
+Every draw meets the bars (26 of 30 and 14 of 20). The seed 2 and 3 draws were first run on release 1.3's
+bench (output ``build/mut24``), and the default draws come from release 1.3's sign-off. Against those, the new
+checks caught the top's default 18 (26 to 27 of 30: the group arbiter's pointer moving in every cycle), the
+partition's seed-3 13 and 21 (28 to 30 of 30: the BIST engine mixing its two ports' passes, and a region's
+disabled state cleared at a frame end) and the top's seed-3 21 (28 to 29 of 30: the TAP's reset synchronizer
+never asserting its output). That last one survived a run on the bench of commit b28408a (output
+``build/mutfinal``), whose proof from reset then showed it visible, and ``test=tap`` was extended for it. The
+other draws are unchanged. The 25 of 30 recorded above for the top's seed-2
+draw is the draw on release 1.0's RTL. Clock gating changed the RTL, and with it the draw, which gives 26 of 30 on
+either bench. Each survivor's answer, a test or a proof from reset, is in the design review (section
+Mutant survivors of release 1.3.1).
