@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 strengthens the testbench and answers every mutant survivor with a test, a proof from reset or a
+listed weakness. The RTL, the constraints, the specification's limits, the outline and the layout flow are
+release 1.3's, and so are the layouts and their figures. No test of this release found a fault in the RTL.
+
+Interface:
+
+* Section Arbitration states the round robin of the group arbiters and the frame builder so that it can be
+  checked: a pointer that a core reset sets to the first requester, the first waiting requester from the pointer
+  on, one word a grant, and the pointer moved past the granted one and only on a grant. Section Frames no longer
+  leaves the interleaving of sections open beyond round robin. No expected file changed with it.
+
+Testbench (Montilla-RDO testbench):
+
+* ``test=backpressure`` ends with ten frames queued whole before they open (case ``arbitration``), merged under
+  busy patterns of period 2, 3, 4 and 5 and a random one, with every requester loaded and with some empty, and
+  the link monitor checks every grant of those frames at both arbiters. The busy model has a periodic mode.
+* ``test=enables`` ends with the case ``enable_burst``, in which four regions are enabled inside a burst of 72
+  back-to-back frame ends; the monitor checks in every run that the first section after disabled ones, and only
+  that one, is marked resynchronized. The model and the monitor have a section mode for the burst's sections.
+* ``test=bist`` also runs with read bits stuck on one port alone; the SRAM models can stick a read bit on port A
+  or port B.
+* ``test=tap`` walks TMS toward Shift-DR while ``trst_n`` is low and reads IDCODE after the release.
+* New cases: ``tests/cases/arbitration`` and ``enable_burst``. No run, check, assertion or expected word was
+  removed or relaxed, and no existing case file changed.
+* ``make -C tb plants`` plants ten faults in copies of the RTL and passes only if each is caught by its
+  invariant's check (``tests/cases/plants.txt``).
+* The twelve runs took 25.1 s together on the sign-off command's build on a quiet machine, and 35.1 s and 29.5 s
+  in the release's sign-off runs of the partition and the top, with other runs beside them (release 1.3's: 27.8 s
+  and 26.8 s), under the bench's 40 s. Coverage is release 1.3's: lines and branches 100% in the partition, 99.6%
+  and 95.7% at the top.
+
+Tests and proofs beside the bench, all in ``make ci``:
+
+* Unit test ``orbit`` (``tests/unit/frame_builder``): the orbit count through its whole 24-bit range.
+* ``make mutant-proofs``: 25 proofs from reset of mutant survivors (``tests/mutants``), and ``make
+  mutant-proof-fault``, which must find two mutants that the bench kills.
+
+Mutants, all draws meeting the bars (Runs, Mutant survivors, section Release 1.3.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 1.3 partition / top
+     - 1.3.1 partition / top
+   * - Default
+     - 29 of 30, 16 of 20 / 26 of 30, 20 of 20
+     - 29 of 30, 16 of 20 / 27 of 30, 20 of 20
+   * - ``--seed 2``
+     - 28 of 30, 18 of 20 / 26 of 30, 20 of 20
+     - 28 of 30, 18 of 20 / 26 of 30, 20 of 20
+   * - ``--seed 3``
+     - 28 of 30, 19 of 20 / 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20 / 29 of 30, 19 of 20
+
+Release 1.3's seed 2 and seed 3 figures were run on its bench at the start of this release. Of the survivors,
+15 are proved from reset, one (the orbit table's bit 23) is killed by the unit test, and three stay listed
+weaknesses: the BIST engine's enable falling early after its last read, a realignment with a hit in the update
+stage, and the link encoder's lane 0 behind the packet buffer (Montilla-RDO design review, section Mutant
+survivors of release 1.3.1).
+
+Documents: the Montilla-RDO testbench is new; the floorplan's derivation of the outline's proportion uses release
+1.3's content (finding R7-2).
+
 Release 1.3
 -----------
 
