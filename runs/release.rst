@@ -1,3 +1,66 @@
+Release 1.3.1
+=============
+
+Release 1.3.1 was built and judged from a clean checkout of commit a80e949 with an empty build folder. It differs
+from release 1.3 in the interface's text on arbitration, the testbench and its cases, the unit tests, the planted
+faults, the mutant proofs (whose make include is in a80e949 and whose jobs came in the next commit), the
+documents and the records; the RTL, constraints, limits and layout flow are release 1.3's. The later commits
+change the mutant proofs, documents and records only.
+
+A first rebuild of commit bfa9404 was stopped: the sign-off processes of an earlier ``make signoff`` that had
+been stopped kept writing into the same output folder, and the partition's DRC ended in a file error. Every
+process of both was ended, the checkout and build folder were made afresh, and the rebuild below started again.
+
+Rebuild and full sign-off
+-------------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
+then the project's own checks, in 32 min 19 s, with the mutant draws of seeds 2 and 3 running beside it. The
+final DEFs of both levels are identical to the working tree's, which are release 1.3's, and the record check
+compared every figure with runs/signoff.csv (20 of 20 at each level):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   flat_timing: mode func corner fast_1p32V_m40C setup 3.034 top 2.937 hold 0.035 top 0.100 PASS
+   ir_drop: PASSED: VDD 0.2065%, VSS 0.2351% of the supply summed over 2 levels at 1.25x, limit 2%
+   handoff_views: files: PASSED 22 views of commit a80e9498b4cd (clean) listed, 22 expected, 22 hashes match (0.4 s)
+
+Every own check passed with the figures of release 1.3. The testbench's new runs passed on the RTL, on the
+synthesized netlists and on the final netlists from three random starts and from all ones (gatesim, 24 of 24 at
+each level), and coverage is release 1.3's (100% of lines and branches in the partition, 99.6% and 95.7% at the
+top).
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
+(output ``build/release/LEVEL``), with a CI run beside them:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 420 s
+   PASS  mutants      2 of 2 items passed, 590 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 450 s
+   PASS  mutants      2 of 2 items passed, 739 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+59 checks passed over the two levels and 9 had nothing to judge; none failed. The mutant check's default draw
+caught 29 of 30 and 16 of 20 in the partition and 27 of 30 and 20 of 20 at the top; its survivors (partition 17,
+92, 96, 103, 108; top 1, 9, 15) are those that the design review answers (section Mutant survivors of release
+1.3.1). The twelve runs took 26.7 s at the partition and 29.2 s at the top in these runs, with the CI run beside
+them. Every figure equals the README's and release 1.3's: setup +0.776 and +0.360 ns, hold +0.087 and +0.100 ns,
+die areas 1,334,749 and 7,052,436 um2, peak power 15.0 and 78.3 mW, 23,086 and 10,207 cells after synthesis. The
+sign-off pending list holds the two utilization figures, 62.7% and 57.7% of the top's own area, which no check
+of the sign-off command judges. The idle figures were not measured again, since the layouts are release 1.3's.
+
+A CI run of ``.ci/run`` with no ``HOME`` on a clean clone of commit 2964773 passed beside the release runs: 21
+passed, 0 failed, in 31 min 23 s, 7 min of it the planted faults and 4 min the mutant proofs.
+
 Release 1.3
 ===========
 

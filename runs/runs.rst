@@ -688,6 +688,26 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 442,122 / 363,030
      - Release 1.3
+   * - Mutant check, default draw and seeds 2 and 3 at both levels, on the bench of release 1.3.1
+     - both
+     - every draw meets the bars: partition 29, 28, 30 of 30; top 27, 26, 29 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Mutant survivors
+   * - make signoff from a clean checkout of commit a80e949, then --release
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes; DEFs identical to release 1.3's
+     - +0.776 / +0.360
+     - 0
+     - +0.087 / +0.100
+     - 
+     - 0
+     - 442,122 / 363,030
+     - Release 1.3.1
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
