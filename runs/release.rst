@@ -3,7 +3,7 @@ Release 1.3.1
 
 Release 1.3.1 was built and judged from a clean checkout of commit a80e949 with an empty build folder. It differs
 from release 1.3 in the interface's text on arbitration, the testbench and its cases, the unit tests, the planted
-faults, the mutant proofs (whose make include is in a80e949 and whose jobs came in the next commit), the
+faults, the mutant proofs (whose make include file is in a80e949, and whose jobs and the line that includes the file came in commit f7a8d42), the
 documents and the records; the RTL, constraints, limits and layout flow are release 1.3's. The later commits
 change the mutant proofs, documents and records only.
 
