@@ -1,10 +1,17 @@
 # Synthesis of one level
-# Call: TOP=top RTL_FILES="files" (or RTL_LIST=file) SDC=file OUT_DIR=folder [BLACKBOXES="modules"] [THREADS=8] [PDK_ROOT=folder] gatesyn tools/synth.tcl
+# Call: TOP=top RTL_FILES="files" (or RTL_LIST=file) SDC=file OUT_DIR=folder [BLACKBOXES="modules"] [EFFORT=medium|high]
+#   [THREADS=8] [PDK_ROOT=folder] gatesyn tools/synth.tcl
 
 set top $env(TOP)
 set out_dir $env(OUT_DIR)
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 set blackboxes [expr {[info exists env(BLACKBOXES)] ? $env(BLACKBOXES) : ""}]
+# Mapping effort: medium, the default, or high, which searches about five times as long and keeps the better of
+# its build and the medium one
+set effort [expr {[info exists env(EFFORT)] && $env(EFFORT) ne "" ? $env(EFFORT) : "medium"}]
+if {$effort ni {medium high}} {
+  error "EFFORT is $effort; give medium or high"
+}
 set kit [expr {[info exists env(PDK_ROOT)] ? $env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
 file mkdir $out_dir
 
@@ -63,9 +70,9 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
-puts "synth: $top, [llength $rtl_files] files, [llength $clock_gates] clock gates kept, $threads threads"
+puts "synth: $top, [llength $rtl_files] files, [llength $clock_gates] clock gates kept, effort $effort, $threads threads"
 
-synthesize -stages $out_dir/stages
+synthesize -effort $effort -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/registers.tsv
 

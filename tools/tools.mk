@@ -47,8 +47,9 @@ THREADS ?= 8
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Synthesis of one level by tools/synth.tcl, which writes $(4)/synth.v:
-# $(1) top, $(2) sources, $(3) constraints, $(4) output folder, $(5) modules kept as black boxes
+# $(1) top, $(2) sources, $(3) constraints, $(4) output folder, $(5) modules kept as black boxes,
+# $(6) mapping effort (medium or high; empty is medium)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS ?= 2
-synthesize = TOP=$(1) RTL_FILES="$(2)" SDC=$(3) OUT_DIR=$(4) BLACKBOXES="$(5)" THREADS=$(SYNTH_THREADS) \
+synthesize = TOP=$(1) RTL_FILES="$(2)" SDC=$(3) OUT_DIR=$(4) BLACKBOXES="$(5)" EFFORT=$(6) THREADS=$(SYNTH_THREADS) \
   PDK_ROOT=$(PDK_ROOT) $(SYNTH) $(SYNTH_SCRIPT)
