@@ -23,6 +23,13 @@ SRAM_$(TOP) := RM_IHPSG13_2P_512x32_c2_bm_bist
 BLACKBOX_$(PARTITION) :=
 BLACKBOX_$(TOP) := $(PARTITION)
 
+# Mapping effort of synthesis. The partition's synthesized logic and buffers are 42% of its routed standard-cell
+# area (185,600 of 442,100 um2 in release 1.3.1), and the high effort maps them in 10,900 um2 less (3.1% of the
+# synthesized area, most of it in the region windows) with every path still met (Runs, Partition area). The top keeps the medium effort, since its own area is under the specification's
+# utilization already.
+SYNTH_EFFORT_$(PARTITION) := high
+SYNTH_EFFORT_$(TOP) := medium
+
 # Pictures wide enough to show the rows: about 1.5 um a pixel
 PICTURE_WIDTH_$(PARTITION) := 1600
 PICTURE_WIDTH_$(TOP) := 4000
@@ -42,7 +49,7 @@ CELL_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 sram_gds = $(SRAM_VIEWS)/gds/$(1).gds
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
-.PHONY: all model clean check pictures early timing utilization outline abstract FORCE
+.PHONY: all model clean check pictures early timing utilization outline abstract area-table FORCE
 .DELETE_ON_ERROR:
 
 all: finish pictures check utilization
@@ -92,12 +99,12 @@ $(1)-picture: $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/routed.png
 
 # Synthesis
 $(BUILD)/$(1)/synth.sum: FORCE
-	$$(call digest,$(RTL_FILES) $$(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(1) $(BLACKBOX_$(1)))
+	$$(call digest,$(RTL_FILES) $$(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(1) $(BLACKBOX_$(1)) $(SYNTH_EFFORT_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@echo "synth: $(1)"
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$$(call synthesize,$(1),$(RTL_FILES),$$(SDC_$(1)),$(BUILD)/$(1),$(BLACKBOX_$(1))) \
+	@$$(call synthesize,$(1),$(RTL_FILES),$$(SDC_$(1)),$(BUILD)/$(1),$(BLACKBOX_$(1)),$(SYNTH_EFFORT_$(1))) \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep "^synth: cells" $(BUILD)/$(1)/logs/synth.log || true
 
@@ -253,6 +260,15 @@ outline: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(TOP)/final.def
 	  --lef $(TECH_LEF) $(CELL_LEF) $($(PARTITION)_LEFS) $($(TOP)_LEFS)
 early: $(addsuffix -early,$(LEVELS))
 timing: $(addsuffix -timing,$(LEVELS))
+
+# The partition's area by the cells' job from synthesis to the routed layout (Runs, Partition area)
+AREA_TABLE := $(BUILD)/$(PARTITION)/area_table.rst
+area-table: $(AREA_TABLE)
+$(AREA_TABLE): $(BUILD)/$(PARTITION)/final.def scripts/area_table.py scripts/layout_files.py
+	$(PYTHON) scripts/area_table.py --synth $(BUILD)/$(PARTITION)/synth.v --stage placement=$(BUILD)/$(PARTITION)/placed.def \
+	  --stage "clock tree=$(BUILD)/$(PARTITION)/cts.def" --stage routing=$(BUILD)/$(PARTITION)/route.def \
+	  --stage ECO=$(BUILD)/$(PARTITION)/final.def --lef $(TECH_LEF) $(CELL_LEF) $($(PARTITION)_LEFS) \
+	  --title "Area of $(PARTITION) by the cells' job" --out $@
 
 # Idle power of each level on its routed layout, the partition first, then both levels and the block against the peak
 IDLE_OUT := $(BUILD)/signoff_idle

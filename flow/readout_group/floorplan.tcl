@@ -46,12 +46,13 @@ if {$passage < $least_passage} {
 set sram_gap $passage
 set side_margin $passage
 
-# Size the core from the measured area. Scan, repair, the clock tree and hold buffers made the routed cells 1.23
-# times the synthesized ones at the RTL freeze. The core is sized to the nearest row for the specification's 62% of
-# that routed content, and a row lower at a time while the die would be over the specification's area for a
-# partition, as long as the content stays within half a point of 62%.
+# Size the core from the measured area. Scan, repair, the clock tree and hold buffers made the routed cells 1.254
+# times the synthesized ones with the high mapping effort (Runs, Partition area; 1.23 at the RTL freeze, 1.244 in
+# release 1.3.1). The core is sized to the nearest row for the specification's 62% of that routed content, and a
+# row lower at a time while the die would be over the specification's area for a partition, as long as the content
+# stays within half a point of 62%.
 set utilization 0.62
-set cell_growth 1.23
+set cell_growth 1.254
 set die_area_limit 1340000.0
 lassign [cell_and_macro_area] cell_area sram_area
 set core_width [snap_up [expr {2 * $sram_width + $sram_gap + 2 * $side_margin}] $site_width]
