@@ -82,7 +82,7 @@ $(1)_LIBS_typ := $(CELL_LIB_typ) $(call sram_lib,$(SRAM_$(1)),typ) $(if $(BLACKB
 $(1)_LIBS_fast := $(CELL_LIB_fast) $(call sram_lib,$(SRAM_$(1)),fast) $(if $(BLACKBOX_$(1)),$(call partition_lib,fast))
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILES="$$(SDC_$(1))" SDC_MODE=flow EXTRA_LEFS="$$($(1)_LEFS)" \
   LIBS_slow="$$($(1)_LIBS_slow)" LIBS_typ="$$($(1)_LIBS_typ)" LIBS_fast="$$($(1)_LIBS_fast)"
-$(1)_FLOW = $$(FLOW_LIB_FILES) flow/$(1)/setup.tcl
+$(1)_FLOW = $$(FLOW_LIB_FILES) flow/$(1)/setup.tcl scripts/scale_spef.py
 $(1)_GDS := $(CELL_GDS) $(call sram_gds,$(SRAM_$(1))) $(if $(BLACKBOX_$(1)),$(BUILD)/$(PARTITION)/final.gds)
 
 .PHONY: $(1) $(addprefix $(1)-,$(STAGES) picture check utilization early timing)

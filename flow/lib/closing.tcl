@@ -53,18 +53,50 @@ proc macro_output_registers {macros} {
   return [lsort -unique $found]
 }
 
+# Extract the routed wires as extract_routed_parasitics does, then time each corner with its capacitance scaled as
+# the sign-off command scales it: scales is a list of corner and factor
+proc extract_scaled_parasitics {stage scales} {
+  extract_routed_parasitics $stage
+  set spef [file join $::build_dir $stage.spef]
+  foreach {corner factor} $scales {
+    set scaled [file join $::build_dir ${stage}_$corner.spef]
+    exec python3 [file join [file dirname $::env(FLOW_LIB)] .. scripts scale_spef.py] --spef $spef --scale $factor \
+      --out $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
 # Clock pins of a register or macro instance
 proc clock_iterms {inst} {
   return [lmap iterm [$inst getITerms] {expr {[$iterm isClocked] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
 }
 
-# Latest clock arrival at a pin in ns, the slow corner's where several are loaded
-proc clock_pin_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# Clock arrival at a register's clock pin in ns: the latest (max), the slow corner's where several are loaded, or
+# with edge capture the arrival that a setup check at the first corner of the session takes for the register's
+# data pin, which the constraints' early derate shortens
+proc clock_pin_arrival {pin {edge max}} {
+  if {$edge eq "max"} {
+    return [get_property $pin arrival_max_rise]
+  }
+  set corner [lindex [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}] 0]
+  set data [get_pins -quiet "[get_full_name [get_property $pin instance]]/D"]
+  set ends [find_timing_paths -to $data -path_delay max -corner $corner]
+  if {![llength $data] || ![llength $ends]} {
+    error "no setup check at [get_full_name $pin] to read its capture clock from"
+  }
+  set end [lindex $ends 0]
+  set period [get_property [get_property $end endpoint_clock] period]
+  # The path end gives seconds; the session's times are in ns
+  set arrival [expr {[$end target_clk_arrival] * 1e9 - $period}]
+  if {$arrival < 0 || $arrival > 10 * $period} {
+    error "capture clock arrival of $arrival ns at [get_full_name $pin] is out of range"
+  }
+  return $arrival
 }
 
-# Clock arrivals at a macro's clock pins and at its output registers: {macro_pins registers {net pins}}
-proc macro_clock_arrivals {macro} {
+# Clock arrivals at a macro's clock pins, the latest, and at its output registers, the latest or with register_edge
+# capture as setup takes them under the constraints' early derate: {macro_pins registers {net pins}}
+proc macro_clock_arrivals {macro {register_edge max}} {
   set macro_times [lmap iterm [clock_iterms $macro] \
     {clock_pin_arrival [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]}]
   set register_times {}
@@ -72,7 +104,7 @@ proc macro_clock_arrivals {macro} {
   foreach register [macro_output_registers [list $macro]] {
     foreach iterm [clock_iterms $register] {
       set pin "[$register getName]/[[$iterm getMTerm] getName]"
-      lappend register_times [clock_pin_arrival [get_pins $pin]]
+      lappend register_times [clock_pin_arrival [get_pins $pin] $register_edge]
       dict lappend leaves [[$iterm getNet] getName] $pin
     }
   }
@@ -80,12 +112,12 @@ proc macro_clock_arrivals {macro} {
 }
 
 # Print each macro's clock lead over its output registers
-proc report_macro_clock_lead {macros} {
+proc report_macro_clock_lead {macros {register_edge max}} {
   foreach macro $macros {
-    lassign [macro_clock_arrivals $macro] macro_times register_times
+    lassign [macro_clock_arrivals $macro $register_edge] macro_times register_times
     set lead [expr {[tcl::mathfunc::min {*}$register_times] - [tcl::mathfunc::max {*}$macro_times]}]
-    puts [format "macro clock lead: %s %.3f ns, clock pins at %.3f to %.3f ns, %d output registers at %.3f to %.3f ns" \
-      [$macro getName] $lead [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] \
+    puts [format "macro clock lead (registers %s): %s %.3f ns, clock pins at %.3f to %.3f ns, %d output registers at %.3f to %.3f ns" \
+      $register_edge [$macro getName] $lead [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] \
       [llength $register_times] [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
   }
 }
@@ -94,15 +126,15 @@ proc report_macro_clock_lead {macros} {
 # buffer goes before every eight neighbouring registers on their leaf net, and another behind it while that is not
 # enough, so the lead comes in steps of about 0.1 ns with sharp edges. The tree builder ignores latencies set on
 # pins, so the lead is built after the tree, and the buffers are kept from repair.
-proc lead_macro_clocks {macros lead cell} {
+proc lead_macro_clocks {macros lead cell {register_edge max}} {
   set added 0
   for {set round 0} {$round < 6} {incr round} {
     set short 0
     foreach macro $macros {
-      lassign [macro_clock_arrivals $macro] macro_times register_times leaves
+      lassign [macro_clock_arrivals $macro $register_edge] macro_times register_times leaves
       set macro_latest [tcl::mathfunc::max {*}$macro_times]
       dict for {net pins} $leaves {
-        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {clock_pin_arrival [get_pins $pin]}]]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {clock_pin_arrival [get_pins $pin] $register_edge}]]
         if {$earliest - $macro_latest >= $lead} {
           continue
         }
@@ -233,6 +265,41 @@ proc check_port_buffers {} {
     }
   }
   puts "port buffers: [llength $bare] ports meet logic with no buffer [lrange $bare 0 9]"
+}
+
+# Put a buffer on each signal port whose net still meets logic after repair, which can join loads to a port's net
+# that buffer_ports had given a buffer. Clock ports and nets kept bare are left alone, as check_port_buffers does.
+proc buffer_bare_ports {cell} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^sg13g2_(buf|dlygate|antennanp)} [$master getName]]} {
+        set bare 1
+        break
+      }
+    }
+    if {$bare} {
+      set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_[$bterm getName] \
+        -net_name port_[$bterm getName]]
+      set_dont_touch $buffer
+      puts "port buffers: [$bterm getName] met logic, buffered"
+      incr added
+    }
+  }
+  puts "port buffers: $added ports buffered again"
 }
 
 # Take out the buffers that placement repair put behind the tie cells, so that each tied pin can get a tie cell of

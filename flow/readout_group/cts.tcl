@@ -12,8 +12,11 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [[[ord::get_db_block] findBTerm tes
 detailed_placement
 check_port_buffers
 
-# Build the tree at the slow corner. The cells' fanout limit of 8 binds the leaves too.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160
+# Build the tree at the slow corner. The cells' fanout limit of 8 binds the leaves too. Each leaf's registers lie
+# within 100 um of each other: with clusters of any size, a buf_16 leaf above the lower SRAM pair's pins clocked
+# two of the group arbiter's registers under that pair, 175 um away round the SRAM, at 174 ps of clock slew at the
+# typical corner, over the sign-off command's 150 ps; with the bound the worst was 55 ps (Runs, Partition area).
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 160
 
 # Clock each region FIFO ahead of its DOUT registers, since clock to DOUT takes most of the period
 set srams [macro_instances RM_IHPSG13_*]
