@@ -30,8 +30,7 @@ The outline follows from four figures, each derived below:
 With the strip's height fixed, the top's own area is almost all strip, so it grows with the die's width alone,
 and the top's own utilization is set by the partition's width. ``make outline`` holds each level's routed content
 of the current layouts and gives the outline for other passages round the SRAM pairs (estimates, except for the
-built one). On the layouts of release 1.3, with clock gating, the partition holds 827,189 um2 and the top
-965,635 um2:
+built one). On the layouts of release 1.4 the partition holds 815,836 um2 and the top 980,036 um2:
 
 .. list-table::
    :header-rows: 1
@@ -46,61 +45,64 @@ built one). On the layouts of release 1.3, with clock gating, the partition hold
      - Top's own area
    * - 40
      - 1,451.52
-     - 243
-     - 62.3%
-     - 1,344,253, over
-     - 5,866.08 x 1,204.04
-     - 7,062,995
-     - 58.7%
+     - 241
+     - 61.9%
+     - 1,333,279
+     - 5,866.08 x 1,196.48
+     - 7,018,647
+     - 59.6%
    * - 50
      - 1,461.60
-     - 241
-     - 62.4%
-     - 1,342,538, over
-     - 5,906.40 x 1,196.48
-     - 7,066,889
-     - 58.3%
+     - 239
+     - 62.0%
+     - 1,331,488
+     - 5,906.40 x 1,188.92
+     - 7,022,237
+     - 59.2%
    * - 60
      - 1,471.68
-     - 239
-     - 62.5%
-     - 1,340,671, over
-     - 5,946.72 x 1,188.92
-     - 7,070,174, over
-     - 58.0%
+     - 237
+     - 62.1%
+     - 1,329,545
+     - 5,946.72 x 1,181.36
+     - 7,025,217
+     - 58.8%
    * - 66, built
      - 1,477.44
      - 237
-     - 62.7%
+     - 61.9%
      - 1,334,749
      - 5,969.76 x 1,181.36
      - 7,052,436
-     - 57.7%
+     - 58.6%
    * - 80
      - 1,491.84
-     - 236
-     - 62.4%
-     - 1,342,119, over
-     - 6,027.36 x 1,177.58
-     - 7,097,699, over
-     - 57.2%
+     - 234
+     - 62.1%
+     - 1,330,841
+     - 6,027.36 x 1,170.02
+     - 7,052,132
+     - 58.1%
 
-The table sizes each partition's height for 62.5% at most, and "over" marks a die above the specification's
-area. Clock gating took about 35,000 um2 of routed cells out of the top, whose group buffers, register sums and
-orbit entries lost their hold multiplexers, and added about 2,300 um2 to each partition, whose 89 gates and
-their subtrees outweigh the multiplexers they replace. Neither target can then be met within the die areas:
+The table sizes each partition's height for 62.5% at most, and would mark a die above the specification's area
+"over". Release 1.3's clock gating added about 2,300 um2 of routed cells to each partition, whose 89 gates and
+their subtrees outweigh the hold multiplexers they replace, and took about 35,000 um2 out of the top, whose group
+buffers, register sums and orbit entries lost their multiplexers. The partition's content then needed a die of
+about 1,351,000 um2 at 62%, over the specification's 1,340,000 um2, and routed at 62.7% in 237 rows. Release 1.4
+maps the partition's logic at synthesis's high effort (Runs, Partition area), which takes its routed cells from
+442,122 um2 to 430,769 um2: in release 1.3.1's outline of 237 rows it routes at 61.9%, within half a point of
+62%, and the die, the pins and the block's outline stay as they were.
 
-- The partition's content at 62% needs a core of 1,334,000 um2 and a die of about 1,351,000 um2, over the
-  specification's 1,340,000 um2 for a partition at every width. The floorplan keeps 237 rows, the most that the
-  die area allows at 22 um passages, and the partition routes at 62.7%.
-- The top's own area reaches 58.7% only with passages of 13 um, narrower than the 17.6 um that the wires
-  across the SRAM row need, and about 58.2% at that least width.
+- 236 rows would hold the same content at 62.1% (815,836 um2 over 1,312,843 um2), 237 rows hold it at 61.9%;
+  the floorplan rounds its estimate of the routed content to the nearest row (section Readout group), which
+  gives 237, and the outline is not changed.
+- The top's own area would reach 59.6% with passages of 40 um in all (13.3 um each), narrower than the 17.6 um
+  each that the wires across the SRAM row need, and about 59.1% at that least width (52.8 um in all). The top
+  routes at 58.6% of its own area and stays in the sign-off pending list.
 
-The passages stay at 22 um, which keeps the 178 crossing nets at 61% of the passages' tracks (``make check``)
-and the partition's height and die as in release 1.2, so the partition routes at 62.7% and the top's own area
-at 57.7% (``make utilization`` on the final DEFs of release 1.3). Narrowing them to the wires' least would gain
-the top about half a point and still leave it short of 60%. Both figures are listed in the sign-off pending list with
-these limits. Release 1.2's outline, with the same passages, had 62.3% and 59.8% on its ungated content.
+The passages stay at 22 um, which keeps the 174 crossing nets at 59.2% of the passages' tracks (``make check`` on
+release 1.4's layout).
+Release 1.2's outline, with the same passages, had 62.3% and 59.8% on its ungated content.
 
 The proportion, 5,969.76 / 1,181.36 = 5.05, is under the specification's strip about six times as wide as it is
 tall, and no outline that meets both utilization targets comes near six. On release 1.3's routed content of
@@ -118,7 +120,8 @@ Clock tree
 ----------
 
 ``clk_core`` enters each level at its pin and runs through a tree of buffers that the tree builder makes, with
-clusters of at most 8 sinks, to the free-running registers, the SRAMs' clock pins and the clock gates
+clusters of at most 8 sinks (in the partition also at most 100 um across, so that no leaf wire runs round an
+SRAM; Runs, Partition area), to the free-running registers, the SRAMs' clock pins and the clock gates
 (Montilla-RDO specification, section Clock gating). Each gate drives a subtree of its own to its registers, 23 to
 96 of them. The placer puts each gate where its nets pull it, and the tree builder then treats the gate as one sink of the
 main tree. A gated group is spread wide, since each bit stands by the logic
@@ -231,16 +234,17 @@ passages that left 260 nets for 122 tracks counted by the global router. The cha
 rows (placement stage), and 8 scan links cross the row, one going up and one back to the scan output in each
 chain.
 
-The height follows from the measured area. Synthesis at the RTL freeze gives 23,042 cells of 353,041 um2 (the
-floorplan stage's count in ``build/readout_group/logs/floorplan.log``) beside the four SRAMs of 385,067 um2.
-Scan flops, placement repair, the clock tree and hold buffers made the routed cells 1.23 times the synthesized
-area at the RTL freeze. At the specification's 62% the core is::
+The height follows from the measured area. Synthesis at the RTL freeze gave 23,042 cells of 353,041 um2, and
+release 1.4's, at the high mapping effort, gives 21,600 cells of 344,431 um2 (the floorplan stage's count in
+``build/readout_group/logs/floorplan.log``) beside the four SRAMs of 385,067 um2. Scan flops, placement repair,
+the clock tree and hold buffers made the routed cells 1.254 times the synthesized area with the high effort (1.23
+at the RTL freeze; Runs, Partition area). At the specification's 62% the core is::
 
-   (353,041 um2 x 1.23 + 385,067 um2) / 0.62 / 1,471.68 um = 897.9 um, or 238 rows (899.64 um)
+   (344,431 um2 x 1.254 + 385,067 um2) / 0.62 / 1,471.68 um = 895.4 um, or 237 rows (895.86 um)
 
-With a row above and below for the pins 238 rows would make the die 1,340,334 um2, over the specification's
-1,340,000 um2, so the partition takes 237 rows (895.86 um) for 62.1% as sized: the die is 903.42 um tall and
-1,334,749 um2. The routed partition reaches 62.3% (``make utilization`` on the final DEF of commit 8f6cfb0).
+With a row above and below for the pins the die is 903.42 um tall and 1,334,749 um2, under the specification's
+1,340,000 um2 (238 rows would make it 1,340,334 um2). The routed partition reaches 61.9% (``make utilization`` on
+the final DEF of release 1.4; release 1.3.1: 62.7%).
 
 Each SRAM's keep-out is 10 um on its pin side and 5 um on the others, as placement blockages, and the rows are
 cut 5 um round every SRAM. At placement the global router finds no overflowing gcell edge; the tightest place,

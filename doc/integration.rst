@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Montilla-RDO is delivered as one hard block (``montilla_rdo``), 5,969.76 x 1,181.36 um (6,186.72 x 1,139.78 um in release 1.1), that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv for release 1.2 (Runs, Outline width) and the project's own checks on the same layouts (``make checks``), unless it names another run.
+Montilla-RDO is delivered as one hard block (``montilla_rdo``), 5,969.76 x 1,181.36 um (6,186.72 x 1,139.78 um in release 1.1), that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv for release 1.4 (Runs, Partition area) and the project's own checks on the same layouts (``make checks``), unless it names another run.
 
 Views
 -----
@@ -27,12 +27,12 @@ their checksums in ``build/handoff/MANIFEST`` whose first line names the commit 
    * - Constraints
      - ``montilla_rdo_func.sdc``, ``_mbist.sdc``, ``_shift.sdc`` and ``_capture.sdc``, with the port budgets resolved against the built clock tree
 
-Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +0.876 ns and hold +0.283 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
+Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +1.181 ns and hold +0.278 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
 
 Pins and supply
 ---------------
 
-The partition ``readout_group`` is 1,477.44 x 903.42 um (1,531.68 x 861.84 um in release 1.1). Its region pins lie on its top edge, each region centred over its own quarter 19.20 um apart, and its stream, control, BIST and scan pins on its bottom edge at a 1.44 um pitch from 691.68 to 786.72 um from its left edge, all on Metal4; its supply pins are TopMetal1 straps over its full height, 68.4 um apart for each net. Release 1.2 changed its width, its height and the places of all its pins, and release 1.3 keeps them. Inside the block the partitions stand in a row along the top edge, 20 um apart, over the strip that holds the packet buffer and the top's logic.
+The partition ``readout_group`` is 1,477.44 x 903.42 um (1,531.68 x 861.84 um in release 1.1). Its region pins lie on its top edge, each region centred over its own quarter 19.20 um apart, and its stream, control, BIST and scan pins on its bottom edge at a 1.44 um pitch from 691.68 to 786.72 um from its left edge, all on Metal4; its supply pins are TopMetal1 straps over its full height, 68.4 um apart for each net. Release 1.2 changed its width, its height and the places of all its pins, and releases 1.3 and 1.4 keep them. Inside the block the partitions stand in a row along the top edge, 20 um apart, over the strip that holds the packet buffer and the top's logic.
 
 Region ports enter on the top edge, each straight above the partition pin that it feeds, from left to right in region order, and within a region in bit order (address bits 0 to 15, valid, frame end, ready). Link, timing and clock ports stand in the middle of the bottom edge, and the register, TAP and test ports just left of them. Signals use Metal1 to Metal5 only.
 
@@ -45,19 +45,19 @@ Supply enters on five ``VDD`` and five ``VSS`` block pins on TopMetal2, 20 x 25 
      - Value
      - Run
    * - Power at peak, the workload's central-collision burst (515 to 15,899 ns)
-     - 78.3 mW: 15.0 mW in each partition, 18.3 mW in the top's own cells and the packet buffer (release 1.2: 144.7 mW)
+     - 79.5 mW: 14.9 mW in each partition, 19.7 mW in the top's own cells and the packet buffer (release 1.3.1: 78.3 mW; release 1.2: 144.7 mW)
      - Full sign-off
    * - Power at idle, clocks running, no hits, the links sending idle words (34,200 to 35,600 ns of the workload run)
-     - 47.6 mW: 8.5 mW in each partition, 13.5 mW in the top's own cells. Most of it is the clock tree above the gates and the registers on the free-running clock (release 1.2 on the same window: 134.1 mW)
+     - 49.0 mW: 8.6 mW in each partition, 14.8 mW in the top's own cells. Most of it is the clock tree above the gates and the registers on the free-running clock (release 1.3.1: 47.6 mW; release 1.2 on the same window: 134.1 mW)
      - ``make idle-power`` (Runs, Clock gating)
    * - Static IR drop at peak
-     - 0.146% at the top, 0.042% in each partition
+     - 0.187% at the top, 0.047% in each partition
      - Full sign-off
    * - IR drop at 1.25 times peak, both levels added up
-     - 0.207% on VDD and 0.235% on VSS, against 2%
+     - 0.292% on VDD and 0.232% on VSS, against 2%
      - ``make checks``
    * - Current density at 1.25 times peak
-     - worst 24.9% of the technology LEF's limit at the top and 15.4% in a partition, both on Metal1 rails, against 70%
+     - worst 22.5% of the technology LEF's limit at the top and 12.6% in a partition, both on Metal1 rails, against 70%
      - ``make checks``
 
 Power comes from activity without cell delays, so glitch power is left out.
@@ -95,7 +95,7 @@ All ports are registered inside the block. The block was closed with the externa
      - shift clock
      - half the period, checked in ``shift`` only
 
-In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.360 ns and hold by +0.100 ns in every mode, and flat across the hierarchy by +0.358 ns and +0.035 ns. The flat hold figure is on ``scan_in[19]`` into the top's first flop of that chain: its input budget is set at the block's mean clock arrival, which flat includes the partitions' registers behind their gates.
+In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.528 ns and hold by +0.099 ns in every mode, and flat across the hierarchy by +0.527 ns and +0.073 ns.
 
 Clock insertion
 ---------------
@@ -113,30 +113,30 @@ Each clock's insertion delay from its port to the register and SRAM clock pins, 
    * - ``clk_core``
      - top's own
      - 3,349
-     - 3.058 to 3.974 ns (3.249)
-     - 1.251 to 1.586 ns (1.327)
+     - 3.528 to 4.778 ns (3.699)
+     - 1.481 to 1.960 ns (1.551)
    * - ``clk_core``
      - partitions
      - 13,664
-     - 2.196 to 3.275 ns (3.041)
-     - 0.928 to 1.351 ns (1.279)
+     - 2.821 to 3.712 ns (3.520)
+     - 1.212 to 1.551 ns (1.495)
    * - ``clk_core``
      - all
      - 17,013
-     - 2.196 to 3.974 ns (3.082)
-     - 0.928 to 1.586 ns (1.288)
+     - 2.821 to 4.778 ns (3.555)
+     - 1.212 to 1.960 ns (1.506)
    * - ``clk_reg``
      - all
      - 51
-     - 0.499 to 0.516 ns (0.511)
-     - 0.203 to 0.215 ns (0.210)
+     - 0.348 to 0.362 ns (0.355)
+     - 0.148 to 0.155 ns (0.150)
    * - ``tck``
      - all
      - 92
-     - 0.895 to 0.914 ns (0.908)
-     - 0.357 to 0.376 ns (0.373)
+     - 0.930 to 0.958 ns (0.935)
+     - 0.387 to 0.397 ns (0.389)
 
-The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers (0.4 ns at the top's packet buffer). Of the registers, 12,441 of 17,013 are behind the 425 clock gates; at slow they see 2.842 to 3.275 ns in the partitions and 3.145 to 3.320 ns in the top, within the free registers' spread (Montilla-RDO floorplan, section Clock tree). Release 1.2, without the gates, had 2.049 to 3.146 ns. The Liberty views give the block's own figures without the port driver, on the flow's extraction, and read up to about 0.25 ns earlier.
+The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers, and at the top's packet buffer 0.4 ns ahead as setup takes the registers' clock under the 5% derates (the top's latest registers, at 4.778 ns, are DOUT registers behind their lead buffers). Of the registers, 12,441 of 17,013 are behind the 425 clock gates; at slow they see 3.386 to 3.712 ns in the partitions and 3.528 to 3.684 ns in the top, within the free registers' spread (Montilla-RDO floorplan, section Clock tree). Release 1.3.1 had 2.842 to 3.275 ns and 3.145 to 3.320 ns.
 
 Resets
 ------

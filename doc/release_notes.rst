@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 recovers area in the partition, so that it routes at the specification's 62% inside its die. The RTL,
+the testbench, the constraints, the specification's limits, the ports and the outline are release 1.3.1's; the
+partition's pins and die are unchanged (Runs, Partition area).
+
+Partition:
+
+* Synthesis maps the partition at high effort (the top stays at medium). The synthesized area falls from
+  355,338 um2 (23,086 cells) to 344,431 um2 (21,600 cells), most of it in the region windows' logic, and the
+  routed standard cells from 442,122 um2 to 430,769 um2. The partition routes at 61.9% of its core of 237 rows
+  (release 1.3.1: 62.7%), and its row in the sign-off pending list is gone. The floorplan's growth factor from
+  synthesized to routed area is 1.254 (1.23 before), which keeps the 237 rows and the die of 1,334,749 um2.
+* The clock tree's leaves hold registers within 100 um of each other, since a leaf across an SRAM broke the
+  clock slew limit at the typical corner on the new placement.
+* ``make area-table`` breaks the partition's area down by the cells' job at every stage (``scripts/area_table.py``;
+  release 1.3.1's and 1.4's tables are in runs/).
+* Tried and not taken, with their figures in Runs, Partition area: tie cells shared by neighbouring pins (the
+  clock tree step gives each tied SRAM pin its own again; shared only at standard cells they saved 2,299 um2 for
+  0.077 ns of hold margin), slack spent for area at placement (a hold miss), area recovery after the clock tree
+  (2,651 um2 for 0.060 ns of hold margin), synthesis's area goal (no change), and the ECO on sign-off's scaled
+  extraction (hold as release 1.3.1's, but the top on its views failed global routing).
+
+Top:
+
+* Laid out again on the partition's new views with the same strip. The ECO now extracts with each corner's
+  capacitance scaled as sign-off scales it, measures each packet buffer bank's clock lead from its DOUT registers'
+  arrival as setup takes it under the 5% derates (215 lead buffers, 57 before), repairs setup to 0.45 ns, and
+  buffers any port that repair left meeting logic. Setup at the top rises from +0.360 ns to +0.528 ns.
+
+Figures against release 1.3.1 (full sign-off and ``make checks``, recorded in runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3.1
+     - 1.4
+   * - Setup, worst mode and corner, partition / top
+     - +0.776 / +0.360 ns
+     - +1.059 / +0.528 ns
+   * - Hold, partition / top
+     - +0.087 / +0.100 ns
+     - +0.073 / +0.099 ns
+   * - Flat timing, setup / hold
+     - +0.358 / +0.035 ns
+     - +0.527 / +0.073 ns
+   * - Utilization, partition / top's own area
+     - 62.7% / 57.7%
+     - 61.9% / 58.6%
+   * - Routed standard cells, partition / top
+     - 442,122 / 363,034 um2
+     - 430,769 / 377,515 um2
+   * - Peak power, block (a partition)
+     - 78.3 mW (15.0)
+     - 79.5 mW (14.9)
+   * - Idle power, block (a partition), ``make idle-power``
+     - 47.6 mW (8.5)
+     - 49.0 mW (8.6)
+   * - Static IR drop at peak, partition / top
+     - 0.042% / 0.146%
+     - 0.047% / 0.187%
+   * - IR drop at 1.25 times peak, VDD / VSS
+     - 0.207% / 0.235%
+     - 0.292% / 0.232%
+   * - Current density, partition / top
+     - 15.4% / 24.9%
+     - 12.6% / 22.5%
+
+Figures that moved the wrong way, with their reasons (Runs, Partition area): the partition's hold, on an SRAM's
+data pins at the fast corner, is 0.014 ns lower with the new placement, since the one change that restored it
+(the ECO on the scaled extraction) made the top fail global routing at its bank bands; the top's peak and idle power and
+IR drop rose with the 158 more clock lead buffers at its banks, which switch every cycle: the top's own clock
+power at peak is 7.34 mW against 6.12 mW.
+
 Release 1.3.1
 -------------
 

@@ -708,10 +708,70 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 442,122 / 363,030
      - Release 1.3.1
+   * - Area table of release 1.3.1's partition (make area-table)
+     - readout_group
+     - breakdown by the cells' job: windows' logic 149,521 um2, repair buffers 21,495 um2, ties 4,754 um2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 442,122
+     - Partition area
+   * - Partition area recovery runs T1, T2, S1, S2, M1, M2, C1 to C4, D100, D140, H05 to H10
+     - readout_group
+     - ECO; synthesis at high effort taken (D100: 61.9%)
+     - +1.035 (D100)
+     - 0
+     - +0.097 (D100)
+     - 
+     - 0
+     - 430,769 (D100)
+     - Partition area
+   * - make signoff on C1b (commit bdd9523)
+     - both
+     - SIGNOFF FAIL: partition clock slew 174 ps at typical; top capacitance 313.6 fF, setup +0.384
+     - +0.799 / +0.384 (sign-off)
+     - 0
+     - +0.086 / +0.094
+     - 
+     - 0
+     - 432,029 / 364,640
+     - Partition area
+   * - make signoff on D100 with the top's new lead
+     - both
+     - SIGNOFF FAIL: top setup +0.322 ns (nominal extraction read +0.520), trst_n without buffer
+     - +1.059 / +0.322 (sign-off)
+     - 0
+     - +0.073 / +0.099
+     - 
+     - 0
+     - 430,769 / 377,436
+     - Partition area
+   * - Top on H05's partition views
+     - montilla_rdo
+     - global routing failed at the bank bands (GRT-1285); with -allow_congestion 1,009 violations left
+     - 
+     - 
+     - 
+     - 412 nets on 248 tracks
+     - 1,009
+     - 
+     - Partition area
+   * - make signoff at commit 1524237, then --record
+     - both
+     - SIGNOFF PASS at both levels, own checks pass
+     - +1.059 / +0.528 (sign-off)
+     - 0
+     - +0.073 / +0.099
+     - 
+     - 0
+     - 430,769 / 377,515
+     - Partition area
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
 which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
 is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off of
-release 1.3 (built by the flow of commit 7af0ce5).
+release 1.4 (built by the flow of commit 1524237).
