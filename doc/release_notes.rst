@@ -29,7 +29,7 @@ Top:
 
 * Laid out again on the partition's new views with the same strip. The ECO now extracts with each corner's
   capacitance scaled as sign-off scales it, measures each packet buffer bank's clock lead from its DOUT registers'
-  arrival as setup takes it under the 5% derates (215 lead buffers, 57 before), repairs setup to 0.45 ns, and
+  arrival as setup takes it under the 5% derates (the ECO adds 215 lead buffers, release 1.3.1's 53), repairs setup to 0.45 ns, and
   buffers any port that repair left meeting logic. Setup at the top rises from +0.360 ns to +0.528 ns.
 
 Figures against release 1.3.1 (full sign-off and ``make checks``, recorded in runs/signoff.csv):
@@ -74,7 +74,7 @@ Figures against release 1.3.1 (full sign-off and ``make checks``, recorded in ru
 Figures that moved the wrong way, with their reasons (Runs, Partition area): the partition's hold, on an SRAM's
 data pins at the fast corner, is 0.014 ns lower with the new placement, since the one change that restored it
 (the ECO on the scaled extraction) made the top fail global routing at its bank bands; the top's peak and idle power and
-IR drop rose with the 158 more clock lead buffers at its banks, which switch every cycle: the top's own clock
+IR drop rose with 75 more clock lead buffers at its banks (347 against 272), which switch every cycle: the top's own clock
 power at peak is 7.34 mW against 6.12 mW.
 
 Release 1.3.1

@@ -427,9 +427,9 @@ Written reasons for the figures that moved the wrong way:
 
 - Partition hold, +0.073 ns against +0.087 ns: the new placement's SRAM data pins at the fast corner; the change
   that restored +0.087 ns (H05) made the top's global routing fail (above).
-- Top hold, +0.099 ns against +0.100 ns: the same path as release 1.3.1's, the TAP's status synchronizer at the
-  fast corner, within a picosecond.
+- Top hold, +0.099 ns against +0.100 ns: within a picosecond, on the TAP's status synchronizer at the fast
+  corner.
 - Top peak and idle power and IR drop: the top's clock power at peak rose from 6.12 to 7.34 mW (``make
-  idle-power``'s table read against release 1.3.1's peak runs), with 215 clock lead buffers at the banks in place
-  of 57; the top's worst static drop is now at a clock tree buffer beside bank 1. The partition's worst drop, also
+  idle-power``'s table read against release 1.3.1's peak runs), with 347 clock lead buffers at the banks in place
+  of 272 (the clock tree and ECO stages together; the ECO's now add 215 where release 1.3.1's added 53); the top's worst static drop is now at a clock tree buffer beside bank 1. The partition's worst drop, also
   at a clock tree buffer, rose from 0.042% to 0.047% with its new tree.
