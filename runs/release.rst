@@ -1,3 +1,59 @@
+Release 1.4
+===========
+
+Release 1.4 was built and judged from a clean checkout of commit c2d8514 with an empty build folder. It differs
+from release 1.3.1 in the partition's synthesis (high mapping effort), its floorplan's growth factor, its clock
+tree's leaf bound, the top's ECO (timing on sign-off's scaled capacitance, the banks' clock lead as setup takes it,
+setup repaired to 0.45 ns, ports buffered again), the area table, the documents and the records (Runs, Partition
+area). The RTL, the testbench, the constraints and the specification's limits are release 1.3.1's. The later
+commit d8d650c changes records only.
+
+Rebuild and full sign-off
+-------------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
+then the project's own checks, in 29 min 51 s, with a CI run beside it. The final DEFs of both levels are
+identical to the working tree's (the layouts of commit 1524237), and the record check compared every figure with
+runs/signoff.csv (20 of 20 at each level):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   ir_drop: PASSED: VDD 0.2924%, VSS 0.2315% of the supply summed over 2 levels at 1.25x, limit 2%
+   flat_timing: mode func corner fast_1p32V_m40C setup 3.030 top 3.025 hold 0.073 top 0.099 PASS
+   handoff_views: files: PASSED 22 views of commit c2d85146ba7e (clean) listed, 22 expected, 22 hashes match (0.4 s)
+
+Every own check passed with the figures of Runs, Partition area (section Sign-off of the release layout).
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
+(output ``build/release/LEVEL``), with the CI run beside them:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 420 s
+   PASS  mutants      2 of 2 items passed, 599 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 446 s
+   PASS  mutants      2 of 2 items passed, 707 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+59 checks passed over the two levels and 9 had nothing to judge (the lock is compared in the working tree,
+where ``signoff lock`` passes); none failed. The mutant check's default draw caught 29 of 30 and 16 of 20 in the
+partition and 27 of 30 and 20 of 20 at the top, with release 1.3.1's survivors (partition 17, 92, 96, 103, 108;
+top 1, 9, 15). Every figure equals the README's: setup +1.059 and +0.528 ns, hold +0.073 and +0.099 ns, die areas
+1,334,749 and 7,052,436 um2, peak power 14.9 and 79.5 mW, 21,600 and 10,207 cells after synthesis. The sign-off
+pending list holds the top's utilization, 58.6% of its own area, which no check of the sign-off command judges.
+The idle figures come from ``make idle-power`` on the same layouts in the working tree (49.0 mW for the block).
+
+A CI run of ``.ci/run`` with no ``HOME`` on a clean clone of commit c2d8514 passed beside the release runs: 21
+passed, 0 failed, in 31 min 24 s.
+
 Release 1.3.1
 =============
 

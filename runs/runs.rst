@@ -768,6 +768,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 430,769 / 377,515
      - Partition area
+   * - make signoff from a clean checkout of commit c2d8514, then --release
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes; DEFs identical to commit 1524237's
+     - +1.059 / +0.528
+     - 0
+     - +0.073 / +0.099
+     - 
+     - 0
+     - 430,769 / 377,515
+     - Release 1.4
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
