@@ -579,6 +579,29 @@ Metal1 rail reaches 29.6% of its LEF limit at the top, in the band under the inn
 the partition (``make checks``). ``make check`` measures
 the TopMetal2 spacing in the placed DEF.
 
+Spare cells
+-----------
+
+Each level carries the spare groups of the Montilla-RDO specification (section ECO provisions): 20 in the
+partition and 27 at the top, by the coverage rule of 250 um from every register's band position to a group of its
+band. The floorplan stage of each level measures its bands from the rows it leaves, prints each band's grid and
+stops when the count differs from the plan's.
+
+- Place: each group stands at the centre of its grid cell, moved to the nearest place where two adjacent rows are
+  free over the group's length. The two registers and two ties lie in the lower row, the other 14 cells in the
+  upper one, about 32 um long. Names are ``spare_gNN_CELL_K``, numbered from the lower left, band by band.
+- The groups are placed with the status FIRM before any other cell, so that global placement, legalization and
+  every later stage place around them. Every spare cell and tie and every tie net is marked dont_touch by name at
+  each stage, and each stage's log counts the groups and their cells.
+- The spare registers' clock pins are tied, so the clock tree does not see them.
+
+The eight metal revision pairs (``u_top_control.g_metal_revision[b].u_bit``) stand in one row beside the register
+file: after the first global placement, the top's placement stage takes the centre of the register file's cells
+and places the 16 tie cells there, bit 0 at the left, each pair's TIEHI then TIELO, at the nearest free run of 16
+cells, with the status FIRM. A metal-only release flips a bit by moving the bit's net from one tie's output pin to
+the other's, 1.92 um away in the same row: Metal1 pins, Via1 and the Metal2 and higher wires of that net change,
+and no layer below Metal1.
+
 Checks
 ------
 

@@ -459,6 +459,11 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
      - RO
      - 0
      - Orbit count, bits 15 to 0
+   * - 0x0E
+     - REVISION
+     - RO
+     - 0x0100
+     - Bits 15 to 8: base-layer revision; bits 7 to 0: metal revision (below)
    * - 0x10 to 0x1F
      - CLUSTERS r
      - RO
@@ -469,6 +474,13 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
      - RO
      - 0
      - Sum of region r's dropped-hit counts from its region-end words
+
+REVISION tells one layout of the block from another. The base-layer revision counts the releases that change any
+layer below Metal1, contacts included; the metal revision counts the releases on one base that change only metal
+and via layers, and starts at 0 on each new base. A metal-only release changes only the metal field, both in
+REVISION and in the TAP's IDCODE (below). Release 1.5 reads 0x0100: base revision 1, metal revision 0. The metal
+field comes from tie cells that a metal change can flip (Montilla-RDO specification, section ECO provisions), not
+from a register, so it reads the same from the first cycle after the core's reset.
 
 A write to REGION_ENABLE takes effect in the frame builder within four ``clk_core`` cycles of the core-side write and in the regions within eight.
 
@@ -492,7 +504,8 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 000
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1052D001
+     - 32 bits, 0x0052D001 in release 1.5: bits 31 to 28 the metal revision's low four bits, bits 27 to 12 the
+       part number 0x052D, bits 11 to 1 the manufacturer field 0x000, bit 0 one
    * - MBIST_CTRL
      - 1000
      - 1 bit, start request, updated on Update-DR
@@ -502,6 +515,10 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 000
    * - BYPASS
      - 1111 and every other code
      - 1 bit
+
+Until release 1.4 the IDCODE was 0x1052D001. From release 1.5 its version field is the metal revision's low four
+bits from the same tie cells as REVISION, so a board reads the metal revision without the register port: a
+release with metal revision 1 on base revision 1 reads 0x1052D001 again.
 
 SRAMs 0 to 15 are the region FIFOs in region order, and SRAMs 16 to 19 the packet buffer's banks 0 to 3.
 

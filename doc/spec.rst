@@ -394,3 +394,178 @@ Each level has one constraint file that takes its mode (``func``, ``mbist``, ``s
      - With ``scan_en`` held at 0 every scan flop takes its functional input, so ``scan_in`` reaches no state and ``scan_out`` carries no chain data. The equivalence check with ``scan_en`` held at 0 proves the first part. Hold stays checked.
 
 There is no multicycle path and no false path between registers of one clock.
+
+ECO provisions
+--------------
+
+A functional fix after tape-out is made in the metal layers alone, so that the base layers (every layer below
+Metal1, contacts included) are reused. From release 1.5 each level carries spare cell groups, the top carries a
+metal-programmable revision, and the flow has a metal-only ECO stage. This section is the plan; the Montilla-RDO
+floorplan (section Spare cells) says where the groups and the revision ties stand on the layouts, and the
+Montilla-RDO integration notes (section Metal-only ECO) give the procedure.
+
+Spare group
+~~~~~~~~~~~
+
+Each group is the same 18 cells, chosen from the cells that the design's own logic uses most (synthesis of release
+1.4; in the partition the registers are scan flops after the scan swap):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Cell
+     - In a group
+     - Area (um2)
+     - Why
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - 97.98
+     - The design's only register: 3,401 in the partition's and 3,482 in the top's synthesized netlist. A new
+       status bit or state needs one, a two-stage synchronizer or a small state machine two.
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 14.52
+     - 1,942 and 732; with the NOR, any AND or OR of two terms
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 14.52
+     - 1,003 and 307
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+     - 1,984 and 1,168; also a delay on a short hold path
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - A changed choice of two values (the design maps its own into AOI logic, so the counts are low; one
+       multiplexer replaces three or four of the gates above)
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 14.52
+     - 1,488 and 172, against 825 and 72 XOR: compares and parity, an XOR with one of the inverters
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 18.14
+     - 830 and 186, 2,835 and 466: the AOI/OAI pair that the read multiplexers and enables are built of
+   * - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+     - 622 and 194: drives a new net over the group's reach, or delays it for hold
+   * - ``sg13g2_antennanp``
+     - 1
+     - 5.44
+     - An antenna diode already in place, for a long new net that a change of layer does not mend
+   * - ``sg13g2_tielo``
+     - 4
+     - 29.03
+     - The group's shared ties: every input of the group's cells is tied low, at most 7 loads a tie, under the
+       kit's fan-out limit of 8
+
+A group is 18 cells and 232.27 um2, in two rows about 32 um long. The two-input AND-OR-INVERT ``a22oi`` (2,933 and
+1,579) is not in the group: it is built from two NANDs and a NAND, or one ``a21oi`` and a NAND, when it is needed.
+
+Coverage rule
+~~~~~~~~~~~~~
+
+Every register of each unit lies within 250 um, measured along x plus y from the group's centre, of a spare group in
+the band of rows that holds it. A new net from a spare cell to the unit's registers is then at most about 250 um long
+plus the distance between the nets that it joins, which the slowest corner crosses in under 0.2 ns on Metal2 and
+Metal3 with a ``buf_2`` driving. The bands are the rectangles of rows that the floorplan leaves: rows of the same
+extent, one above the other, form one band. Each band holds nx by ny groups at the centres of an even grid, with the
+least nx times ny for which half the grid's pitch in x plus half its pitch in y is at most 250 um, so that every row
+position of the band, and every register in it, is within 250 um of the nearest group. Bands that hold no registers
+by the floorplan have no groups: the top's region band, which holds only the fixed port buffers and their diodes,
+and the rows in the channels between the partitions, which placement blockages keep empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 14 22
+
+   * - Level
+     - Band (units in it)
+     - Size (um)
+     - Groups
+   * - ``readout_group``
+     - Bottom band (group output and port registers)
+     - 1,472 x 30
+     - 4 (4 x 1)
+   * - ``readout_group``
+     - Middle channel (DOUT registers, FIFO control, group arbiter, BIST engine)
+     - 1,472 x 106
+     - 4 (4 x 1)
+   * - ``readout_group``
+     - Region band (the four region units, whose windows reach the partition's far edge)
+     - 1,472 x 457
+     - 12 (6 x 2)
+   * - ``montilla_rdo``
+     - Bottom band, under the inner banks and the middle (inner banks' DOUT registers, link encoders)
+     - 4,563 x 34
+     - 10 (10 x 1)
+   * - ``montilla_rdo``
+     - Gap under each outer partition (stream pipelines of ``u_group0`` and ``u_group3``)
+     - 94 x 193
+     - 1 each
+   * - ``montilla_rdo``
+     - Middle, between the inner banks (frame builder and group buffers, packet buffer control, registers, TAP,
+       BIST sequencer, timing decoder)
+     - 2,985 x 223
+     - 11 (11 x 1)
+   * - ``montilla_rdo``
+     - Band over each outer bank (its DOUT registers)
+     - 794 x 30
+     - 2 each (2 x 1)
+
+So the partition holds 20 groups (4,645 um2, 360 cells) and the top 27 (6,271 um2, 486 cells). The sizes are those
+of release 1.4's floorplans, which release 1.5 keeps; the floorplan stage measures the bands again, places the
+groups and stops when the count differs from this plan's.
+
+Spare pins and the change that uses them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a spare cell is tied low through the group's shared ties, the registers' ``CLK`` and ``RESET_B``
+  too, so a spare register holds 0 in reset and has no clock: it loads no clock tree and draws no clock power.
+  Outputs are open. The diode's pin is open.
+- A change that takes a spare register connects, in metal, its ``CLK`` to the nearest leaf net of the clock tree
+  that clocks the registers it joins (the gated leaf of their clock gate, or a free-running leaf), its ``RESET_B``
+  to the reset net of those registers, and its ``D`` to the new logic. The metal-only ECO stage then times the
+  layout at every corner and mode with the sign-off margins: the new register's skew shows in its setup and hold
+  slack. Hold that falls short is met with a spare buffer or inverter pair in the data path, or the next leaf with
+  an earlier clock, never with a new cell.
+- A spare register stays outside scan: its scan state is lost to test, and the change lists it as an unscanned
+  register with its name. The level keeps its chains as they are, since a register taken into a chain by metal
+  would change the chain's length that the tester knows.
+- Antennas of the new nets are mended by a change of layer (the router's jumpers), or by the group's diode, never a
+  new cell. The ECO stage checks the antenna rules and stops on a violation that it cannot mend so.
+- Every spare cell and tie, with its tie nets, is kept through placement repair, resizing, the clock tree's repair,
+  the ECO stage and fill: the flow marks them dont_touch by name at each stage, and each stage's log counts the
+  groups, which must equal the plan's.
+- The RTL holds no spare cell. The flow inserts the groups after synthesis, at the floorplan, so the mutant draws,
+  the bench and the RTL equivalence see only the function.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+REVISION (address 0x0E) reads the base-layer revision in bits 15 to 8 and the metal revision in bits 7 to 0
+(Montilla-RDO interface, section Registers). The base-layer revision is a constant of the RTL. Each metal revision
+bit comes from a ``revision_bit`` wrapper, which places a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` side by side with
+the bit's net on one of them: a metal-only release flips a bit by moving the net's Metal1 and Metal2 connection
+from one tie's output to the other's. The TAP's IDCODE version field (bits 31 to 28) takes the low four bits from
+the same nets. Release 1.5 is base revision 1, metal revision 0. The eight pairs stand beside the register file
+(Montilla-RDO floorplan, section Spare cells) and are kept like the spare cells.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only change goes through these steps, each a script of the flow:
+
+1. The ECO netlist: the base release's final netlist with the fix written in, using only spare cells and the
+   revision ties. New gates go in under names ``eco_*`` with the kit cell of their function.
+2. Mapping: each new gate is given the nearest free spare cell of its function, measured from the centre of the
+   pins that it connects to; the step stops if none is within 250 um.
+3. Layout: the base release's routed database takes the mapped netlist by the router's netlist update, and the
+   step stops if any instance was added, removed, moved or turned. Only the changed nets are routed again, on the
+   metal and via layers; antennas are mended by a change of layer or a placed diode.
+4. Checks: every layer below Metal1, contacts included, equals the base release's GDS (an XOR in KLayout); the ECO
+   netlist is equivalent to the changed RTL; timing meets the sign-off margins at every corner and mode; the
+   final netlist passes the gate-level checks that read the changed function.

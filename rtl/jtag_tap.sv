@@ -14,7 +14,10 @@ module jtag_tap
   output logic start_request,
   input  logic bist_done,
   input  logic bist_passed,
-  input  logic [19:0] bist_fail
+  input  logic [19:0] bist_fail,
+
+  // Metal revision, low four bits, for the IDCODE version field
+  input  logic [3:0] metal_revision
 );
 
   typedef enum logic [3:0] {
@@ -127,7 +130,7 @@ module jtag_tap
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE: dr_shift <= JTAG_IDCODE;
+        IDCODE: dr_shift <= {metal_revision, JTAG_IDCODE_BASE};
         MBIST_CTRL: dr_shift <= {31'b0, start_request};
         MBIST_STATUS: dr_shift <= {10'b0, status};
         default: dr_shift <= '0;

@@ -2,7 +2,10 @@
 
 module montilla_rdo
   import rdo_pkg::*;
-(
+#(
+  // Metal revision of the tie pairs (Montilla-RDO interface, register REVISION); 0 in a base-layer release
+  parameter logic [7:0] METAL_REVISION = 8'd0
+) (
   // Core clock domain
   input  logic clk_core,
   input  logic rst_core_n,
@@ -473,7 +476,9 @@ module montilla_rdo
   end
 
   // Registers, register port, TAP and BIST sequencer
-  top_control u_top_control (
+  top_control #(
+    .METAL_REVISION(METAL_REVISION)
+  ) u_top_control (
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .rst_core_n(rst_core_n),

@@ -37,7 +37,10 @@ module register_file
   input  logic [7:0] end_dropped,
   input  logic bist_running,
   input  logic bist_done,
-  input  logic bist_passed
+  input  logic bist_passed,
+
+  // Metal revision from the tie pairs
+  input  logic [7:0] metal_revision
 );
 
   // Register map
@@ -55,6 +58,7 @@ module register_file
   localparam logic [7:0] ADDRESS_ORBIT_FLAGGED = 8'h0B;
   localparam logic [7:0] ADDRESS_STROBES = 8'h0C;
   localparam logic [7:0] ADDRESS_ORBIT = 8'h0D;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h0E;
   localparam logic [3:0] PAGE_CLUSTERS = 4'h1;
   localparam logic [3:0] PAGE_DROPPED = 4'h2;
 
@@ -223,6 +227,7 @@ module register_file
           ADDRESS_ORBIT_FLAGGED: read_data = orbit_flagged_frames;
           ADDRESS_STROBES: read_data = strobe_count;
           ADDRESS_ORBIT: read_data = orbit[15:0];
+          ADDRESS_REVISION: read_data = {BASE_REVISION, metal_revision};
           default: read_data = '0;
         endcase
       end

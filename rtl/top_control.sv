@@ -2,7 +2,10 @@
 
 module top_control
   import rdo_pkg::*;
-(
+#(
+  // Metal revision that the tie pairs give; only a metal-only release changes it
+  parameter logic [7:0] METAL_REVISION = 8'd0
+) (
   input  logic clk_core,
   input  logic core_rst_n,
   input  logic rst_core_n,
@@ -64,6 +67,16 @@ module top_control
   logic sequencer_done;
   logic sequencer_passed;
   logic [19:0] sequencer_fail;
+  logic [7:0] metal_revision;
+
+  // Metal revision: one tie pair a bit, placed beside the registers (Montilla-RDO floorplan, section Spare cells)
+  for (genvar b = 0; b < 8; b++) begin : g_metal_revision
+    revision_bit #(
+      .VALUE(METAL_REVISION[b])
+    ) u_bit (
+      .value(metal_revision[b])
+    );
+  end
 
   // Register port
   register_bridge u_bridge (
@@ -116,7 +129,8 @@ module top_control
     .end_dropped(end_dropped),
     .bist_running(sequencer_running),
     .bist_done(sequencer_done),
-    .bist_passed(sequencer_passed)
+    .bist_passed(sequencer_passed),
+    .metal_revision(metal_revision)
   );
 
   // Test access port
@@ -130,7 +144,8 @@ module top_control
     .start_request(start_request),
     .bist_done(sequencer_done),
     .bist_passed(sequencer_passed),
-    .bist_fail(sequencer_fail)
+    .bist_fail(sequencer_fail),
+    .metal_revision(metal_revision[3:0])
   );
 
   // Memory BIST sequencer

@@ -1,4 +1,6 @@
-// Register file with scan held off
+// Register file with scan held off. REVISION (address 0x0E), added in release 1.5 outside every clock gate, reads
+// zero in release 1.2: the wrapper ties the metal revision low and reads zero at that address, so that the proof
+// compares the gated logic alone. The testbench checks REVISION (test=registers).
 
 module register_file_proof
   import rdo_pkg::*;
@@ -39,9 +41,15 @@ module register_file_proof
   input  logic bist_passed
 );
 
+  logic [15:0] unit_read_data;
+
   register_file u_unit (
     .scan_en(1'b0),
+    .metal_revision(8'h00),
+    .read_data(unit_read_data),
     .*
   );
+
+  assign read_data = access_address == 8'h0E ? 16'h0000 : unit_read_data;
 
 endmodule
