@@ -70,7 +70,13 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
-puts "synth: $top, [llength $rtl_files] files, [llength $clock_gates] clock gates kept, effort $effort, $threads threads"
+# Keep the metal revision ties, both cells of each pair, so that no constant is carried through them
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $revision_ties]} {
+  set_dont_touch $revision_ties
+}
+puts "synth: $top, [llength $rtl_files] files, [llength $clock_gates] clock gates and [llength $revision_ties] revision ties kept,\
+  effort $effort, $threads threads"
 
 synthesize -effort $effort -stages $out_dir/stages
 write_netlist $out_dir/synth.v
