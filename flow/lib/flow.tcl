@@ -51,6 +51,7 @@ proc load_stage {stage} {
   read_db [file join $::build_dir $stage.odb]
   read_constraints
   set_signal_layers
+  keep_spare_cells
 }
 
 # Write a stage's database and its DEF for the open tools and the sign-off command
@@ -58,6 +59,7 @@ proc save_stage {stage {def_name ""}} {
   if {$def_name eq ""} {
     set def_name $stage.def
   }
+  check_spare_cells $stage
   write_db [file join $::build_dir $stage.odb]
   write_def [file join $::build_dir $def_name]
   puts "stage $stage: wrote $stage.odb and $def_name"
@@ -262,3 +264,5 @@ proc pull_registers_to_macro_pins {macros keepout {depth_limit 6}} {
   }
   puts "pulled $moved registers to their macro pins"
 }
+
+source [file join [file dirname [info script]] spare_cells.tcl]

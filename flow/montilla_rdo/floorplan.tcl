@@ -232,4 +232,9 @@ foreach bterm [$block getBTerms] {
 # Swap in scan flops before the grid is built
 run_flow_hook scan_insert
 
+# Insert the spare groups of the coverage rule (Montilla-RDO specification, section ECO provisions), fixed before
+# any other cell is placed. The region band holds only the port buffers, and blockages keep the channels between
+# the partitions empty.
+insert_spare_groups 27 250.0 {ROW_band*}
+
 save_stage floorplan

@@ -156,6 +156,9 @@ puts "region ports: $region_buffers buffers in the band"
 set density 0.70
 global_placement -density $density
 
+# Fix the metal revision pairs beside the register file
+place_revision_ties u_top_control.u_registers.*
+
 # Gather the frame builder's four group buffers beside its own logic in the middle of the strip. The grant
 # decision runs from every buffer's head to every buffer's pop, so the heads belong together, and the stream
 # pipelines, not the heads, then cover the millimetres from the partitions. Left to itself the placer put each

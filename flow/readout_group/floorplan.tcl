@@ -164,4 +164,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # Swap in scan flops before the grid is built
 run_flow_hook scan_insert
 
+# Insert the spare groups of the coverage rule (Montilla-RDO specification, section ECO provisions), fixed before
+# any other cell is placed
+insert_spare_groups 20 250.0
+
 save_stage floorplan
