@@ -307,7 +307,7 @@ proc buffer_bare_ports {cell} {
 proc remove_tie_buffers {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       lappend nets {*}[lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
     }
   }
@@ -317,7 +317,7 @@ proc remove_tie_buffers {} {
     foreach net $nets {
       foreach load [$net getITerms] {
         set inst [$load getInst]
-        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
           lappend buffers [$inst getName]
           lappend next {*}[lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
         }

@@ -175,6 +175,15 @@ proc insert_spare_groups {planned reach {exclude_rows {}}} {
     lassign $band x_min y_min x_max y_max rows
     set width [expr {($x_max - $x_min) / double($dbu)}]
     set height [expr {($y_max - $y_min) / double($dbu)}]
+
+    # Leave out bands too small for a group: the rows in the channels between the partitions, under blockages
+    # but for a row at their ends, which hold no registers
+    if {[llength $rows] < 2 || $x_max - $x_min < $length} {
+      puts [format "spare band %.2f %.2f to %.2f %.2f um, %d rows: %.0f x %.0f um, too small for a group, left out" \
+        [expr {$x_min / double($dbu)}] [expr {$y_min / double($dbu)}] [expr {$x_max / double($dbu)}] \
+        [expr {$y_max / double($dbu)}] [llength $rows] $width $height]
+      continue
+    }
     lassign [spare_grid $width $height $reach] nx ny
     puts [format "spare band %.2f %.2f to %.2f %.2f um, %d rows: %.0f x %.0f um, %d x %d groups" \
       [expr {$x_min / double($dbu)}] [expr {$y_min / double($dbu)}] [expr {$x_max / double($dbu)}] \

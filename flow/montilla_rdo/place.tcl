@@ -8,7 +8,7 @@ load_stage pdn
 # spread over 4.5 mm, through a chain of twenty buffers and missed sign-off setup by 0.09 ns.
 set synthesis_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     lappend synthesis_buffers [$inst getName]
   }
 }
