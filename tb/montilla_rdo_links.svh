@@ -203,7 +203,8 @@ task automatic check_capture_mode();
   apply_resets(0.0, 0.0, 150.0);
   tap_run(TAP_IDLE, 2, 0, out);
   tap_data(32, 0, out);
-  check(out[31:0] == 32'h1052_D001, $sformatf("IDCODE after trst_n in capture mode reads %08h", out[31:0]));
+  check(out[31:0] == expected_idcode(), $sformatf("IDCODE after trst_n in capture mode reads %08h, expected %08h",
+                                                  out[31:0], expected_idcode()));
   wait_frames(frames_released, 4000);
   cycles(100);
   note($sformatf("resets: capture mode, %0d frames through the links", next_frame));

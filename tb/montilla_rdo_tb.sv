@@ -429,12 +429,22 @@ module montilla_rdo_tb;
 
   // Run selection
   initial begin
+    int metal;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $timeformat(-9, 1, " ns", 12);
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+
+    // Take the metal revision that a metal-only release's netlist carries
+    if ($value$plusargs("metal_revision=%d", metal)) begin
+      if (metal < 0 || metal > 255)
+        fail($sformatf("+metal_revision=%0d is outside 0 to 255", metal));
+      metal_revision = 8'(metal);
+    end
+    note($sformatf("bench: expecting metal revision %0d, REVISION 0x%04h, IDCODE 0x%08h", metal_revision,
+                   expected_revision(), expected_idcode()));
     $readmemh("tests/cases/code_8b10b.hex", code_table);
     note($sformatf("bench: run %s", test_name));
     case (test_name)

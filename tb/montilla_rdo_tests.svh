@@ -775,7 +775,7 @@ endtask
 // Reset values and access of every register
 task automatic run_registers();
   logic [15:0] data;
-  logic [7:0] unlisted [8] = '{8'h0E, 8'h0F, 8'h30, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hFF};
+  logic [7:0] unlisted [7] = '{8'h0F, 8'h30, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hFF};
   logic [7:0] read_only [14] = '{REG_ID, REG_PARITY_ERRORS, REG_STALE_WORDS, REG_LATE_WORDS, REG_FRAME_NUMBER,
                                  REG_STATUS, REG_BUFFER_LEVEL, REG_ORBIT_FLAGGED, REG_STROBES, REG_ORBIT,
                                  REG_CLUSTERS, REG_CLUSTERS + 8'd15, REG_DROPPED, REG_DROPPED + 8'd15};
@@ -793,6 +793,7 @@ task automatic run_registers();
   reg_expect(REG_CONTROL, 16'h0000, "CONTROL reset");
   for (int a = 5; a <= 13; a++)
     reg_expect(8'(a), 16'h0000, "status reset");
+  reg_expect(REG_REVISION, expected_revision(), "REVISION");
   for (int a = 16; a < 48; a++)
     reg_expect(8'(a), 16'h0000, "region counter reset");
   foreach (unlisted[k])
@@ -827,6 +828,8 @@ task automatic run_registers();
     reg_write(read_only[k], ~data);
     reg_expect(read_only[k], data, "read-only register after a write");
   end
+  reg_write(REG_REVISION, ~expected_revision());
+  reg_expect(REG_REVISION, expected_revision(), "REVISION after a write");
   foreach (unlisted[k]) begin
     reg_write(unlisted[k], 16'hFFFF);
     reg_expect(unlisted[k], 16'h0000, "unlisted address after a write");
@@ -851,6 +854,7 @@ task automatic run_registers();
   reg_expect(REG_STROBES, 16'h0000, "STROBES after a core reset");
   reg_expect(REG_FRAME_NUMBER, 16'h0000, "FRAME_NUMBER after a core reset");
   reg_expect(REG_CLUSTERS + 8'd3, 16'h0000, "CLUSTERS 3 after a core reset");
+  reg_expect(REG_REVISION, expected_revision(), "REVISION after a core reset");
 endtask
 
 // One reset pulse in clk_reg cycle offset of a register write
@@ -1073,7 +1077,8 @@ task automatic run_tap();
   // IDCODE straight after the TAP reset, then through the instruction register
   tap_run(TAP_IDLE, 2, 0, out);
   tap_data(32, 0, out);
-  check(out[31:0] == 32'h1052_D001, $sformatf("IDCODE after trst_n reads %08h", out[31:0]));
+  check(out[31:0] == expected_idcode(), $sformatf("IDCODE after trst_n reads %08h, expected %08h", out[31:0],
+                                                  expected_idcode()));
   tap_instruction(IR_BYPASS, captured);
   check(captured == 4'b0001, $sformatf("instruction register captures %04b", captured));
   tap_data(16, 16'hB5C3, out);
@@ -1083,10 +1088,12 @@ task automatic run_tap();
   check(out[7:0] == 8'h4E, $sformatf("unused instruction shifts %02h out for A7", out[7:0]));
   tap_reset_by_tms();
   tap_data(32, 0, out);
-  check(out[31:0] == 32'h1052_D001, $sformatf("IDCODE after five TMS high reads %08h", out[31:0]));
+  check(out[31:0] == expected_idcode(), $sformatf("IDCODE after five TMS high reads %08h, expected %08h", out[31:0],
+                                                  expected_idcode()));
   tap_instruction(IR_IDCODE, captured);
   tap_data(32, 0, out);
-  check(out[31:0] == 32'h1052_D001, $sformatf("IDCODE instruction reads %08h", out[31:0]));
+  check(out[31:0] == expected_idcode(), $sformatf("IDCODE instruction reads %08h, expected %08h", out[31:0],
+                                                  expected_idcode()));
   note("tap: IDCODE and BYPASS done");
 
   // TMS walks toward Shift-DR while trst_n is low: the TAP must stay in Test-Logic-Reset and leave it with IDCODE
@@ -1098,7 +1105,8 @@ task automatic run_tap();
   wait (trst_n);
   tap_run(TAP_IDLE, 3, 0, out);
   tap_data(32, 0, out);
-  check(out[31:0] == 32'h1052_D001, $sformatf("IDCODE after TMS moved during trst_n reads %08h", out[31:0]));
+  check(out[31:0] == expected_idcode(), $sformatf("IDCODE after TMS moved during trst_n reads %08h, expected %08h",
+                                                  out[31:0], expected_idcode()));
 
   // TAP resets during traffic never start BIST, with and without the BIST enable
   busy_mode = BUSY_RANDOM;

@@ -44,8 +44,14 @@ package rdo_tb_pkg;
   localparam logic [7:0] REG_ORBIT_FLAGGED = 8'h0B;
   localparam logic [7:0] REG_STROBES = 8'h0C;
   localparam logic [7:0] REG_ORBIT = 8'h0D;
+  localparam logic [7:0] REG_REVISION = 8'h0E;
   localparam logic [7:0] REG_CLUSTERS = 8'h10;
   localparam logic [7:0] REG_DROPPED = 8'h20;
+
+  // Identification: base-layer revision, and the IDCODE below its version field (part number 0x052D,
+  // manufacturer field 0x000, bit 0 one)
+  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [27:0] IDCODE_FIXED = {16'h052D, 11'h000, 1'b1};
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -61,6 +67,9 @@ package rdo_tb_pkg;
   bit verbose = 0;
   int unsigned seed = 1;
   bit armed = 0;
+
+  // Metal revision of the layout under test, 0 unless +metal_revision=N
+  logic [7:0] metal_revision = 8'd0;
 
   // Case memories, read from the generated files
   logic [31:0] stimulus [CASE_WORDS];
@@ -193,6 +202,15 @@ package rdo_tb_pkg;
 
   function automatic void note(string message);
     $display("%t cycle %0d %s", $realtime, cycle, message);
+  endfunction
+
+  // Identification expected of the layout under test
+  function automatic logic [15:0] expected_revision();
+    return {BASE_REVISION, metal_revision};
+  endfunction
+
+  function automatic logic [31:0] expected_idcode();
+    return {metal_revision[3:0], IDCODE_FIXED};
   endfunction
 
   // Step a 32-bit xorshift generator
