@@ -12,7 +12,7 @@ JOBS ?= 2
 
 CONTROL_FILES := $(CELL_PRIMITIVES) $(CELL_MODELS) $(RTL)/rdo_pkg.sv $(RTL)/clock_gate.sv $(RTL)/synchronizer.sv $(RTL)/reset_synchronizer.sv \
 	$(RTL)/register_bridge.sv $(RTL)/register_file.sv $(RTL)/jtag_tap.sv $(RTL)/bist_sequencer.sv \
-	$(RTL)/top_control.sv
+	$(RTL)/revision_bit.sv $(RTL)/top_control.sv
 
 registers_FILES := $(CONTROL_FILES) tb_register_port.sv
 registers_TOP := tb_register_port

@@ -25,6 +25,10 @@ module tb_register_port;
   localparam logic [7:0] ORBIT_FLAGGED = 8'h0B;
   localparam logic [7:0] STROBES = 8'h0C;
   localparam logic [7:0] ORBIT = 8'h0D;
+  localparam logic [7:0] REVISION = 8'h0E;
+
+  // Base-layer revision 1, metal revision 0
+  localparam logic [15:0] REVISION_VALUE = 16'h0100;
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -283,6 +287,7 @@ module tb_register_port;
         BUFFER_LEVEL: expected = 16'd2048;
         STROBES: expected = 16'h1234;
         ORBIT: expected = 16'hCDEF;
+        REVISION: expected = REVISION_VALUE;
         default: expected = 16'h0000;
       endcase
       if (address < 16'h30 || address % 37 == 0) begin
@@ -329,7 +334,8 @@ module tb_register_port;
     expect_read(PARITY_ERRORS, 16'h0000);
     expect_read(8'h17, 16'h0000);
     expect_read(8'h2A, 16'h0000);
-    expect_read(8'h0E, 16'h0000);
+    expect_read(REVISION, REVISION_VALUE);
+    expect_read(8'h0F, 16'h0000);
 
     $display("status inputs");
     for (int trial = 0; trial < 10; trial++) begin
@@ -424,7 +430,7 @@ module tb_register_port;
 
     $display("unlisted addresses with the sums filled");
     for (int address = 0; address < 256; address++) begin
-      if (address > 8'h0D && (address < 8'h10 || address > 8'h2F)) begin
+      if (address > REVISION && (address < 8'h10 || address > 8'h2F)) begin
         expect_read(8'(address), 16'h0000);
       end
     end

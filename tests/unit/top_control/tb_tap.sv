@@ -18,6 +18,9 @@ module tb_tap;
   localparam logic [7:0] CONTROL = 8'h04;
   localparam logic [7:0] STATUS = 8'h09;
 
+  // IDCODE of a base-layer release, metal revision 0 in bits 31 to 28
+  localparam logic [31:0] IDCODE_VALUE = 32'h0052_D001;
+
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic tck = 1'b0;
@@ -237,8 +240,8 @@ module tb_tap;
     logic [63:0] captured;
     shift_dr(32, 64'h0, captured);
     checks++;
-    if (captured[31:0] !== JTAG_IDCODE) begin
-      fail($sformatf("%s: IDCODE %h", when, captured[31:0]));
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE %h, expected %h", when, captured[31:0], IDCODE_VALUE));
     end
   endtask
 
@@ -391,7 +394,7 @@ module tb_tap;
       checks++;
       case (4'(code))
         IDCODE: begin
-          if (length != 32 || captured[31:0] !== JTAG_IDCODE) begin
+          if (length != 32 || captured[31:0] !== IDCODE_VALUE) begin
             fail($sformatf("IDCODE register of %0d bits reads %h", length, captured[31:0]));
           end
         end
