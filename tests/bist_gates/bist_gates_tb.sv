@@ -4,8 +4,9 @@
 
 module bist_gates_tb;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1052_D001;
   localparam logic [15:0] ID_VALUE = 16'h52D0;
+  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [27:0] IDCODE_FIXED = 28'h052_D001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
@@ -13,14 +14,18 @@ module bist_gates_tb;
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h04;
   localparam logic [7:0] REG_STATUS = 8'h09;
+  localparam logic [7:0] REG_REVISION = 8'h0E;
   localparam int STATUS_BITS = 22;
   localparam int REGIONS = 16;
   localparam real CORE_RESET_NS = 150.0;
   localparam int READY_EDGES = 5;
   localparam logic [19:0] RESET_IDLE_WORD = 20'h3EAAA;
 
-  // Scenario: fault forces, expected status and the BIST length limits
+  // Scenario: fault forces, expected status, the BIST length limits and the metal revision
   `include "bist_gates_fault.svh"
+
+  localparam logic [15:0] REVISION_VALUE = {BASE_REVISION, METAL_REVISION};
+  localparam logic [31:0] IDCODE_VALUE = {METAL_REVISION[3:0], IDCODE_FIXED};
 
   // Clocks
   logic clk_core = 1'b0;
@@ -336,6 +341,8 @@ module bist_gates_tb;
     logic [15:0] read_data;
     logic [15:0] pattern;
     logic [15:0] region_ends;
+    logic [31:0] idcode;
+    logic [15:0] revision;
     int edges;
     int headers;
     int first_trailer;
@@ -365,8 +372,10 @@ module bist_gates_tb;
     // IDCODE after a TMS reset, and the instruction register's capture value
     tap_reset();
     tap_data(32, 64'd0, data_out);
-    check(data_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE %08h, expected %08h", data_out[31:0], IDCODE_VALUE));
-    say($sformatf("IDCODE %08h", data_out[31:0]));
+    idcode = data_out[31:0];
+    check(idcode == IDCODE_VALUE, $sformatf("IDCODE %08h, expected %08h for metal revision %0d", idcode,
+                                            IDCODE_VALUE, METAL_REVISION));
+    say($sformatf("IDCODE %08h", idcode));
     tap_instruction(IR_IDCODE, captured);
     check(captured == 4'b0001, $sformatf("instruction register captured %04b", captured));
 
@@ -380,6 +389,10 @@ module bist_gates_tb;
     // Identification through the register port
     register_read(REG_ID, read_data);
     check(read_data == ID_VALUE, $sformatf("ID register %04h", read_data));
+    register_read(REG_REVISION, revision);
+    check(revision == REVISION_VALUE, $sformatf("REVISION register %04h, expected %04h for metal revision %0d",
+                                                revision, REVISION_VALUE, METAL_REVISION));
+    say($sformatf("identification: REVISION %04h IDCODE %08h", revision, idcode));
 
     // BIST and its results
     run_bist();
