@@ -67,8 +67,8 @@ Runs
    * - ``strobes``
      - Frames waiting for strobes, overwritten and missing strobes, parity errors, combined commands.
    * - ``registers``
-     - Reset values and access of every register, counters, every data byte on both links at both
-       disparities.
+     - Reset values and access of every register, REVISION among them (section Identification), counters, every
+       data byte on both links at both disparities.
    * - ``resets``
      - Each reset alone and together, at its minimum length, in each cycle of a transfer, in mid-traffic and in
        capture mode, with an access in the first cycle after it.
@@ -139,7 +139,7 @@ only if the run ends with BENCH FAIL and prints the check's message. ``make ci``
      - ``enables``
    * - ``trst_n`` holds the TAP in Test-Logic-Reset
      - IDCODE read after TMS walked toward Shift-DR under ``trst_n``: "IDCODE after TMS moved during trst_n reads
-       V"
+       V, expected E"
      - ``tap_reset_ignored``, the TAP's reset synchronizer never asserting its output
      - ``tap``
    * - Memory BIST tests each port of every SRAM
@@ -225,6 +225,50 @@ disabled sections, and a core reset clears the rule's history.
 
 The rule doesn't cover a region that is enabled again while its frames are behind the frame builder's open
 frame: its resynchronized section may then be discarded as stale or late, and no run does this.
+
+Identification
+--------------
+
+REVISION and the IDCODE carry the metal revision that the tie cells give (Montilla-RDO interface, sections
+Registers and Test access port), so what the bench expects depends on the layout under test. It expects metal
+revision 0, which the RTL and every netlist of a base-layer release give: REVISION 0x0100 and IDCODE 0x0052D001.
+For a netlist of a metal-only release you give each run its metal revision as a plusarg (``+metal_revision=1``
+expects REVISION 0x0101 and IDCODE 0x1052D001), and for the sign-off command you add it to each run's plusargs in
+``design.json``. Every run prints the values that it expects at its start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Check
+     - Run
+     - Message
+   * - REVISION after every reset at its minimum length
+     - ``registers``
+     - "REVISION: register 0x0e reads V, expected E"
+   * - REVISION unchanged by a write of its complement
+     - ``registers``
+     - "REVISION after a write: register 0x0e reads V, expected E"
+   * - REVISION after the core reset that clears the counters
+     - ``registers``
+     - "REVISION after a core reset: register 0x0e reads V, expected E"
+   * - IDCODE after ``trst_n``, after five cycles with TMS high, through the IDCODE instruction and after TMS
+       moved during ``trst_n``
+     - ``tap``
+     - "IDCODE C reads V, expected E", where C is "after trst_n", "after five TMS high", "instruction" or "after
+       TMS moved during trst_n"
+   * - IDCODE after ``trst_n`` in capture mode
+     - ``resets``
+     - "IDCODE after trst_n in capture mode reads V, expected E"
+
+You can see the checks fail by running the RTL with ``+metal_revision=1``: ``registers`` then fails with
+"REVISION: register 0x0e reads 0x0100, expected 0x0101", and ``tap`` with "IDCODE after trst_n reads 0052d001,
+expected 1052d001".
+
+The BIST check on the final netlists (``make check-bist-gates``) reads REVISION through the register port and the
+IDCODE through the TAP in every scenario. It takes the metal revision from ``BIST_GATES_METAL_REVISION`` (0 by
+default), and a mismatch fails the scenario with a line such as "REVISION 0000 and IDCODE 1052d001 read, expected
+0100 and 0052d001 for metal revision 0", which the release 1.4 netlists give.
 
 Tests beside the bench
 ----------------------
