@@ -38,8 +38,10 @@ module jtag_tap_reset_proof (
     .signals({62'b0, tms, tdi})
   );
 
+  // Tie the metal revision as a base-layer release's tie cells do
   jtag_tap u_unit (
     .test_mode(1'b0),
+    .metal_revision(4'd0),
     .*
   );
 
