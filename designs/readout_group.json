@@ -42,6 +42,7 @@
       "rtl/register_bridge.sv",
       "rtl/jtag_tap.sv",
       "rtl/bist_sequencer.sv",
+      "rtl/revision_bit.sv",
       "rtl/top_control.sv",
       "rtl/montilla_rdo.sv",
       "tb/rdo_tb_pkg.sv",
