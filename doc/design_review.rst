@@ -505,6 +505,111 @@ taking after BIST.
        kit's gate model.
      - Full sign-off (bench on the final netlist); ``make checks``
 
+ECO provisions review
+---------------------
+
+The ECO provisions plan (Montilla-RDO specification, section ECO provisions, and Montilla-RDO floorplan, section
+Spare cells) was worked through before layout by one reader who had no part in it and had only the
+specification, the interface and the plan. The cases were a new status bit with its own register at the register
+file, a fix in a region window at the partition's far edge, one more term in the group arbiter's grant, and one
+more header bit in the frame builder. The reader found each case possible within one or two groups where the
+nets it needs exist, with new nets within the plan's 250 um except where a term comes from another band. The
+plan was then changed as the table says, and the spare cells and their count were fixed as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The ECO checks had no LVS and no full DRC, and said nothing of fill: nothing showed that the changed
+       layout is the changed netlist.
+     - serious
+     - The ECO stage's checks include the sign-off command's routing, antenna, DRC and LVS checks on the ECO
+       layout, and its frozen check on the base layers. The fill cells are base cells and stay; the flow draws no
+       metal fill.
+     - The rehearsal's sign-off run (Runs, Metal-only ECO rehearsal)
+   * - E-2
+     - A new status flag on a nearby gated leaf would miss events and clears; a changed grant term changes the
+       load condition of gated groups without changing their gates' enables.
+     - serious
+     - A new register takes a free-running leaf unless it loads exactly with a gate's enable. A change to a gated
+       group's load condition changes the gate's enable, and the unit's gating proof runs again.
+     - Procedure only; no functional ECO has been made yet
+   * - E-3
+     - A fix of several gates per requester, or per window entry, needs more of one cell than the groups within
+       reach hold (a change to all 18 entries of four windows: 72 copies against 24).
+     - serious
+     - The plan states what one group serves (two registers, about ten gates), that larger fixes take the next
+       groups with buffered nets, and which fixes need a base-layer release. The group and the count stay as
+       planned, since two groups within reach of every register would take the partition over 62.5%.
+     - Limit written down (specification, section ECO provisions)
+   * - E-4
+     - The spare cells are of the smallest drive, and sizing a cell up is a base-layer change, so a fix on a
+       path with little slack has no remedy.
+     - serious
+     - The plan names the paths with room and the critical path without it; the ECO stage runs the electrical
+       checks (slew, capacitance) beside setup.
+     - Limit written down; the rehearsal's timing run
+   * - E-5
+     - Nothing bounded a new net's length: a header bit taken from a register at the far end of the middle band
+       would run about 3 mm.
+     - serious
+     - A net over about 250 um takes a group's buffer as a repeater, written into the patch; the ECO stage's
+       electrical check fails a net whose slew or load is over its limit.
+     - Procedure; electrical check in the rehearsal's sign-off run
+   * - E-6
+     - A change inside the partition changes all four copies, and a term from the top needs a new partition pin;
+       the plan did not say how the partition's change reaches the top.
+     - moderate
+     - The plan states the order (partition ECO, new views, top timing, both levels' base layers compared) and that
+       a new signal across the partition's edge needs a base-layer release.
+     - Procedure only
+   * - E-7
+     - Spare registers cannot be scanned, so the logic that they hold is hard to test.
+     - moderate
+     - Not taken: scan flops with their two tied scan pins would need a fifth tie a group and 14.5 um2 more a
+       register, and a register taken into a chain by metal would change a chain's length that the test patterns
+       assume. A spare register in use is listed by name as unscanned.
+     - Written down (specification, section ECO provisions)
+   * - E-8
+     - Step 3 allowed "a placed diode" while the antenna rule forbade new cells, and the router's antenna repair
+       inserts diodes.
+     - moderate
+     - Only the group's diode, already placed, may be connected; the ECO route inserts none, and the layout step
+       stops when any instance is added.
+     - The rehearsal's instance check (Runs, Metal-only ECO rehearsal)
+   * - E-9
+     - Meeting hold with "the next leaf with an earlier clock" hurts setup into the register and may put it
+       behind another gate.
+     - moderate
+     - The leaf is chosen by function alone; hold is met with the group's buffer or inverter pair, and the ECO
+       stage runs the sign-off command's clock checks.
+     - The rehearsal's sign-off run
+   * - E-10
+     - The plan did not say how the ECO netlist is derived, and synthesis flattens away nets that fixes need (a
+       decoded register select).
+     - moderate
+     - The patch is written by hand on the final netlist from a synthesis of the changed RTL; a missing net is
+       rebuilt from spare gates, and equivalence with the changed RTL decides.
+     - Equivalence of the rehearsal's netlist with the RTL at metal revision 1
+   * - E-11
+     - The top's bands added up to more than the die's width (4,563 um plus two of 794 um).
+     - minor
+     - Not a fault: the bottom band and the bands over the outer banks lie at different heights. The table now
+       gives each band's place, from the floorplan stage's report.
+     - Floorplan stage's band report
+   * - E-12
+     - Metal revision 1 on base revision 1 reads IDCODE 0x1052D001, as release 1.4 did.
+     - minor
+     - Kept, since the version field carries the metal revision's low bits. A board tells the two apart by
+       REVISION, which release 1.4 reads as zero.
+     - Testbench reads of REVISION and IDCODE
+
 Mutant survivors
 ----------------
 

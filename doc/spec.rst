@@ -480,45 +480,47 @@ and the rows in the channels between the partitions, which placement blockages k
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 14 22
+   :widths: 18 40 24 18
 
    * - Level
      - Band (units in it)
-     - Size (um)
+     - x and y (um)
      - Groups
    * - ``readout_group``
      - Bottom band (group output and port registers)
-     - 1,472 x 30
+     - 2.88 to 1,474.56, 3.78 to 34.02
      - 4 (4 x 1)
    * - ``readout_group``
      - Middle channel (DOUT registers, FIFO control, group arbiter, BIST engine)
-     - 1,472 x 106
+     - 2.88 to 1,474.56, 189.00 to 287.28
      - 4 (4 x 1)
    * - ``readout_group``
      - Region band (the four region units, whose windows reach the partition's far edge)
-     - 1,472 x 457
+     - 2.88 to 1,474.56, 442.26 to 899.64
      - 12 (6 x 2)
    * - ``montilla_rdo``
      - Bottom band, under the inner banks and the middle (inner banks' DOUT registers, link encoders)
-     - 4,563 x 34
+     - 703.20 to 5,266.08, 3.78 to 30.24
      - 10 (10 x 1)
    * - ``montilla_rdo``
      - Gap under each outer partition (stream pipelines of ``u_group0`` and ``u_group3``)
-     - 94 x 193
+     - 703.20 to 796.80 and 5,173.92 to 5,266.08, 37.80 to 230.58
      - 1 each
    * - ``montilla_rdo``
      - Middle, between the inner banks (frame builder and group buffers, packet buffer control, registers, TAP,
        BIST sequencer, timing decoder)
-     - 2,985 x 223
+     - 1,492.80 to 4,477.92, 37.80 to 260.82
      - 11 (11 x 1)
    * - ``montilla_rdo``
      - Band over each outer bank (its DOUT registers)
-     - 794 x 30
+     - 2.88 to 796.80 and 5,173.92 to 5,966.88, 234.36 to 260.82
      - 2 each (2 x 1)
 
-So the partition holds 20 groups (4,645 um2, 360 cells) and the top 27 (6,271 um2, 486 cells). The sizes are those
-of release 1.4's floorplans, which release 1.5 keeps; the floorplan stage measures the bands again, places the
-groups and stops when the count differs from this plan's.
+The bands lie at different heights, so their lengths add up to more than the die's width. Bands too small for a
+group, the single rows at the ends of the channels between the partitions, are left out: the channels hold no
+registers. So the partition holds 20 groups (4,645 um2, 360 cells) and the top 27 (6,271 um2, 486 cells). The bands are
+those of release 1.4's floorplans, which release 1.5 keeps. The floorplan stage measures the bands again, prints
+each band's grid, places the groups and stops when the count differs from this plan's.
 
 Spare pins and the change that uses them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,17 +528,20 @@ Spare pins and the change that uses them
 - Every input of a spare cell is tied low through the group's shared ties, the registers' ``CLK`` and ``RESET_B``
   too, so a spare register holds 0 in reset and has no clock: it loads no clock tree and draws no clock power.
   Outputs are open. The diode's pin is open.
-- A change that takes a spare register connects, in metal, its ``CLK`` to the nearest leaf net of the clock tree
-  that clocks the registers it joins (the gated leaf of their clock gate, or a free-running leaf), its ``RESET_B``
-  to the reset net of those registers, and its ``D`` to the new logic. The metal-only ECO stage then times the
-  layout at every corner and mode with the sign-off margins: the new register's skew shows in its setup and hold
-  slack. Hold that falls short is met with a spare buffer or inverter pair in the data path, or the next leaf with
-  an earlier clock, never with a new cell.
+- A change that takes a spare register connects, in metal, its ``RESET_B`` to the reset net of the unit it joins,
+  its ``D`` to the new logic and its ``CLK`` to a leaf net chosen by function: a free-running leaf of the unit's
+  clock, unless the register loads exactly when a clock gate's enable is high, and then that gate's leaf. A change
+  to the load condition of a gated group changes the gate's enable with it, and the unit's gating proof is run
+  again against an ungated reference (section Clock gating). The metal-only ECO stage times the layout at every
+  corner and mode with the sign-off margins and runs the sign-off command's clock checks, so the new register's
+  skew shows in its setup and hold slack. Hold that falls short is met with the group's buffer or inverter pair in
+  the data path, never with a new cell.
 - A spare register stays outside scan: its scan state is lost to test, and the change lists it as an unscanned
-  register with its name. The level keeps its chains as they are, since a register taken into a chain by metal
-  would change the chain's length that the tester knows.
-- Antennas of the new nets are mended by a change of layer (the router's jumpers), or by the group's diode, never a
-  new cell. The ECO stage checks the antenna rules and stops on a violation that it cannot mend so.
+  register by name. The chains keep their length, which the test patterns of the Montilla-RDO integration notes
+  (section Scan test) assume.
+- Antennas of the new nets are mended by a change of layer (the router's jumpers), or by connecting the group's
+  diode, which is already placed. The ECO route inserts no diode, and the layout step stops when any instance is
+  added. The ECO stage checks the antenna rules and stops on a violation that it cannot mend so.
 - Every spare cell and tie, with its tie nets, is kept through placement repair, resizing, the clock tree's repair,
   the ECO stage and fill: the flow marks them dont_touch by name at each stage, and each stage's log counts the
   groups, which must equal the plan's.
@@ -567,5 +572,30 @@ A metal-only change goes through these steps, each a script of the flow:
    step stops if any instance was added, removed, moved or turned. Only the changed nets are routed again, on the
    metal and via layers; antennas are mended by a change of layer or a placed diode.
 4. Checks: every layer below Metal1, contacts included, equals the base release's GDS (an XOR in KLayout); the ECO
-   netlist is equivalent to the changed RTL; timing meets the sign-off margins at every corner and mode; the
-   final netlist passes the gate-level checks that read the changed function.
+   netlist is equivalent to the changed RTL; the sign-off command's slack, electrical, clock, routing, antenna,
+   DRC and LVS checks pass on the ECO layout, and its frozen check finds the base layers unchanged; the final
+   netlist passes the gate-level checks that read the changed function. The layout's fill cells are part of the
+   base and stay as they are; the flow draws no metal fill.
+
+No tool computes the functional patch. The patch is written by hand on the final netlist from a synthesis of the
+changed RTL, whose changed registers' fan-in cones show the new logic. A net that the fix needs and that synthesis
+has flattened away (a decoded select, say) is rebuilt from spare gates, and the equivalence check with the changed
+RTL decides.
+
+What one group serves
+~~~~~~~~~~~~~~~~~~~~~
+
+One group serves a fix of up to two registers and about ten gates within its reach. A larger fix takes the next
+groups, 250 to 500 um away, and a net longer than about 250 um takes the group's buffer as a repeater. The spare
+cells are of the smallest drive, so a fix is in reach only where the path it joins has slack for two or three more
+gates and the wire: the partition's paths have about 0.7 ns over the sign-off margin of 0.385 ns, the top's about
+0.15 ns (Runs, Release 1.5). These fixes are beyond the spare cells and need a base-layer release:
+
+- a change to every entry of the region windows (18 entries in each of four regions a partition), which would take
+  72 copies of its logic against the region band's 24 of any cell;
+- a new signal across a partition's edge, which needs a new pin in the partition's abstract and its timing views;
+- a change on the region window's compare and update path, the design's critical path, which has no slack for
+  the spare cells' delay.
+
+A change inside the partition changes all four copies. It runs on the partition's routed layout, whose views are
+then written again, and the top is timed on them; both levels' base layers are compared with the base release.
