@@ -44,6 +44,7 @@ ADDED_RULES = [
     (r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length)\d+$", "repair buffers", True),
     (r"^(remap|clone|gate_clone)\d+$", "logic rebuilt by repair", True),
     (r"^(partition_)?antenna_?\d+$|^ANTENNA", "antenna diodes", False),
+    (r"^spare_g\d+_", "spare cell groups", False),
 ]
 
 REPORT_ORDER = [
@@ -65,6 +66,7 @@ REPORT_ORDER = [
     "logic rebuilt by repair",
     "hold buffers",
     "antenna diodes",
+    "spare cell groups",
 ]
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}

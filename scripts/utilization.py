@@ -14,8 +14,8 @@ def measure(design, library, partitions=()):
     (hardened partitions among them) over the core. own_utilization_pct leaves the partitions out of both,
     so that a top is judged on its own area.
     """
-    cells = taps = macros = blocks = 0.0
-    cell_count = 0
+    cells = taps = macros = blocks = spares = 0.0
+    cell_count = spare_count = 0
     outlines = []
     for component in design.components.values():
         master = library.macros.get(component.master)
@@ -35,6 +35,10 @@ def measure(design, library, partitions=()):
             elif signals:
                 cells += size
                 cell_count += 1
+                # Spare cell groups, counted in and also apart
+                if component.name.startswith("spare_g"):
+                    spares += size
+                    spare_count += 1
     core = design.core()
     core_area = area(core)
     own_core = core_area - blocks
@@ -48,6 +52,10 @@ def measure(design, library, partitions=()):
         "partition_area_um2": blocks,
         "utilization_pct": 100.0 * (cells + taps + macros + blocks) / core_area,
         "own_utilization_pct": 100.0 * (cells + taps + macros) / own_core,
+        "spare_cells": spare_count,
+        "spare_area_um2": spares,
+        "utilization_no_spares_pct": 100.0 * (cells - spares + taps + macros + blocks) / core_area,
+        "own_no_spares_pct": 100.0 * (cells - spares + taps + macros) / own_core,
         "die_area_um2": area(design.die),
     }
 
