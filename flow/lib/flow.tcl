@@ -266,3 +266,67 @@ proc pull_registers_to_macro_pins {macros keepout {depth_limit 6}} {
 }
 
 source [file join [file dirname [info script]] spare_cells.tcl]
+
+# Move the cells that repair left in a macro's pin band without serving the macro out of the band, to the band's
+# nearer end, level with the centre of the pins that they connect to. Legalizing puts a buffer placed over a macro
+# into the nearest rows, which under an inner packet buffer bank is the bank's own pin band: its wires then run
+# along the band instead of over the bank, where the band's tracks are the strip's tightest.
+proc clear_macro_bands {macros {clearance 10.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set gap [expr {round($clearance * $dbu)}]
+  set moved 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set band_top [$box yMin]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+          || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y >= $band_top} {
+        continue
+      }
+
+      # Keep the cells on the macro's own nets and those whose connections lie in the band
+      set serves 0
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $macro} {
+            set serves 1
+          }
+          if {$other_inst ne $inst} {
+            lassign [$other_inst getLocation] other_x other_y
+            set sum_x [expr {$sum_x + $other_x}]
+            set sum_y [expr {$sum_y + $other_y}]
+            incr pins
+          }
+        }
+      }
+      if {$serves || !$pins} {
+        continue
+      }
+      set centre_x [expr {$sum_x / $pins}]
+      set centre_y [expr {$sum_y / $pins}]
+      if {$centre_y < $band_top && $centre_x >= [$box xMin] && $centre_x < [$box xMax]} {
+        continue
+      }
+      set to_x [expr {abs($centre_x - [$box xMin]) < abs($centre_x - [$box xMax]) ? [$box xMin] - $gap - [[$inst getMaster] getWidth] : [$box xMax] + $gap}]
+      set to_y [expr {max([$core yMin], min(round($centre_y), [$box yMax] - $gap))}]
+      $inst setLocation [expr {round($to_x)}] $to_y
+      incr moved
+    }
+  }
+  puts "macro bands: $moved cells moved out"
+  return $moved
+}

@@ -56,6 +56,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Repair hold at the fast corner, with a margin for the SRAM inputs
 repair_timing -hold -hold_margin 0.1
+clear_macro_bands [lmap bank [macro_instances RM_IHPSG13_2P_512x32*] {expr {[$bank getOrient] eq "R0" ? $bank : [continue]}}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -239,6 +239,7 @@ pull_registers_to_macro_pins [macro_instances RM_IHPSG13_*] $pin_keepout 40
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+clear_macro_bands [lmap bank [macro_instances RM_IHPSG13_2P_512x32*] {expr {[$bank getOrient] eq "R0" ? $bank : [continue]}}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
