@@ -7,6 +7,8 @@ EQUIV_THREADS ?= 8
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_TEMPLATES := tools/equiv
 EQUIV_NETLIST ?= $(BUILD)/$*/placed.v
+# Parameters of the top for the reference, NAME=VALUE each, such as METAL_REVISION=1 after a metal-only ECO
+EQUIV_PARAMETERS ?=
 
 # Findings of the reference that leave values open: an x of the RTL may then take any value
 golden_x = $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1) && echo dont_care || echo free)
@@ -27,17 +29,17 @@ $(addsuffix -equiv,$(LEVELS)): %-equiv: $(BUILD)/%/synth.v
 	cd $(EQUIV_DIR)/$* && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(EQUIV_DIR)/$*/eqcheck.log; exit $$status
 
 # Netlist with scan chains (EQUIV_NETLIST), with scan_en held low and the scan outputs taken off both sides,
-# against the copy of the RTL that synthesis read
+# against the copy of the RTL that synthesis read, with the top's parameters of EQUIV_PARAMETERS
 $(addsuffix -equiv-scan,$(LEVELS)): %-equiv-scan: $(BUILD)/%/synth.v
 	@rm -rf $(EQUIV_DIR)/$*-scan
 	@mkdir -p $(EQUIV_DIR)/$*-scan/in
 	@$(SYNTH) ref --top $* --lib $(CELL_LIB_slow) --lib $(call sram_lib,$(SRAM_$*),slow) \
-	  $(addprefix --blackbox ,$(BLACKBOX_$*)) --remove-port scan_out \
+	  $(addprefix --blackbox ,$(BLACKBOX_$*)) $(addprefix -G ,$(EQUIV_PARAMETERS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/$*-scan/in/reference.findings -o $(EQUIV_DIR)/$*-scan/in/reference.v \
 	  $(addprefix $(BUILD)/$*/rtl/,$(notdir $(RTL_FILES)))
 	@$(PYTHON) $(EQUIV_TEMPLATES)/strip_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/$*-scan/in/netlist.v --port scan_out
 	@cp -r $(BUILD)/$*/stages $(EQUIV_DIR)/$*-scan/in/
 	@$(call equiv_job,$*_scan.yaml,$(EQUIV_DIR)/$*-scan/in/reference.findings,$(EQUIV_DIR)/$*-scan)
-	@echo "equiv: $* netlist with scan, $(EQUIV_NETLIST), against the RTL"
+	@echo "equiv: $* netlist with scan, $(EQUIV_NETLIST), against the RTL$(if $(EQUIV_PARAMETERS), with $(EQUIV_PARAMETERS))"
 	cd $(EQUIV_DIR)/$*-scan && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(EQUIV_DIR)/$*-scan/eqcheck.log; exit $$status
 include tools/equiv/gating.mk
