@@ -479,3 +479,32 @@ signoff:
 	  grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$$level/report.json || { echo "signoff: $$level does not sign off"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# ---------------------------------------------------------------------------------------------------------------
+# Metal-only ECO (Montilla-RDO specification, section ECO provisions)
+# ---------------------------------------------------------------------------------------------------------------
+
+include tools/metal_eco.mk
+
+LAYER_PROPS := $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
+base_layer_compare = $(GDS_PYTHON) scripts/compare_base_layers.py --base $(1) --other $(2) --map $(LAYER_MAP) \
+  --layer-props $(LAYER_PROPS) --threads $(THREADS)
+
+.PHONY: base-layers base-layer-fault
+
+# Every layer below Metal1 of OTHER_GDS against BASE_GDS
+base-layers:
+	$(call base_layer_compare,$(BASE_GDS),$(OTHER_GDS))
+
+# The compare must find one register of the partition moved by a site
+BASE_LAYER_FAULT_GDS ?= $(BUILD)/$(PARTITION)/final.gds
+BASE_LAYER_FAULT := $(BUILD)/base_layer_fault
+
+base-layer-fault:
+	@mkdir -p $(BASE_LAYER_FAULT)
+	@$(GDS_PYTHON) scripts/move_cell_gds.py --gds $(BASE_LAYER_FAULT_GDS) --lef $(CELL_LEF) --out $(BASE_LAYER_FAULT)/moved.gds
+	@$(call base_layer_compare,$(BASE_LAYER_FAULT_GDS),$(BASE_LAYER_FAULT)/moved.gds) > $(BASE_LAYER_FAULT)/compare.log 2>&1; \
+	  status=$$?; cat $(BASE_LAYER_FAULT)/compare.log; \
+	  if [ $$status -eq 1 ] && grep -q "base layers differ" $(BASE_LAYER_FAULT)/compare.log; then \
+	    echo "base_layer_fault: PASSED, the compare fails on the moved cell"; \
+	  else echo "base_layer_fault: FAILED, the compare did not find the moved cell (exit $$status)"; exit 1; fi

@@ -40,6 +40,9 @@ def steps(threads):
                                           "--out", f"build/ci/{level}_early"]
         yield f"equivalence {level}", ["make", f"{level}-equiv-last"]
 
+    # The base-layer compare of a metal-only ECO must find one register moved by a site
+    yield "base-layer compare of a moved cell", ["make", f"THREADS={threads}", "base-layer-fault"]
+
     # Memory BIST and the TAP on the final netlists
     yield "BIST and TAP on the final netlists", ["make", "check-bist-gates"]
 
