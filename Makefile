@@ -487,10 +487,12 @@ signoff:
 include tools/metal_eco.mk
 
 LAYER_PROPS := $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
+# Farthest spare cell from the pins of a new gate, along x plus y in um, as the spare groups' coverage rule allows
+ECO_DISTANCE := 250
 base_layer_compare = $(GDS_PYTHON) scripts/compare_base_layers.py --base $(1) --other $(2) --map $(LAYER_MAP) \
   --layer-props $(LAYER_PROPS) --threads $(THREADS)
 
-.PHONY: base-layers base-layer-fault
+.PHONY: base-layers base-layer-fault eco-map-test
 
 # Every layer below Metal1 of OTHER_GDS against BASE_GDS
 base-layers:
@@ -508,3 +510,18 @@ base-layer-fault:
 	  if [ $$status -eq 1 ] && grep -q "base layers differ" $(BASE_LAYER_FAULT)/compare.log; then \
 	    echo "base_layer_fault: PASSED, the compare fails on the moved cell"; \
 	  else echo "base_layer_fault: FAILED, the compare did not find the moved cell (exit $$status)"; exit 1; fi
+
+# Mapping of new gates to spare cells on a small layout: one case maps, the other has no spare in reach and must stop
+ECO_MAP_TEST := $(BUILD)/eco_map_test
+eco_map_case = $(PYTHON) scripts/eco_map.py --netlist tests/cases/eco_map_$(1).v --def tests/cases/eco_map.def \
+  --lef $(TECH_LEF) $(CELL_LEF) --distance $(ECO_DISTANCE) --out $(ECO_MAP_TEST)/$(1).v --report $(ECO_MAP_TEST)/$(1).txt
+
+eco-map-test:
+	@mkdir -p $(ECO_MAP_TEST)
+	@$(call eco_map_case,pass) || { echo "eco_map_test: FAILED, the passing case stopped"; exit 1; }
+	@cut -d ' ' -f 1,3 $(ECO_MAP_TEST)/pass.txt | diff tests/cases/eco_map_pass.expect - \
+	  || { echo "eco_map_test: FAILED, the gates took other spares than expected"; exit 1; }
+	@$(call eco_map_case,fail) > $(ECO_MAP_TEST)/fail.log 2>&1; status=$$?; cat $(ECO_MAP_TEST)/fail.log; \
+	  if [ $$status -eq 1 ] && grep -q "no free spare sg13g2_xnor2_1 within" $(ECO_MAP_TEST)/fail.log; then \
+	    echo "eco_map_test: PASSED, both cases as expected"; \
+	  else echo "eco_map_test: FAILED, the far gate was not refused (exit $$status)"; exit 1; fi

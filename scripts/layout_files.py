@@ -16,6 +16,7 @@ class Macro:
     width: float = 0.0
     height: float = 0.0
     pins: dict = field(default_factory=dict)  # pin: (use, [(layer, (x1, y1, x2, y2))])
+    directions: dict = field(default_factory=dict)  # pin: INPUT, OUTPUT or INOUT
 
 
 @dataclass
@@ -60,6 +61,8 @@ def _read_lef(text, library):
         macro.width, macro.height = float(size.group(1)), float(size.group(2))
         for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1", body, re.M | re.S):
             use = re.search(r"USE\s+(\w+)", pin_body)
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            macro.directions[pin] = direction.group(1) if direction else "INOUT"
             shapes = []
             for port in re.findall(r"PORT(.*?)END", pin_body, re.S):
                 layer = None

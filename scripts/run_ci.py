@@ -24,6 +24,9 @@ def steps(threads):
     yield "mutant proofs from reset", ["make", "mutant-proofs"]
     yield "mutant proof of a caught mutant", ["make", "mutant-proof-fault"]
 
+    # Spare cells for the gates of a metal-only ECO: one case maps, the other has no spare in reach
+    yield "ECO mapping cases", ["make", "eco-map-test"]
+
     # Faults planted in copies of the RTL, each caught by the testbench's check of its invariant
     yield "testbench checks on planted faults", ["make", "-C", "tb", "plants", f"PLANT_JOBS={max(1, threads // 2)}"]
 

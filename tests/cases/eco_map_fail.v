@@ -1,0 +1,48 @@
+module eco_map_case (clk,
+    rst_n,
+    out);
+ input clk;
+ input rst_n;
+ output out;
+
+ wire q_a;
+ wire q_b;
+ wire q_c;
+ wire taken;
+ wire spare_tie_g00_0;
+ wire spare_tie_g01_0;
+ wire eco_parity;
+
+ sg13g2_dfrbpq_1 reg_a (.RESET_B(rst_n),
+    .D(q_c),
+    .Q(q_a),
+    .CLK(clk));
+ sg13g2_dfrbpq_1 reg_b (.RESET_B(rst_n),
+    .D(q_a),
+    .Q(q_b),
+    .CLK(clk));
+ sg13g2_dfrbpq_1 reg_c (.RESET_B(rst_n),
+    .D(eco_parity),
+    .Q(q_c),
+    .CLK(clk));
+ sg13g2_buf_2 buf_out (.A(q_c),
+    .X(out));
+ sg13g2_tielo spare_g00_sg13g2_tielo_0 (.L_LO(spare_tie_g00_0));
+ sg13g2_dfrbpq_1 spare_g00_sg13g2_dfrbpq_1_0 (.RESET_B(spare_tie_g00_0),
+    .D(spare_tie_g00_0),
+    .CLK(spare_tie_g00_0));
+ sg13g2_nand2_1 spare_g00_sg13g2_nand2_1_0 (.A(q_a),
+    .B(q_b),
+    .Y(taken));
+ sg13g2_nand2_1 spare_g00_sg13g2_nand2_1_1 (.A(spare_tie_g00_0),
+    .B(spare_tie_g00_0));
+ sg13g2_inv_1 spare_g00_sg13g2_inv_1_0 (.A(spare_tie_g00_0));
+ sg13g2_tielo spare_g01_sg13g2_tielo_0 (.L_LO(spare_tie_g01_0));
+ sg13g2_nand2_1 spare_g01_sg13g2_nand2_1_0 (.A(spare_tie_g01_0),
+    .B(spare_tie_g01_0));
+ sg13g2_xnor2_1 spare_g01_sg13g2_xnor2_1_0 (.A(spare_tie_g01_0),
+    .B(spare_tie_g01_0));
+ sg13g2_xnor2_1 eco_parity_gate (.A(q_a),
+    .B(q_b),
+    .Y(eco_parity));
+endmodule
