@@ -72,8 +72,9 @@ signoff_lock = flock $(BUILD)/.signoff.lock
 # Settings that every layout session reads
 export TECH_LEF CELL_LEF RC_SETTINGS RC_RULES
 export FLOW_LIB := flow/lib
-# The landing gates only read the final database, so their procedures stay out of the stages' digests
-FLOW_LIB_FILES := $(filter-out flow/lib/gates.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+# The landing gates and the metal-only ECO only read final databases, so their procedures stay out of the stages'
+# digests
+FLOW_LIB_FILES := $(filter-out flow/lib/gates.tcl flow/lib/metal_eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 define level_rules
 $(1)_LEFS := $(call sram_lef,$(SRAM_$(1))) $(if $(BLACKBOX_$(1)),$(PARTITION_LEF))
@@ -492,7 +493,7 @@ ECO_DISTANCE := 250
 base_layer_compare = $(GDS_PYTHON) scripts/compare_base_layers.py --base $(1) --other $(2) --map $(LAYER_MAP) \
   --layer-props $(LAYER_PROPS) --threads $(THREADS)
 
-.PHONY: base-layers base-layer-fault eco-map-test
+.PHONY: base-layers base-layer-fault eco-map-test metal-eco
 
 # Every layer below Metal1 of OTHER_GDS against BASE_GDS
 base-layers:
@@ -525,3 +526,42 @@ eco-map-test:
 	  if [ $$status -eq 1 ] && grep -q "no free spare sg13g2_xnor2_1 within" $(ECO_MAP_TEST)/fail.log; then \
 	    echo "eco_map_test: PASSED, both cases as expected"; \
 	  else echo "eco_map_test: FAILED, the far gate was not refused (exit $$status)"; exit 1; fi
+
+# A metal-only change of one level: ECO_NETLIST (the base's final netlist with the fix written in) onto the routed
+# level in ECO_BASE, the base build folder, written to ECO_OUT. Mapping, the pins that change, layout, the layout's
+# netlist against the mapped one, GDS, then the base-layer compare.
+ECO_LEVEL ?= $(TOP)
+ECO_BASE ?= $(BUILD)
+ECO_OUT ?= $(BUILD)/metal_eco/$(ECO_LEVEL)
+ECO_BASE_LEVEL = $(ECO_BASE)/$(ECO_LEVEL)
+ECO_PARTITION_VIEWS = $(ECO_BASE)/$(PARTITION)/views
+ECO_LEFS = $(call sram_lef,$(SRAM_$(ECO_LEVEL))) $(if $(BLACKBOX_$(ECO_LEVEL)),$(ECO_PARTITION_VIEWS)/$(PARTITION).lef)
+ECO_GDS = $(CELL_GDS) $(call sram_gds,$(SRAM_$(ECO_LEVEL))) $(if $(BLACKBOX_$(ECO_LEVEL)),$(ECO_BASE)/$(PARTITION)/final.gds)
+eco_libs = $(CELL_LIB_$(1)) $(call sram_lib,$(SRAM_$(ECO_LEVEL)),$(1)) \
+  $(if $(BLACKBOX_$(ECO_LEVEL)),$(ECO_PARTITION_VIEWS)/$(PARTITION)_$(1).lib)
+ECO_ENV = LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_OUT) SDC_FILES="$(SDC_$(ECO_LEVEL))" SDC_MODE=flow EXTRA_LEFS="$(ECO_LEFS)" \
+  $(foreach corner,$(CORNERS),LIBS_$(corner)="$(call eco_libs,$(corner))") CORNERS="$(CLOSING_CORNERS)" \
+  ECO_BASE_ODB=$(ECO_BASE_LEVEL)/final.odb ECO_CHANGES=$(ECO_OUT)/changes.txt ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"
+
+# Run one step into its log, show the lines that $(3) selects and the step's time: $(1) step, $(2) command
+define eco_step
+@echo "metal_eco: $(1)"
+@start=$$(date +%s); $(2) > $(ECO_OUT)/logs/$(1).log 2>&1; status=$$?; \
+  grep -h -E '$(3)' $(ECO_OUT)/logs/$(1).log; [ $$status -eq 0 ] || tail -20 $(ECO_OUT)/logs/$(1).log; \
+  echo "metal_eco: $(1) $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+metal-eco:
+	@test -n "$(ECO_NETLIST)" || { echo "metal_eco: give ECO_NETLIST"; exit 1; }
+	@mkdir -p $(ECO_OUT)/logs
+	$(call eco_step,map,$(PYTHON) scripts/eco_map.py --netlist $(ECO_NETLIST) --def $(ECO_BASE_LEVEL)/final.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_LEFS) --distance $(ECO_DISTANCE) --out $(ECO_OUT)/mapped.v \
+	  --report $(ECO_OUT)/mapped.txt,^eco_map)
+	$(call eco_step,changes,$(PYTHON) scripts/eco_changes.py --base $(ECO_BASE_LEVEL)/final.v --eco $(ECO_OUT)/mapped.v \
+	  --out $(ECO_OUT)/changes.txt,^eco_changes)
+	$(call eco_step,layout,$(layout_lock) env $(ECO_ENV) $(PNR_RUN) -log $(ECO_OUT)/logs/metal_eco.log flow/lib/metal_eco.tcl,^metal eco|^report:|^stage)
+	$(call eco_step,netlist,$(PYTHON) scripts/eco_changes.py --base $(ECO_OUT)/mapped.v --eco $(ECO_OUT)/final.v \
+	  --out $(ECO_OUT)/left.txt --none,^eco_changes)
+	$(call eco_step,gds,$(GDS_PYTHON) scripts/merge_gds.py --def $(ECO_OUT)/final.def --top $(ECO_LEVEL) --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_LEFS) --gds $(ECO_GDS) --out $(ECO_OUT)/final.gds,wrote)
+	$(call eco_step,base_layers,$(call base_layer_compare,$(ECO_BASE_LEVEL)/final.gds,$(ECO_OUT)/final.gds),^base_layers)
