@@ -493,7 +493,7 @@ ECO_DISTANCE := 250
 base_layer_compare = $(GDS_PYTHON) scripts/compare_base_layers.py --base $(1) --other $(2) --map $(LAYER_MAP) \
   --layer-props $(LAYER_PROPS) --threads $(THREADS)
 
-.PHONY: base-layers base-layer-fault eco-map-test metal-eco
+.PHONY: base-layers base-layer-fault eco-map-test metal-eco metal-eco-rehearsal $(addprefix metal-eco-rehearsal-,layout equiv timing gates)
 
 # Every layer below Metal1 of OTHER_GDS against BASE_GDS
 base-layers:
@@ -565,3 +565,40 @@ metal-eco:
 	$(call eco_step,gds,$(GDS_PYTHON) scripts/merge_gds.py --def $(ECO_OUT)/final.def --top $(ECO_LEVEL) --map $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_LEFS) --gds $(ECO_GDS) --out $(ECO_OUT)/final.gds,wrote)
 	$(call eco_step,base_layers,$(call base_layer_compare,$(ECO_BASE_LEVEL)/final.gds,$(ECO_OUT)/final.gds),^base_layers)
+
+# Rehearsal on the top of the project's build: metal revision 0 to 1 in a folder of its own, whose partition is
+# the base's, so that the gate-level checks find both netlists there
+REHEARSAL := $(BUILD)/metal_eco_rehearsal
+REHEARSAL_REVISION := 1
+
+metal-eco-rehearsal:
+	$(MAKE) --no-print-directory metal-eco-rehearsal-layout
+	$(MAKE) --no-print-directory metal-eco-rehearsal-equiv
+	$(MAKE) --no-print-directory metal-eco-rehearsal-timing
+	$(MAKE) --no-print-directory metal-eco-rehearsal-gates
+
+metal-eco-rehearsal-layout:
+	@mkdir -p $(REHEARSAL)
+	@ln -sfn $(abspath $(BUILD)/$(PARTITION)) $(REHEARSAL)/$(PARTITION)
+	$(PYTHON) scripts/revision_eco.py --netlist $(BUILD)/$(TOP)/final.v --revision $(REHEARSAL_REVISION) --out $(REHEARSAL)/eco.v
+	$(MAKE) --no-print-directory metal-eco ECO_LEVEL=$(TOP) ECO_BASE=$(BUILD) ECO_NETLIST=$(REHEARSAL)/eco.v ECO_OUT=$(REHEARSAL)/$(TOP)
+
+# The changed netlist against the RTL with the new revision, scan held off
+metal-eco-rehearsal-equiv:
+	@mkdir -p $(REHEARSAL)/equiv
+	$(MAKE) --no-print-directory $(TOP)-equiv-scan EQUIV_NETLIST=$(REHEARSAL)/$(TOP)/final.v \
+	  EQUIV_PARAMETERS="METAL_REVISION=$(REHEARSAL_REVISION)" EQUIV_DIR=$$(realpath $(REHEARSAL))/equiv
+
+# Slack at every corner and mode, and the base layers judged against the base DEF, by the sign-off command
+metal-eco-rehearsal-timing:
+	$(signoff_lock) $(SIGNOFF) run signoff/$(TOP).metal_eco.toml -D base=$(BUILD) -D eco=$(REHEARSAL) \
+	  --only slack,frozen --out $(REHEARSAL)/signoff
+
+# REVISION and IDCODE read at the gate level on the changed netlist. The BIST and TAP check takes the expected
+# metal revision from BIST_GATES_METAL_REVISION; until it does, the dry runs for two revisions are alike and
+# this step fails.
+metal-eco-rehearsal-gates:
+	@for revision in 0 $(REHEARSAL_REVISION); do \
+	  $(MAKE) -s -n check-bist-gates BUILD=$(REHEARSAL) BIST_GATES_METAL_REVISION=$$revision | md5sum; \
+	done | uniq | [ $$(wc -l) -eq 2 ] || { echo "metal_eco: FAILED, check-bist-gates does not take BIST_GATES_METAL_REVISION, so REVISION and IDCODE are unchecked"; exit 1; }
+	$(MAKE) --no-print-directory check-bist-gates BUILD=$(REHEARSAL) BIST_GATES_METAL_REVISION=$(REHEARSAL_REVISION)
