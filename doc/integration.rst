@@ -200,6 +200,92 @@ Memory BIST
 
 ``make check-bist-gates`` runs this procedure on the final netlists without delays: BIST passes on fault-free memories in 10,290 cycles from the start request to the first poll that reads done, and with one read data bit of a region FIFO in ``u_group0``, one in ``u_group2`` or packet buffer bank 0 stuck at 0 or at 1, with a read data bit stuck in all 20 memories at once, or with one BIST address pin stuck in a region FIFO of ``u_group3`` or in bank 2, it ends done, not passed, with exactly the faulty memories' fail bits, and data taking resumes after a core reset (Runs, Memory BIST and TAP on the final netlists). The top-level testbench runs the same procedure on the RTL with stuck read bits, stuck cells and stuck address bits in its SRAM models (run ``test=bist``), where done comes between 10,221 and 10,265 cycles after the start request.
 
+Metal-only ECO
+--------------
+
+A fix after tape-out is made in the metal layers of a released layout, with the spare cells of each level and, at
+the top, the metal revision ties (Montilla-RDO specification, section ECO provisions). You write the fix into a
+copy of the base release's final netlist, and ``make metal-eco`` lays it out on the base's routed database:
+
+.. code-block:: text
+
+   make metal-eco ECO_LEVEL=readout_group ECO_BASE=build ECO_NETLIST=fix.v ECO_OUT=build/metal_eco/readout_group
+
+``ECO_BASE`` is the build folder of the base release, and ``ECO_LEVEL`` is ``readout_group`` or
+``montilla_rdo`` (the default). At the top, the partition's views and GDS are taken from the same base folder.
+
+Write the ECO netlist from ``ECO_BASE/LEVEL/final.v``:
+
+* Add each new gate as an instance named ``eco_*`` of the kit cell of its function, and declare its new wires.
+  Only the cells that a spare group holds can be mapped.
+* Move the pins of existing cells that the fix changes to their new nets. Leave every other instance as it is.
+* A new register needs ``CLK`` on the nearest leaf net of the tree that clocks the registers it joins and
+  ``RESET_B`` on their reset net. It stays outside scan, so list it as an unscanned register of the change.
+* Where a long new net needs a diode, connect an ``eco_*`` instance of ``sg13g2_antennanp`` to it. It is mapped
+  to the diode of a spare group like any other gate.
+
+The target then runs these steps, each with its log in ``ECO_OUT/logs``, and stops at the first that fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Step
+     - Script
+     - Stops when
+   * - Mapping
+     - ``scripts/eco_map.py``
+     - A new gate has no free spare of its cell within 250 um, along x plus y, of the centre of the pins that it
+       joins. A spare is free when its outputs drive nothing and its inputs are on its group's ties.
+   * - Pin changes
+     - ``scripts/eco_changes.py``
+     - The mapped netlist adds or removes an instance, gives one another master, or ties a pin to a constant
+   * - Layout
+     - ``flow/lib/metal_eco.tcl``
+     - A cell is added, removed, moved, turned or given another master, detailed routing leaves a violation, a
+       changed net stays open, or an antenna violation is left after bridging to another layer
+   * - Netlist
+     - ``scripts/eco_changes.py``
+     - The layout's ``final.v`` connects a pin otherwise than the mapped netlist
+   * - GDS
+     - ``scripts/merge_gds.py``
+     - A cell has no layout
+   * - Base layers
+     - ``scripts/compare_base_layers.py``
+     - Any layer below Metal1, contacts included, differs from the base GDS by XOR, or the base has no shapes on
+       Activ, GatPoly or Cont
+
+The layout step reconnects the changed pins on the base's database, takes the wires off every net whose pins
+changed, and routes those nets again on Metal2 to Metal5. The router may also move the wires of neighbouring
+nets. ``ECO_OUT`` then holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``, with
+``mapped.txt``, which names the spare that each gate took and its distance.
+
+Time the result with the sign-off command and its ``[frozen]`` check against the base DEF. The configurations
+``signoff/LEVEL.metal_eco.toml`` take the base folder and the ECO's folder as ``-D base=...`` and ``-D eco=...``:
+
+.. code-block:: text
+
+   signoff run signoff/readout_group.metal_eco.toml -D base=build -D eco=build/metal_eco --only slack,frozen
+
+Prove the ECO's ``final.v`` against the changed RTL with ``make LEVEL-equiv-scan EQUIV_NETLIST=...``, adding
+``EQUIV_PARAMETERS`` where the change is a parameter of the top.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``scripts/revision_eco.py`` writes the ECO netlist that sets the metal revision: for each bit that changes, it
+moves the bit's net from the pair's ``sg13g2_tielo`` to its ``sg13g2_tiehi`` (``u_bit.u_low`` and
+``u_bit.u_high``), or back. It adds no cell, and stops if a pair is incomplete.
+
+``make metal-eco-rehearsal`` rehearses a metal-only release on the top of ``build`` after ``make all``. It sets
+metal revision 1 in ``build/metal_eco_rehearsal`` and runs, in order:
+
+1. ``metal-eco-rehearsal-layout``: the generator, then ``make metal-eco`` with the base-layer compare.
+2. ``metal-eco-rehearsal-equiv``: the ECO netlist against the RTL with ``METAL_REVISION=1``, scan held off.
+3. ``metal-eco-rehearsal-timing``: the sign-off command's slack in every mode and corner and its frozen check.
+4. ``metal-eco-rehearsal-gates``: ``make check-bist-gates`` on the ECO netlist, which reads REVISION and
+   IDCODE. The step fails while that check does not take ``BIST_GATES_METAL_REVISION``.
+
 Known limits
 ------------
 
@@ -207,3 +293,5 @@ Known limits
 * The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
 * The BIST check runs without delays and injects stuck read data bits (in all 20 memories) and stuck address pins (in two); coupling and write-path faults and faults in the BIST engines were not injected.
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).
+* The metal-only ECO was developed on release 1.4's layouts, which have no spare cells and no revision ties
+  (Runs, Metal-only ECO). Its rehearsal on release 1.5 has not run yet.

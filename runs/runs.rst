@@ -778,6 +778,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 430,769 / 377,515
      - Release 1.4
+   * - Metal-only ECO of one tied SRAM pin on release 1.4's layouts
+     - both
+     - ECO layout, GDS, base layers equal, sign-off slack and frozen pass
+     - +1.059 / +0.528 (sign-off)
+     - 0
+     - +0.073 / +0.099
+     - 
+     - 0
+     - unchanged
+     - Metal-only ECO
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 

@@ -1,0 +1,113 @@
+Metal-only ECO
+==============
+
+The metal-only ECO stage was developed on release 1.4's routed layouts of both levels, which have no spare
+cells and no revision ties. Each level took one change that is metal-only there: a tied SRAM data pin moved
+from its tielo to the tiehi 1.92 um away in the same row, as a revision bit moves between the ties of its pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Pin
+     - Net before and after
+   * - ``readout_group``
+     - ``u_region0.u_fifo.u_sram.u_macro/B_DIN[8]``
+     - ``net3346`` (tielo) to ``net3525`` (tiehi)
+   * - ``montilla_rdo``
+     - ``u_packet_buffer.g_bank[0].u_sram.u_macro/B_DIN[5]``
+     - ``net10236`` (tielo) to ``net7660`` (tiehi)
+
+Netlist update
+--------------
+
+The router's netlist update was tried first. It pairs the new netlist with the routed design by function, so it
+removed the tielo and placed a new tiehi beside the SRAM (Tools, Behaviour to know). The layout step therefore
+moves each changed pin with odb, takes the wires off the nets whose pins changed and routes them again from the
+incremental global routes. Every cell then kept its place, orientation and master, the two nets were rerouted on
+Metal2 and Metal3, and the tielo's net was left with its driver alone.
+
+Results
+-------
+
+Run with ``make metal-eco`` on 4 threads, the sign-off command with ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - ``readout_group`` (s)
+     - ``montilla_rdo`` (s)
+   * - Mapping (no new gates)
+     - 4
+     - 4
+   * - Pin changes
+     - 3
+     - 3
+   * - Layout, with extraction and timing
+     - 3
+     - 3
+   * - Layout's netlist against the mapped one
+     - 3
+     - 3
+   * - GDS
+     - 4
+     - 48
+   * - Base-layer compare (of it the XOR)
+     - 17 (15)
+     - 74 (69)
+   * - Sign-off command, slack and frozen
+     - 84
+     - 87
+
+Both levels kept every base layer and passed the sign-off command's slack and frozen checks with the release's
+own slack:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 33 s
+   PASS  slack        78 of 78 items passed, 83 s
+   figures: period_ns=7.692 setup_slack_ns=1.0587 hold_slack_ns=0.072864      (readout_group)
+   figures: period_ns=7.692 setup_slack_ns=0.52765 hold_slack_ns=0.099404     (montilla_rdo)
+
+The base-layer compare read 3.0 million contacts in the partition and 15.9 million at the top. Its XOR over
+tiles of 200 um took 68 s at the top on 4 threads in 630 MB, 68 s with tiles of 100 um in 410 MB and 66 s with
+tiles of 500 um in 1.1 GB.
+
+Checks seen to fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Bad input
+     - What stopped it
+   * - The partition's GDS with one ``sg13g2_dfrbpq_1`` moved by a site (``make base-layer-fault``)
+     - ``base_layers: FAILED 5 of 8 base layers differ: Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing
+       6/0, pSD.drawing 14/0, NWell.drawing 31/0``
+   * - A GDS with Metal1 alone as the base
+     - ``base_layers: FAILED the base has no shapes on Activ.drawing, GatPoly.drawing, Cont.drawing, so the
+       compare would prove nothing``
+   * - An XNOR whose only free spare is 455 um away (``make eco-map-test``)
+     - ``eco_map: FAIL eco_parity_gate: no free spare sg13g2_xnor2_1 within 250 um of its pins' centre (66.7,
+       28.0); the nearest, spare_g01_sg13g2_xnor2_1_0, is 454.9 um away``
+   * - A tielo moved by a site inside the layout step, in a copy of the script
+     - ``metal eco: cells changed by the netlist change, so the base layers would change``
+   * - The partition's ECO DEF with the same tielo moved, to the sign-off command's frozen check
+     - ``fail base_layers: 2 changes: u_region0.u_fifo.u_sram.u_macro_3346 (sg13g2_tielo gone from 175.68 283.5
+       MY), ...``
+   * - The synthesized top of revision 0 against the RTL with ``METAL_REVISION=1``
+     - Not equivalent at ``reg_rdata[0]``, and equivalent against ``METAL_REVISION=0``
+
+Unchecked
+---------
+
+The rehearsal (``make metal-eco-rehearsal``) needs release 1.5's layouts, with spare groups and revision pairs,
+and has not run. The revision generator was run on a copy of the synthesized top with the eight ``u_high``
+cells added by hand, from 0 to 5 and back to 4. On the synthesized netlist itself it stops, because synthesis
+left out every ``u_high``. No change so far has needed an antenna bridge or a spare diode, so that path of the
+layout step is unexercised, and no DRT-1231 stop was seen. The gate-level read of REVISION and IDCODE waits for
+``BIST_GATES_METAL_REVISION`` in ``make check-bist-gates``.
