@@ -72,8 +72,9 @@ signoff_lock = flock $(BUILD)/.signoff.lock
 # Settings that every layout session reads
 export TECH_LEF CELL_LEF RC_SETTINGS RC_RULES
 export FLOW_LIB := flow/lib
-# The landing gates only read the final database, so their procedures stay out of the stages' digests
-FLOW_LIB_FILES := $(filter-out flow/lib/gates.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+# The landing gates and the metal-only ECO only read final databases, so their procedures stay out of the stages'
+# digests
+FLOW_LIB_FILES := $(filter-out flow/lib/gates.tcl flow/lib/metal_eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 define level_rules
 $(1)_LEFS := $(call sram_lef,$(SRAM_$(1))) $(if $(BLACKBOX_$(1)),$(PARTITION_LEF))
@@ -483,3 +484,125 @@ signoff:
 	  grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$$level/report.json || { echo "signoff: $$level does not sign off"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# ---------------------------------------------------------------------------------------------------------------
+# Metal-only ECO (Montilla-RDO specification, section ECO provisions)
+# ---------------------------------------------------------------------------------------------------------------
+
+include tools/metal_eco.mk
+
+LAYER_PROPS := $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
+# Farthest spare cell from the pins of a new gate, along x plus y in um, as the spare groups' coverage rule allows
+ECO_DISTANCE := 250
+base_layer_compare = $(GDS_PYTHON) scripts/compare_base_layers.py --base $(1) --other $(2) --map $(LAYER_MAP) \
+  --layer-props $(LAYER_PROPS) --threads $(THREADS)
+
+.PHONY: base-layers base-layer-fault eco-map-test metal-eco metal-eco-rehearsal $(addprefix metal-eco-rehearsal-,layout equiv timing gates)
+
+# Every layer below Metal1 of OTHER_GDS against BASE_GDS
+base-layers:
+	$(call base_layer_compare,$(BASE_GDS),$(OTHER_GDS))
+
+# The compare must find one register of the partition moved by a site
+BASE_LAYER_FAULT_GDS ?= $(BUILD)/$(PARTITION)/final.gds
+BASE_LAYER_FAULT := $(BUILD)/base_layer_fault
+
+base-layer-fault:
+	@mkdir -p $(BASE_LAYER_FAULT)
+	@$(GDS_PYTHON) scripts/move_cell_gds.py --gds $(BASE_LAYER_FAULT_GDS) --lef $(CELL_LEF) --out $(BASE_LAYER_FAULT)/moved.gds
+	@$(call base_layer_compare,$(BASE_LAYER_FAULT_GDS),$(BASE_LAYER_FAULT)/moved.gds) > $(BASE_LAYER_FAULT)/compare.log 2>&1; \
+	  status=$$?; cat $(BASE_LAYER_FAULT)/compare.log; \
+	  if [ $$status -eq 1 ] && grep -q "base layers differ" $(BASE_LAYER_FAULT)/compare.log; then \
+	    echo "base_layer_fault: PASSED, the compare fails on the moved cell"; \
+	  else echo "base_layer_fault: FAILED, the compare did not find the moved cell (exit $$status)"; exit 1; fi
+
+# Mapping of new gates to spare cells on a small layout: one case maps, the other has no spare in reach and must stop
+ECO_MAP_TEST := $(BUILD)/eco_map_test
+eco_map_case = $(PYTHON) scripts/eco_map.py --netlist tests/cases/eco_map_$(1).v --def tests/cases/eco_map.def \
+  --lef $(TECH_LEF) $(CELL_LEF) --distance $(ECO_DISTANCE) --out $(ECO_MAP_TEST)/$(1).v --report $(ECO_MAP_TEST)/$(1).txt
+
+eco-map-test:
+	@mkdir -p $(ECO_MAP_TEST)
+	@$(call eco_map_case,pass) || { echo "eco_map_test: FAILED, the passing case stopped"; exit 1; }
+	@cut -d ' ' -f 1,3 $(ECO_MAP_TEST)/pass.txt | diff tests/cases/eco_map_pass.expect - \
+	  || { echo "eco_map_test: FAILED, the gates took other spares than expected"; exit 1; }
+	@$(call eco_map_case,fail) > $(ECO_MAP_TEST)/fail.log 2>&1; status=$$?; cat $(ECO_MAP_TEST)/fail.log; \
+	  if [ $$status -eq 1 ] && grep -q "no free spare sg13g2_xnor2_1 within" $(ECO_MAP_TEST)/fail.log; then \
+	    echo "eco_map_test: PASSED, both cases as expected"; \
+	  else echo "eco_map_test: FAILED, the far gate was not refused (exit $$status)"; exit 1; fi
+
+# A metal-only change of one level: ECO_NETLIST (the base's final netlist with the fix written in) onto the routed
+# level in ECO_BASE, the base build folder, written to ECO_OUT. Mapping, the pins that change, layout, the layout's
+# netlist against the mapped one, GDS, then the base-layer compare.
+ECO_LEVEL ?= $(TOP)
+ECO_BASE ?= $(BUILD)
+ECO_OUT ?= $(BUILD)/metal_eco/$(ECO_LEVEL)
+ECO_BASE_LEVEL = $(ECO_BASE)/$(ECO_LEVEL)
+ECO_PARTITION_VIEWS = $(ECO_BASE)/$(PARTITION)/views
+ECO_LEFS = $(call sram_lef,$(SRAM_$(ECO_LEVEL))) $(if $(BLACKBOX_$(ECO_LEVEL)),$(ECO_PARTITION_VIEWS)/$(PARTITION).lef)
+ECO_GDS = $(CELL_GDS) $(call sram_gds,$(SRAM_$(ECO_LEVEL))) $(if $(BLACKBOX_$(ECO_LEVEL)),$(ECO_BASE)/$(PARTITION)/final.gds)
+eco_libs = $(CELL_LIB_$(1)) $(call sram_lib,$(SRAM_$(ECO_LEVEL)),$(1)) \
+  $(if $(BLACKBOX_$(ECO_LEVEL)),$(ECO_PARTITION_VIEWS)/$(PARTITION)_$(1).lib)
+ECO_ENV = LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_OUT) SDC_FILES="$(SDC_$(ECO_LEVEL))" SDC_MODE=flow EXTRA_LEFS="$(ECO_LEFS)" \
+  $(foreach corner,$(CORNERS),LIBS_$(corner)="$(call eco_libs,$(corner))") CORNERS="$(CLOSING_CORNERS)" \
+  ECO_BASE_ODB=$(ECO_BASE_LEVEL)/final.odb ECO_CHANGES=$(ECO_OUT)/changes.txt ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"
+
+# Run one step into its log, show the lines that $(3) selects and the step's time: $(1) step, $(2) command
+define eco_step
+@echo "metal_eco: $(1)"
+@start=$$(date +%s); $(2) > $(ECO_OUT)/logs/$(1).log 2>&1; status=$$?; \
+  grep -h -E '$(3)' $(ECO_OUT)/logs/$(1).log; [ $$status -eq 0 ] || tail -20 $(ECO_OUT)/logs/$(1).log; \
+  echo "metal_eco: $(1) $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+metal-eco:
+	@test -n "$(ECO_NETLIST)" || { echo "metal_eco: give ECO_NETLIST"; exit 1; }
+	@mkdir -p $(ECO_OUT)/logs
+	$(call eco_step,map,$(PYTHON) scripts/eco_map.py --netlist $(ECO_NETLIST) --def $(ECO_BASE_LEVEL)/final.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_LEFS) --distance $(ECO_DISTANCE) --out $(ECO_OUT)/mapped.v \
+	  --report $(ECO_OUT)/mapped.txt,^eco_map)
+	$(call eco_step,changes,$(PYTHON) scripts/eco_changes.py --base $(ECO_BASE_LEVEL)/final.v --eco $(ECO_OUT)/mapped.v \
+	  --out $(ECO_OUT)/changes.txt,^eco_changes)
+	$(call eco_step,layout,$(layout_lock) env $(ECO_ENV) $(PNR_RUN) -log $(ECO_OUT)/logs/metal_eco.log flow/lib/metal_eco.tcl,^metal eco|^report:|^stage)
+	$(call eco_step,netlist,$(PYTHON) scripts/eco_changes.py --base $(ECO_OUT)/mapped.v --eco $(ECO_OUT)/final.v \
+	  --out $(ECO_OUT)/left.txt --none,^eco_changes)
+	$(call eco_step,gds,$(GDS_PYTHON) scripts/merge_gds.py --def $(ECO_OUT)/final.def --top $(ECO_LEVEL) --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_LEFS) --gds $(ECO_GDS) --out $(ECO_OUT)/final.gds,wrote)
+	$(call eco_step,base_layers,$(call base_layer_compare,$(ECO_BASE_LEVEL)/final.gds,$(ECO_OUT)/final.gds),^base_layers)
+
+# Rehearsal on the top of the project's build: metal revision 0 to 1 in a folder of its own, whose partition is
+# the base's, so that the gate-level checks find both netlists there
+REHEARSAL := $(BUILD)/metal_eco_rehearsal
+REHEARSAL_REVISION := 1
+
+metal-eco-rehearsal:
+	$(MAKE) --no-print-directory metal-eco-rehearsal-layout
+	$(MAKE) --no-print-directory metal-eco-rehearsal-equiv
+	$(MAKE) --no-print-directory metal-eco-rehearsal-timing
+	$(MAKE) --no-print-directory metal-eco-rehearsal-gates
+
+metal-eco-rehearsal-layout:
+	@mkdir -p $(REHEARSAL)
+	@ln -sfn $(abspath $(BUILD)/$(PARTITION)) $(REHEARSAL)/$(PARTITION)
+	$(PYTHON) scripts/revision_eco.py --netlist $(BUILD)/$(TOP)/final.v --revision $(REHEARSAL_REVISION) --out $(REHEARSAL)/eco.v
+	$(MAKE) --no-print-directory metal-eco ECO_LEVEL=$(TOP) ECO_BASE=$(BUILD) ECO_NETLIST=$(REHEARSAL)/eco.v ECO_OUT=$(REHEARSAL)/$(TOP)
+
+# The changed netlist against the RTL with the new revision, scan held off
+metal-eco-rehearsal-equiv:
+	@mkdir -p $(REHEARSAL)/equiv
+	$(MAKE) --no-print-directory $(TOP)-equiv-scan EQUIV_NETLIST=$(REHEARSAL)/$(TOP)/final.v \
+	  EQUIV_PARAMETERS="METAL_REVISION=$(REHEARSAL_REVISION)" EQUIV_DIR=$$(realpath $(REHEARSAL))/equiv
+
+# Slack at every corner and mode, and the base layers judged against the base DEF, by the sign-off command
+metal-eco-rehearsal-timing:
+	$(signoff_lock) $(SIGNOFF) run signoff/$(TOP).metal_eco.toml -D base=$(BUILD) -D eco=$(REHEARSAL) \
+	  --only slack,frozen --out $(REHEARSAL)/signoff
+
+# REVISION and IDCODE read at the gate level on the changed netlist. The BIST and TAP check takes the expected
+# metal revision from BIST_GATES_METAL_REVISION; until it does, the dry runs for two revisions are alike and
+# this step fails.
+metal-eco-rehearsal-gates:
+	@for revision in 0 $(REHEARSAL_REVISION); do \
+	  $(MAKE) -s -n check-bist-gates BUILD=$(REHEARSAL) BIST_GATES_METAL_REVISION=$$revision | md5sum; \
+	done | uniq | [ $$(wc -l) -eq 2 ] || { echo "metal_eco: FAILED, check-bist-gates does not take BIST_GATES_METAL_REVISION, so REVISION and IDCODE are unchecked"; exit 1; }
+	$(MAKE) --no-print-directory check-bist-gates BUILD=$(REHEARSAL) BIST_GATES_METAL_REVISION=$(REHEARSAL_REVISION)

@@ -24,6 +24,9 @@ def steps(threads):
     yield "mutant proofs from reset", ["make", "mutant-proofs"]
     yield "mutant proof of a caught mutant", ["make", "mutant-proof-fault"]
 
+    # Spare cells for the gates of a metal-only ECO: one case maps, the other has no spare in reach
+    yield "ECO mapping cases", ["make", "eco-map-test"]
+
     # Faults planted in copies of the RTL, each caught by the testbench's check of its invariant
     yield "testbench checks on planted faults", ["make", "-C", "tb", "plants", f"PLANT_JOBS={max(1, threads // 2)}"]
 
@@ -39,6 +42,9 @@ def steps(threads):
         yield f"early sign-off {level}", ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/placed.def",
                                           "--out", f"build/ci/{level}_early"]
         yield f"equivalence {level}", ["make", f"{level}-equiv-last"]
+
+    # The base-layer compare of a metal-only ECO must find one register moved by a site
+    yield "base-layer compare of a moved cell", ["make", f"THREADS={threads}", "base-layer-fault"]
 
     # Memory BIST and the TAP on the final netlists
     yield "BIST and TAP on the final netlists", ["make", "check-bist-gates"]
