@@ -43,3 +43,14 @@ $(addsuffix -equiv-scan,$(LEVELS)): %-equiv-scan: $(BUILD)/%/synth.v
 	@echo "equiv: $* netlist with scan, $(EQUIV_NETLIST), against the RTL$(if $(EQUIV_PARAMETERS), with $(EQUIV_PARAMETERS))"
 	cd $(EQUIV_DIR)/$*-scan && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(EQUIV_DIR)/$*-scan/eqcheck.log; exit $$status
 include tools/equiv/gating.mk
+
+# The check of the last netlist must find a real difference: one gate swapped for another with the same pins, the
+# spare cells left in place
+$(addsuffix -equiv-last-fault,$(LEVELS)): %-equiv-last-fault: $(BUILD)/%/final.odb
+	@mkdir -p $(BUILD)/$*/fault
+	@$(PYTHON) scripts/netlist_fault.py --netlist $(BUILD)/$*/final.v --out $(BUILD)/$*/fault/final.v
+	@$(MAKE) --no-print-directory $*-equiv-scan EQUIV_NETLIST=$(BUILD)/$*/fault/final.v; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "equiv: $* passed a netlist with a swapped gate"; exit 1; fi; \
+	  grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/$*-scan/eqcheck.log \
+	  || { echo "equiv: $* ended without a difference found"; exit 1; }; \
+	  echo "equiv: $* found the swapped gate, as it must"
