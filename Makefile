@@ -262,14 +262,16 @@ outline: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(TOP)/final.def
 early: $(addsuffix -early,$(LEVELS))
 timing: $(addsuffix -timing,$(LEVELS))
 
-# The partition's area by the cells' job from synthesis to the routed layout (Runs, Partition area)
-AREA_TABLE := $(BUILD)/$(PARTITION)/area_table.rst
-area-table: $(AREA_TABLE)
-$(AREA_TABLE): $(BUILD)/$(PARTITION)/final.def scripts/area_table.py scripts/layout_files.py
-	$(PYTHON) scripts/area_table.py --synth $(BUILD)/$(PARTITION)/synth.v --stage placement=$(BUILD)/$(PARTITION)/placed.def \
-	  --stage "clock tree=$(BUILD)/$(PARTITION)/cts.def" --stage routing=$(BUILD)/$(PARTITION)/route.def \
-	  --stage ECO=$(BUILD)/$(PARTITION)/final.def --lef $(TECH_LEF) $(CELL_LEF) $($(PARTITION)_LEFS) \
-	  --title "Area of $(PARTITION) by the cells' job" --out $@
+# Each level's area by the cells' job from synthesis to the routed layout (Runs, Partition area)
+AREA_UNITS_$(PARTITION) := partition
+AREA_UNITS_$(TOP) := top
+AREA_TABLES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/area_table.rst)
+area-table: $(AREA_TABLES)
+$(AREA_TABLES): $(BUILD)/%/area_table.rst: $(BUILD)/%/final.def scripts/area_table.py scripts/layout_files.py
+	$(PYTHON) scripts/area_table.py --units $(AREA_UNITS_$*) $(addprefix --block ,$(BLACKBOX_$*)) --synth $(BUILD)/$*/synth.v \
+	  --stage placement=$(BUILD)/$*/placed.def --stage "clock tree=$(BUILD)/$*/cts.def" --stage routing=$(BUILD)/$*/route.def \
+	  --stage ECO=$(BUILD)/$*/final.def --lef $(TECH_LEF) $(CELL_LEF) $($*_LEFS) \
+	  --title "Area of $* by the cells' job" --out $@
 
 # Idle power of each level on its routed layout, the partition first, then both levels and the block against the peak
 IDLE_OUT := $(BUILD)/signoff_idle
@@ -593,10 +595,11 @@ metal-eco-rehearsal-equiv:
 	$(MAKE) --no-print-directory $(TOP)-equiv-scan EQUIV_NETLIST=$(REHEARSAL)/$(TOP)/final.v \
 	  EQUIV_PARAMETERS="METAL_REVISION=$(REHEARSAL_REVISION)" EQUIV_DIR=$$(realpath $(REHEARSAL))/equiv
 
-# Slack at every corner and mode, and the base layers judged against the base DEF, by the sign-off command
+# Slack at every corner and mode, electrical limits, clocks, routing, antennas, DRC and LVS of the changed layout,
+# and the base layers judged against the base DEF, by the sign-off command
 metal-eco-rehearsal-timing:
 	$(signoff_lock) $(SIGNOFF) run signoff/$(TOP).metal_eco.toml -D base=$(BUILD) -D eco=$(REHEARSAL) \
-	  --only slack,frozen --out $(REHEARSAL)/signoff
+	  --only slack,electrical,clocks,routing,antenna,drc,lvs,frozen --out $(REHEARSAL)/signoff
 
 # REVISION and IDCODE read at the gate level on the changed netlist. The BIST and TAP check takes the expected
 # metal revision from BIST_GATES_METAL_REVISION; until it does, the dry runs for two revisions are alike and

@@ -32,6 +32,21 @@ UNIT_RULES = [
     (r"^[^.]+$", "partition ports and control"),
 ]
 
+TOP_UNIT_RULES = [
+    (r"^u_frame_builder\.g_group\[\d\]\.u_buffer\.", "group buffers (4)"),
+    (r"^u_frame_builder\.u_orbit_table\.", "orbit table"),
+    (r"^u_frame_builder\.", "frame builder"),
+    (r"^u_packet_buffer\.g_bank\[\d\]\.u_sram\.u_macro$", "logic into the banks' pins (4)"),
+    (r"^u_packet_buffer\.", "packet buffer"),
+    (r"^u_buffer_bist\.", "packet buffer BIST"),
+    (r"^u_link_encoder", "link encoders"),
+    (r"^u_stream\d*\.", "stream pipelines"),
+    (r"^u_timing_decoder\.", "timing decoder"),
+    (r"^u_top_control\.", "registers, TAP and BIST sequencer"),
+    (r"^u_group\d$", "partitions (4)"),
+    (r"^[^.]+$", "top ports and control"),
+]
+
 # Cells that layout adds, by the name that the flow's steps give them: (pattern, class, stage-dependent)
 ADDED_RULES = [
     (r"^clkbuf_", "clock tree buffers and inverters", False),
@@ -45,9 +60,14 @@ ADDED_RULES = [
     (r"^(remap|clone|gate_clone)\d+$", "logic rebuilt by repair", True),
     (r"^(partition_)?antenna_?\d+$|^ANTENNA", "antenna diodes", False),
     (r"^spare_g\d+_", "spare cell groups", False),
+    (r"^region_port\d+$", "region band buffers", False),
+    (r"^bank_(fanout|feed)\d+$", "packet buffer BIST data buffers", False),
+    (r"^partition_reset\d*$", "port buffers", False),
+    (r"^scan_lockup_\d+$", "scan lockup latches", False),
 ]
 
 REPORT_ORDER = [
+    "partitions",
     "macros (SRAMs)",
     "synthesized logic",
     "synthesized registers",
@@ -67,6 +87,9 @@ REPORT_ORDER = [
     "hold buffers",
     "antenna diodes",
     "spare cell groups",
+    "scan lockup latches",
+    "region band buffers",
+    "packet buffer BIST data buffers",
 ]
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
@@ -77,11 +100,12 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_netlist(path):
+def read_netlist(path, blocks=()):
     """Instances {name: (master, {pin: net})} of a flat Verilog netlist"""
     text = Path(path).read_text()
     instances = {}
-    for master, name, body in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+    masters = "|".join([r"sg13g2_\w+", r"RM_IHPSG13_\w+"] + [re.escape(block) for block in blocks])
+    for master, name, body in re.findall(rf"^\s*({masters})\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
         instances[plain(name)] = (master, pins)
     if not instances:
@@ -93,7 +117,7 @@ def unit_of(name):
     for pattern, unit in UNIT_RULES:
         if re.search(pattern, name):
             return unit
-    return "partition ports and control"
+    return UNIT_RULES[-1][1]
 
 
 def assign_units(netlist):
@@ -105,7 +129,7 @@ def assign_units(netlist):
                 loads[net].append(name)
     named = {}
     for name, (master, pins) in netlist.items():
-        if "." in name or re.search(r"DFF|_DFF", name) or master.startswith("RM_"):
+        if "." in name or re.search(r"DFF|_DFF", name) or master.startswith("RM_") or not master.startswith("sg13g2_"):
             named[name] = unit_of(name)
     units = {}
     for name, (master, pins) in netlist.items():
@@ -130,7 +154,7 @@ def assign_units(netlist):
                             reached[named[load]] += 1
                         else:
                             queue.append(load)
-        units[name] = reached.most_common(1)[0][0] if reached else "partition ports and control"
+        units[name] = reached.most_common(1)[0][0] if reached else UNIT_RULES[-1][1]
     return units
 
 
@@ -204,7 +228,7 @@ def hold_path_kind(name, design, library, directions):
                         master = masters[load]
                         if BUFFER_LIKE.match(master):
                             following.append(load)
-                        elif master.startswith("RM_"):
+                        elif not master.startswith("sg13g2_"):
                             kinds.add("SRAM pin")
                         elif re.match(r"sg13g2_s?df", master):
                             kinds.add("scan input" if pin == "SCD" else "register")
@@ -247,12 +271,18 @@ def main():
     parser.add_argument("--title", default="Area by the cells' job")
     parser.add_argument("--source", default="", help="the run that made the layouts, for the record")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--units", choices=["partition", "top"], default="partition", help="the level's unit names")
+    parser.add_argument("--block", action="append", default=[], help="master of a hardened partition")
     args = parser.parse_args()
+    if args.units == "top":
+        global UNIT_RULES
+        UNIT_RULES = TOP_UNIT_RULES
 
     library = read_lefs(args.lef)
     directions = read_directions(args.lef)
     area_of = {name: macro.width * macro.height for name, macro in library.macros.items()}
-    netlist = read_netlist(args.synth)
+    netlist = read_netlist(args.synth, args.block)
+    blocks = set(args.block)
     for name, (master, _) in netlist.items():
         if master not in area_of:
             raise LayoutReadError(f"no LEF for {master} of {name}")
@@ -269,7 +299,7 @@ def main():
     for name, (master, _) in netlist.items():
         unit = units[name]
         row = unit_rows[unit]
-        if master.startswith("RM_"):
+        if master.startswith("RM_") or master in blocks:
             continue
         if re.match(r"sg13g2_df", master):
             row[2] += 1
@@ -293,6 +323,8 @@ def main():
     def synth_class(master):
         if master.startswith("RM_"):
             return "macros (SRAMs)"
+        if master in blocks:
+            return "partitions"
         if re.match(r"sg13g2_df", master):
             return "synthesized registers"
         if master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_lgcp"):
@@ -349,7 +381,7 @@ def main():
     def totals(label, with_macros):
         count = area = 0.0
         for cls, row in table.items():
-            if cls == "macros (SRAMs)" and not with_macros:
+            if cls == "macros (SRAMs)" and not with_macros or cls == "partitions":
                 continue
             # Scan and resizing change cells that other rows count already
             if not cls.startswith("scan:") and cls != "synthesized cells resized by repair":
@@ -406,8 +438,10 @@ def main():
     x1, y1, x2, y2 = stages[-1].design.core()
     core_area = (x2 - x1) * (y2 - y1)
     _, content = totals(labels[-1], True)
-    lines += ["", f"Content at {labels[-1]}: {content:,.0f} um2 of cells with signal pins and SRAMs over a core of "
-                  f"{core_area:,.0f} um2, {100 * content / core_area:.2f}%."]
+    partitions = table["partitions"][labels[-1]][1] if "partitions" in table else 0.0
+    own = "the core less the partitions, " if partitions else "a core of "
+    lines += ["", f"Content at {labels[-1]}: {content:,.0f} um2 of cells with signal pins and SRAMs over {own}"
+                  f"{core_area - partitions:,.0f} um2, {100 * content / (core_area - partitions):.2f}%."]
     Path(args.out).write_text("\n".join(lines) + "\n")
     for label in labels:
         count, area = totals(label, False)

@@ -42,9 +42,15 @@ def steps(threads):
         yield f"early sign-off {level}", ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/placed.def",
                                           "--out", f"build/ci/{level}_early"]
         yield f"equivalence {level}", ["make", f"{level}-equiv-last"]
+        yield f"equivalence of a swapped gate {level}", ["make", f"{level}-equiv-last-fault"]
 
     # The base-layer compare of a metal-only ECO must find one register moved by a site
     yield "base-layer compare of a moved cell", ["make", f"THREADS={threads}", "base-layer-fault"]
+
+    # Metal-only ECO rehearsal on the top: metal revision 1, base layers compared, equivalence and gate-level reads
+    yield "metal-only ECO rehearsal layout", ["make", f"THREADS={threads}", "metal-eco-rehearsal-layout"]
+    yield "metal-only ECO rehearsal equivalence", ["make", "metal-eco-rehearsal-equiv"]
+    yield "metal-only ECO rehearsal REVISION and IDCODE", ["make", "metal-eco-rehearsal-gates"]
 
     # Memory BIST and the TAP on the final netlists
     yield "BIST and TAP on the final netlists", ["make", "check-bist-gates"]

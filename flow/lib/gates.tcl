@@ -291,7 +291,8 @@ proc require_extraction {refusal} {
   }
 }
 
-# Count the drivers whose loads the extracted wires reach only in part, or not at all
+# Count the drivers whose loads the extracted wires reach only in part, or not at all. An output that drives no
+# load, such as a spare cell's or the unused tie of a revision pair, has nothing to extract and is left out.
 proc partly_routed_nets {report} {
   report_parasitic_annotation -report_unannotated > $report
   set text [read_text $report]
@@ -299,7 +300,23 @@ proc partly_routed_nets {report} {
       || ![regexp {([0-9]+) partially unannotated drivers} $text -> partly]} {
     error "no driver counts in $report"
   }
-  return [expr {$unannotated + $partly}]
+  set open 0
+  foreach line [split $text "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Found *" $pin]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] <= 1} {
+      incr open
+    }
+  }
+  puts "partly routed nets: $unannotated unannotated and $partly partly annotated drivers, $open of them with no load"
+  return [expr {$unannotated + $partly - $open}]
 }
 
 # Count the router's rule violations on the final wires, in a check of its own

@@ -65,12 +65,18 @@ while {[gets $changes line] >= 0} {
   if {![dict exists $insts $inst_name]} {
     error "metal eco: no instance $inst_name in the base database"
   }
-  set iterm [[dict get $insts $inst_name] findITerm $pin_name]
+  set inst [dict get $insts $inst_name]
+  set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
     error "metal eco: $inst_name has no pin $pin_name"
   }
+
+  # Spare cells and revision ties are kept from the flow's repairs; the change itself may rewire them
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
+    $old setDoNotTouch 0
     dict set touched [$old getName] $old
     $iterm disconnect
   }
@@ -80,9 +86,13 @@ while {[gets $changes line] >= 0} {
       incr created
     }
     set net [dict get $nets $net_name]
+    set net_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_kept
     dict set touched [$net getName] $net
   }
+  $inst setDoNotTouch $kept
   incr moved
 }
 close $changes
