@@ -427,7 +427,18 @@ Cells go where the data goes:
      - The streams of ``u_group0`` and ``u_group3`` where they enter the strip, and their first stage
    * - Band of each bank
      - DOUT registers at their pins, a tie cell at each tied pin, the BIST write data's buffers (one for every
-       16 pins, and one feed buffer at the end of the band that faces the middle), and the wires to the pins
+       16 pins, and one feed buffer at the end of the band that faces the middle), the band's spare groups, and
+       the wires to the pins
+
+Only cells that serve an inner bank stay in its band. Nets from the middle to ``u_group0``, ``u_group3`` and the
+outer banks cross over the inner banks on Metal5, and repair buffers them over the bank, where there are no rows,
+so legalizing put those buffers into the rows nearest to them, the inner bank's band. Their wires then ran along
+the band instead of over the bank. On release 1.5's netlist this took global routing from release 1.4's 142% at
+the tightest place to 202%, and it failed with 8,600 tracks of overflow, with or without the spare groups. The
+placement and clock tree stages therefore move every cell in an inner bank's band that is on none of the bank's
+nets and whose connections lie outside the band to the band's nearer end, level with the centre of its
+connections, before legalizing (281 and 221 cells in release 1.5). Global routing then leaves 900 tracks of
+overflow, and the tightest place asks 101% of what detailed routing can fill (Runs, Release 1.5).
 
 The frame builder's grant path runs from every group buffer's head through the round-robin choice to the pop of
 every head. Left to itself the placer put each group buffer where its stream enters the strip, so that the path
@@ -595,10 +606,39 @@ stops when the count differs from the plan's.
   each stage, and each stage's log counts the groups and their cells.
 - The spare registers' clock pins are tied, so the clock tree does not see them.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 14 20 20
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Utilization with them
+     - Utilization without them
+   * - ``readout_group``
+     - 20
+     - 360
+     - 4,645
+     - 62.2% of the core
+     - 61.8%
+   * - ``montilla_rdo``
+     - 27
+     - 486
+     - 6,271
+     - 58.3% of its own area
+     - 57.9%
+
+The utilization figures are ``make utilization`` on the final DEFs of release 1.5 (Runs, Release 1.5). The
+partition's, with the spare cells, is within half a point of the specification's 62% inside its locked die; the
+top's stays in the sign-off pending list with both figures. The spare count is the plan's and was not changed to
+move either figure.
+
 The eight metal revision pairs (``u_top_control.g_metal_revision[b].u_bit``) stand in one row beside the register
 file: after the first global placement, the top's placement stage takes the centre of the register file's cells
 and places the 16 tie cells there, bit 0 at the left, each pair's TIEHI then TIELO, at the nearest free run of 16
-cells, with the status FIRM. A metal-only release flips a bit by moving the bit's net from one tie's output pin to
+cells, with the status FIRM. In release 1.5 the row starts at x = 2,511.36 um, y = 128.52 um, in the middle of the
+strip beside the register file's 659 cells. A metal-only release flips a bit by moving the bit's net from one tie's output pin to
 the other's, 1.92 um away in the same row: Metal1 pins, Via1 and the Metal2 and higher wires of that net change,
 and no layer below Metal1.
 

@@ -205,7 +205,15 @@ Metal-only ECO
 
 A fix after tape-out is made in the metal layers of a released layout, with the spare cells of each level and, at
 the top, the metal revision ties (Montilla-RDO specification, section ECO provisions). You write the fix into a
-copy of the base release's final netlist, and ``make metal-eco`` lays it out on the base's routed database:
+copy of the base release's final netlist, and ``make metal-eco`` lays it out on the base's routed database.
+
+The partition holds 20 spare groups and the top 27, each of two reset registers, NAND2, NOR2 and inverter pairs,
+a multiplexer, an XNOR2, an AOI21 and OAI21, a buffer and an antenna diode, with every input tied low through
+four shared ties, named ``spare_gNN_CELL_K`` (Montilla-RDO floorplan, section Spare cells). Every register of
+either level lies within 250 um of a group of its band. REVISION (0x0E) reads the base-layer revision in its
+high byte and the metal revision in its low byte, and the IDCODE's version field carries the metal revision's
+low four bits; only the metal field changes in a metal-only release (Montilla-RDO interface, section Registers).
+
 
 .. code-block:: text
 
@@ -219,8 +227,10 @@ Write the ECO netlist from ``ECO_BASE/LEVEL/final.v``:
 * Add each new gate as an instance named ``eco_*`` of the kit cell of its function, and declare its new wires.
   Only the cells that a spare group holds can be mapped.
 * Move the pins of existing cells that the fix changes to their new nets. Leave every other instance as it is.
-* A new register needs ``CLK`` on the nearest leaf net of the tree that clocks the registers it joins and
-  ``RESET_B`` on their reset net. It stays outside scan, so list it as an unscanned register of the change.
+* A new register needs ``CLK`` on a leaf net chosen by function: a free-running leaf of its unit's clock, or the
+  leaf of a clock gate whose enable is exactly its load condition. ``RESET_B`` goes on the reset net of the
+  registers it joins. It stays outside scan, so list it as an unscanned register of the change. Hold that falls
+  short is met with a spare buffer or inverter pair in the data path.
 * Where a long new net needs a diode, connect an ``eco_*`` instance of ``sg13g2_antennanp`` to it. It is mapped
   to the diode of a spare group like any other gate.
 
@@ -260,12 +270,18 @@ changed, and routes those nets again on Metal2 to Metal5. The router may also mo
 nets. ``ECO_OUT`` then holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``, with
 ``mapped.txt``, which names the spare that each gate took and its distance.
 
-Time the result with the sign-off command and its ``[frozen]`` check against the base DEF. The configurations
-``signoff/LEVEL.metal_eco.toml`` take the base folder and the ECO's folder as ``-D base=...`` and ``-D eco=...``:
+Judge the result with the sign-off command: slack in every mode and corner, electrical limits, clocks,
+routing, antennas, DRC and LVS of the changed layout, and its ``[frozen]`` check of the base layers against the
+base DEF. The configurations ``signoff/LEVEL.metal_eco.toml`` take the base folder and the ECO's folder as
+``-D base=...`` and ``-D eco=...``:
 
 .. code-block:: text
 
-   signoff run signoff/readout_group.metal_eco.toml -D base=build -D eco=build/metal_eco --only slack,frozen
+   signoff run signoff/readout_group.metal_eco.toml -D base=build -D eco=build/metal_eco \
+     --only slack,electrical,clocks,routing,antenna,drc,lvs,frozen
+
+A change inside the partition changes all four copies: after its ECO, write the partition's views again from the
+changed layout and time the top on them, and compare both levels' base layers with the base release.
 
 Prove the ECO's ``final.v`` against the changed RTL with ``make LEVEL-equiv-scan EQUIV_NETLIST=...``, adding
 ``EQUIV_PARAMETERS`` where the change is a parameter of the top.
@@ -282,9 +298,12 @@ metal revision 1 in ``build/metal_eco_rehearsal`` and runs, in order:
 
 1. ``metal-eco-rehearsal-layout``: the generator, then ``make metal-eco`` with the base-layer compare.
 2. ``metal-eco-rehearsal-equiv``: the ECO netlist against the RTL with ``METAL_REVISION=1``, scan held off.
-3. ``metal-eco-rehearsal-timing``: the sign-off command's slack in every mode and corner and its frozen check.
-4. ``metal-eco-rehearsal-gates``: ``make check-bist-gates`` on the ECO netlist, which reads REVISION and
-   IDCODE. The step fails while that check does not take ``BIST_GATES_METAL_REVISION``.
+3. ``metal-eco-rehearsal-timing``: the sign-off command's checks above on the changed layout.
+4. ``metal-eco-rehearsal-gates``: ``make check-bist-gates`` on the ECO netlist with
+   ``BIST_GATES_METAL_REVISION=1``, which reads REVISION and IDCODE.
+
+The rehearsal of release 1.5 is recorded in Runs, Metal-only ECO. It does not ship: release 1.5 keeps metal
+revision 0.
 
 Known limits
 ------------
@@ -293,5 +312,7 @@ Known limits
 * The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
 * The BIST check runs without delays and injects stuck read data bits (in all 20 memories) and stuck address pins (in two); coupling and write-path faults and faults in the BIST engines were not injected.
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).
-* The metal-only ECO was developed on release 1.4's layouts, which have no spare cells and no revision ties
-  (Runs, Metal-only ECO). Its rehearsal on release 1.5 has not run yet.
+* The spare cells serve a fix of about two registers and ten gates a group within 250 um. A change to every
+  region window entry, a new signal across a partition's edge or a change on the window's compare path needs a
+  base-layer release (Montilla-RDO specification, section ECO provisions). No functional metal-only change has
+  been made yet; only the metal revision was rehearsed.

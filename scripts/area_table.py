@@ -54,6 +54,7 @@ ADDED_RULES = [
     (r"^clk_\w+_root", "clock tree buffers and inverters", False),
     (r"^scan_en_\d+_\d+_buffer$", "scan enable tree", False),
     (r"^(input|output)\d+$", "port buffers", False),
+    (r"^port_\w+(\[\d+\])?\d*$", "port buffers", False),
     (r"^test_mode_port\d*$", "port buffers", False),
     (r"^hold\d+$", "hold buffers", True),
     (r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length)\d+$", "repair buffers", True),
