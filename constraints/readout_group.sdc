@@ -22,9 +22,14 @@ set_input_delay {*}$outside -min 0.0 $region_inputs
 set_output_delay {*}$outside -max $budget [get_ports {region_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {region_ready[*]}]
 
+# Hold margin of the bottom edge's inputs in the layout flow alone. Sign-off counted a port register's input
+# 0.06 ns shorter at the fast corner than the flow's extraction did (+0.040 ns against the flow's 0.1 ns), so the
+# flow repairs hold on these inputs against a clock 0.1 ns later outside.
+set input_hold [expr {$mode eq "flow" ? -0.1 : 0.0}]
+
 # Group stream, bottom edge
 set_input_delay {*}$outside -max $budget [get_ports grp_credit]
-set_input_delay {*}$outside -min 0.0 [get_ports grp_credit]
+set_input_delay {*}$outside -min $input_hold [get_ports grp_credit]
 set stream_outputs [get_ports {grp_valid grp_word[*]}]
 set_output_delay {*}$outside -max $budget $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
@@ -32,11 +37,11 @@ set_output_delay {*}$outside -min 0.0 $stream_outputs
 # Frame state and configuration from the top
 set state_inputs [get_ports {open_frame[*] throttle region_enable[*]}]
 set_input_delay {*}$outside -max $budget $state_inputs
-set_input_delay {*}$outside -min 0.0 $state_inputs
+set_input_delay {*}$outside -min $input_hold $state_inputs
 
 # Memory BIST
 set_input_delay {*}$outside -max $budget [get_ports bist_start]
-set_input_delay {*}$outside -min 0.0 [get_ports bist_start]
+set_input_delay {*}$outside -min $input_hold [get_ports bist_start]
 set bist_outputs [get_ports {bist_done bist_fail[*]}]
 set_output_delay {*}$outside -max $budget $bist_outputs
 set_output_delay {*}$outside -min 0.0 $bist_outputs
