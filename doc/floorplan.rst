@@ -99,6 +99,10 @@ maps the partition's logic at synthesis's high effort (Runs, Partition area), wh
 - The top's own area would reach 59.6% with passages of 40 um in all (13.3 um each), narrower than the 17.6 um
   each that the wires across the SRAM row need, and about 59.1% at that least width (52.8 um in all). The top
   routes at 58.6% of its own area and stays in the sign-off pending list.
+- Release 1.5 adds the spare groups (section Spare cells) with the same outline. The partition routes at 62.3%
+  of its 237 rows (820,845 um2), and the top at 58.4% of its own area (977,182 um2); ``make outline`` on these
+  layouts gives the top's own area 59.0% with passages of 50 um in all and 58.7% with 60 um, so about 58.9% at
+  the wires' least width.
 
 The passages stay at 22 um, which keeps the 174 crossing nets at 59.2% of the passages' tracks (``make check`` on
 release 1.4's layout).
@@ -620,14 +624,14 @@ stops when the count differs from the plan's.
      - 20
      - 360
      - 4,645
-     - 62.2% of the core
-     - 61.8%
+     - 62.3% of the core
+     - 61.9%
    * - ``montilla_rdo``
      - 27
      - 486
      - 6,271
-     - 58.3% of its own area
-     - 57.9%
+     - 58.4% of its own area
+     - 58.1%
 
 The utilization figures are ``make utilization`` on the final DEFs of release 1.5 (Runs, Release 1.5). The
 partition's, with the spare cells, is within half a point of the specification's 62% inside its locked die; the

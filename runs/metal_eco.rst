@@ -102,12 +102,61 @@ Checks seen to fail
    * - The synthesized top of revision 0 against the RTL with ``METAL_REVISION=1``
      - Not equivalent at ``reg_rdata[0]``, and equivalent against ``METAL_REVISION=0``
 
+Rehearsal on release 1.5
+------------------------
+
+``make metal-eco-rehearsal`` set metal revision 1 on release 1.5's top in ``build/metal_eco_rehearsal``, with
+the layouts of the release's flow (Runs, Release 1.5). The generator moved bit 0's net ``_01439_`` from
+``u_top_control.g_metal_revision[0].u_bit.u_low/L_LO`` to ``u_bit.u_high/L_HI``, and the tielo was left with a
+net of its own. No gate needed a spare. Run on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Step
+     - Time (s)
+     - Result
+   * - Mapping
+     - 3
+     - 62,897 instances in the netlist and the DEF; 0 gates mapped
+   * - Pin changes
+     - 2
+     - 2 pins on 2 nets, none new
+   * - Layout
+     - 5
+     - every one of 62,897 cells kept in place, orientation and master; 1 net rerouted; 0 violations after
+       detailed routing; 0 antenna violations; flow timing as the base (setup +0.679 ns, hold at fast +0.099 ns)
+   * - Layout's netlist against the mapped one
+     - 4
+     - 0 pins differ
+   * - GDS
+     - 48
+     - 403 cells under ``montilla_rdo``
+   * - Base-layer compare
+     - 87
+     - every layer below Metal1 equal, 9 layers (below)
+   * - Equivalence with the RTL at ``METAL_REVISION=1``
+     - 7
+     - EQUIVALENT, scan held off
+   * - Gate-level reads (``make check-bist-gates`` with ``BIST_GATES_METAL_REVISION=1``)
+     - 26
+     - 10 of 10 scenarios pass, each reading REVISION 0x0101 and IDCODE 0x1052D001
+
+.. code-block:: text
+
+   base_layers: Activ.drawing 1/0             6766690      6766690            0      0.000
+   base_layers: GatPoly.drawing 5/0           5226681      5226681            0      0.000
+   base_layers: Cont.drawing 6/0             15949938     15949938            0      0.000
+   base_layers: NWell.drawing 31/0             852901       852901            0      0.000
+   base_layers: PASSED 9 base layers equal
+
+The sign-off command's run on the rehearsal's layout is in the next section. The rehearsal does not ship:
+release 1.5 keeps metal revision 0.
+
 Unchecked
 ---------
 
-The rehearsal (``make metal-eco-rehearsal``) needs release 1.5's layouts, with spare groups and revision pairs,
-and has not run. The revision generator was run on a copy of the synthesized top with the eight ``u_high``
-cells added by hand, from 0 to 5 and back to 4. On the synthesized netlist itself it stops, because synthesis
-left out every ``u_high``. No change so far has needed an antenna bridge or a spare diode, so that path of the
-layout step is unexercised, and no DRT-1231 stop was seen. The gate-level read of REVISION and IDCODE waits for
-``BIST_GATES_METAL_REVISION`` in ``make check-bist-gates``.
+No functional change has been made with the spare cells: the rehearsal moved a revision bit, which takes no
+spare. The mapping step was run on its two test cases only. No change so far has needed an antenna bridge or a
+spare diode, so that path of the layout step is unexercised, and no DRT-1231 stop was seen.
