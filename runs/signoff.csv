@@ -4,34 +4,34 @@ montilla_rdo,bench_peak_end_ns,15899
 montilla_rdo,bench_peak_start_ns,515
 montilla_rdo,bench_region_hit_rate,1
 montilla_rdo,bench_trailer_latency_cycles,30
-montilla_rdo,cell_area_um2,377515
+montilla_rdo,cell_area_um2,374581
 montilla_rdo,core_area_um2,7.01116e+06
 montilla_rdo,die_area_um2,7.05244e+06
 montilla_rdo,excepted_endpoints,6382
 montilla_rdo,exceptions,11
-montilla_rdo,hold_slack_ns,0.099404
+montilla_rdo,hold_slack_ns,0.098942
 montilla_rdo,max_delays_ns,109.038
 montilla_rdo,period_ns,7.692
-montilla_rdo,power_mw,79.473
-montilla_rdo,setup_slack_ns,0.527648
-montilla_rdo,synth_cells,10207
+montilla_rdo,power_mw,77.5614
+montilla_rdo,setup_slack_ns,0.577216
+montilla_rdo,synth_cells,9955
 montilla_rdo,timed_endpoints,37266
-montilla_rdo,wire_length_um,2.20884e+06
+montilla_rdo,wire_length_um,2.07284e+06
 readout_group,bench_cycles,4627
 readout_group,bench_peak_end_ns,15899
 readout_group,bench_peak_start_ns,515
 readout_group,bench_region_hit_rate,1
 readout_group,bench_trailer_latency_cycles,30
-readout_group,cell_area_um2,430769
+readout_group,cell_area_um2,435779
 readout_group,core_area_um2,1.31842e+06
 readout_group,die_area_um2,1.33475e+06
 readout_group,excepted_endpoints,3324
 readout_group,exceptions,6
-readout_group,hold_slack_ns,0.072864
+readout_group,hold_slack_ns,0.082103
 readout_group,max_delays_ns,23.846
 readout_group,period_ns,7.692
-readout_group,power_mw,14.9462
-readout_group,setup_slack_ns,1.05869
+readout_group,power_mw,14.9279
+readout_group,setup_slack_ns,0.787655
 readout_group,synth_cells,21600
 readout_group,timed_endpoints,33278
-readout_group,wire_length_um,1.43816e+06
+readout_group,wire_length_um,1.43988e+06
