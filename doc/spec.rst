@@ -588,8 +588,8 @@ What one group serves
 One group serves a fix of up to two registers and about ten gates within its reach. A larger fix takes the next
 groups, 250 to 500 um away, and a net longer than about 250 um takes the group's buffer as a repeater. The spare
 cells are of the smallest drive, so a fix is in reach only where the path it joins has slack for two or three more
-gates and the wire: the partition's paths have about 0.7 ns over the sign-off margin of 0.385 ns, the top's about
-0.15 ns (Runs, Release 1.5). These fixes are beyond the spare cells and need a base-layer release:
+gates and the wire: the partition's worst path has 0.40 ns over the sign-off margin of 0.385 ns, the top's 0.19 ns
+(full sign-off of release 1.5; Runs, Release 1.5). These fixes are beyond the spare cells and need a base-layer release:
 
 - a change to every entry of the region windows (18 entries in each of four regions a partition), which would take
   72 copies of its logic against the region band's 24 of any cell;

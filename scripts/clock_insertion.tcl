@@ -1,5 +1,35 @@
 # Clock insertion delay of the block
 
+# Drivers that the extracted wires leave out and that drive a load. Outputs on no net or on a net without loads,
+# such as the spare cells' and the unused tie of each revision pair, have nothing to extract.
+proc loaded_unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set loaded {}
+  set open 0
+  foreach line [split $text "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Found *" $pin]} {
+      continue
+    }
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} {
+      lappend loaded $pin
+      continue
+    }
+    set net [get_nets -quiet -of_objects $found]
+    if {$net eq "" || $net eq "NULL"
+        || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            && ![llength [get_ports -quiet -of_objects $net]])} {
+      incr open
+      continue
+    }
+    lappend loaded $pin
+  }
+  return [list $loaded $open]
+}
+
 proc say {text} {
   puts "clock_insertion: $text"
   flush stdout
@@ -252,9 +282,9 @@ if {[catch {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
     error "annotation report not read: $annotation"
   }
-  if {$missing > 0} {
-    report_parasitic_annotation -report_unannotated
-    error "$missing drivers have no parasitics"
+  lassign [loaded_unannotated_drivers] loaded open
+  if {[llength $loaded] > 0} {
+    error "[llength $loaded] drivers with loads have no parasitics, such as [lindex $loaded 0]"
   }
   say "parasitics read for the top and [llength $instances] partitions"
 
@@ -398,16 +428,29 @@ if {[catch {
     lappend summary "$name [lindex $total 1]-[lindex $total 2] ns skew [lindex $total 4] ns ([lindex $total 0] sinks)"
   }
 
-  # Find register and macro clock pins that none of the clocks reach
+  # Find register and macro clock pins that none of the clocks reach. The spare registers' clock pins are held by
+  # tie cells, and are counted apart.
   set unclocked 0
+  set tied 0
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin clocks] eq "" && ![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} {
+      set held 0
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set held 1
+        }
+      }
+      if {$held} {
+        incr tied
+        continue
+      }
       incr unclocked
       if {$unclocked <= 10} {
         say "no clock at [get_full_name $pin]"
       }
     }
   }
+  say "$tied register clock pins held by tie cells (spare registers)"
   if {$unclocked > 0} {
     lappend faults "$unclocked clock pins reached by no clock"
   }

@@ -1,5 +1,35 @@
 # Flat timing across the partitions
 
+# Drivers that the extracted wires leave out and that drive a load. Outputs on no net or on a net without loads,
+# such as the spare cells' and the unused tie of each revision pair, have nothing to extract.
+proc loaded_unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set loaded {}
+  set open 0
+  foreach line [split $text "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Found *" $pin]} {
+      continue
+    }
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} {
+      lappend loaded $pin
+      continue
+    }
+    set net [get_nets -quiet -of_objects $found]
+    if {$net eq "" || $net eq "NULL"
+        || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            && ![llength [get_ports -quiet -of_objects $net]])} {
+      incr open
+      continue
+    }
+    lappend loaded $pin
+  }
+  return [list $loaded $open]
+}
+
 proc say {text} {
   puts "flat_timing: $text"
   flush stdout
@@ -93,10 +123,11 @@ if {[catch {
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "annotation report not read: $annotation"
   }
-  say "parasitics read for the top and [llength $instances] partitions: $missing drivers unannotated, $partial in part"
-  if {$missing > 0} {
-    report_parasitic_annotation -report_unannotated
-    error "$missing drivers have no parasitics"
+  lassign [loaded_unannotated_drivers] loaded open
+  say "parasitics read for the top and [llength $instances] partitions: $missing drivers unannotated ($open of them\
+    with no load), $partial in part"
+  if {[llength $loaded] > 0} {
+    error "[llength $loaded] drivers with loads have no parasitics, such as [lindex $loaded 0]"
   }
 
   # Worst setup and hold slack, flat and as the top alone sees it
