@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Montilla-RDO is delivered as one hard block (``montilla_rdo``), 5,969.76 x 1,181.36 um (6,186.72 x 1,139.78 um in release 1.1), that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv for release 1.4 (Runs, Partition area) and the project's own checks on the same layouts (``make checks``), unless it names another run.
+Montilla-RDO is delivered as one hard block (``montilla_rdo``), 5,969.76 x 1,181.36 um (6,186.72 x 1,139.78 um in release 1.1), that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv for release 1.5 (Runs, Spare cells and the metal revision) and the project's own checks on the same layouts (``make checks``), unless it names another run.
 
 Views
 -----
@@ -45,19 +45,19 @@ Supply enters on five ``VDD`` and five ``VSS`` block pins on TopMetal2, 20 x 25 
      - Value
      - Run
    * - Power at peak, the workload's central-collision burst (515 to 15,899 ns)
-     - 79.5 mW: 14.9 mW in each partition, 19.7 mW in the top's own cells and the packet buffer (release 1.3.1: 78.3 mW; release 1.2: 144.7 mW)
+     - 77.6 mW: 14.9 mW in each partition, 17.9 mW in the top's own cells and the packet buffer (release 1.4: 79.5 mW; release 1.2: 144.7 mW)
      - Full sign-off
    * - Power at idle, clocks running, no hits, the links sending idle words (34,200 to 35,600 ns of the workload run)
-     - 49.0 mW: 8.6 mW in each partition, 14.8 mW in the top's own cells. Most of it is the clock tree above the gates and the registers on the free-running clock (release 1.3.1: 47.6 mW; release 1.2 on the same window: 134.1 mW)
+     - 47.1 mW: 8.5 mW in each partition, 13.1 mW in the top's own cells. Most of it is the clock tree above the gates and the registers on the free-running clock (release 1.4: 49.0 mW; release 1.2 on the same window: 134.1 mW)
      - ``make idle-power`` (Runs, Clock gating)
    * - Static IR drop at peak
-     - 0.187% at the top, 0.047% in each partition
+     - 0.137% at the top, 0.044% in each partition
      - Full sign-off
    * - IR drop at 1.25 times peak, both levels added up
-     - 0.292% on VDD and 0.232% on VSS, against 2%
+     - 0.217% on VDD and 0.226% on VSS, against 2%
      - ``make checks``
    * - Current density at 1.25 times peak
-     - worst 22.5% of the technology LEF's limit at the top and 12.6% in a partition, both on Metal1 rails, against 70%
+     - worst 22.3% of the technology LEF's limit at the top and 13.1% in a partition, both on Metal1 rails, against 70%
      - ``make checks``
 
 Power comes from activity without cell delays, so glitch power is left out.
@@ -113,30 +113,30 @@ Each clock's insertion delay from its port to the register and SRAM clock pins, 
    * - ``clk_core``
      - top's own
      - 3,349
-     - 3.528 to 4.778 ns (3.699)
-     - 1.481 to 1.960 ns (1.551)
+     - 3.059 to 4.055 ns (3.232)
+     - 1.231 to 1.643 ns (1.325)
    * - ``clk_core``
      - partitions
      - 13,664
-     - 2.821 to 3.712 ns (3.520)
-     - 1.212 to 1.551 ns (1.495)
+     - 2.406 to 3.290 ns (3.093)
+     - 0.993 to 1.341 ns (1.288)
    * - ``clk_core``
      - all
      - 17,013
-     - 2.821 to 4.778 ns (3.555)
-     - 1.212 to 1.960 ns (1.506)
+     - 2.406 to 4.055 ns (3.120)
+     - 0.993 to 1.643 ns (1.295)
    * - ``clk_reg``
      - all
      - 51
-     - 0.348 to 0.362 ns (0.355)
-     - 0.148 to 0.155 ns (0.150)
+     - 0.454 to 0.469 ns (0.464)
+     - 0.188 to 0.197 ns (0.194)
    * - ``tck``
      - all
      - 92
-     - 0.930 to 0.958 ns (0.935)
-     - 0.387 to 0.397 ns (0.389)
+     - 0.587 to 0.597 ns (0.592)
+     - 0.235 to 0.244 ns (0.241)
 
-The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers, and at the top's packet buffer 0.4 ns ahead as setup takes the registers' clock under the 5% derates (the top's latest registers, at 4.778 ns, are DOUT registers behind their lead buffers). Of the registers, 12,441 of 17,013 are behind the 425 clock gates; at slow they see 3.386 to 3.712 ns in the partitions and 3.528 to 3.684 ns in the top, within the free registers' spread (Montilla-RDO floorplan, section Clock tree). Release 1.3.1 had 2.842 to 3.275 ns and 3.145 to 3.320 ns.
+The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers, and at the top's packet buffer 0.4 ns ahead as setup takes the registers' clock under the 5% derates (the top's latest registers, at 4.055 ns, are DOUT registers behind their lead buffers). Of the registers, 12,441 of 17,013 are behind the 425 clock gates; at slow they see 2.962 to 3.290 ns in the partitions and 3.080 to 3.290 ns in the top, within the free registers' spread (Montilla-RDO floorplan, section Clock tree). Release 1.4 had 3.386 to 3.712 ns and 3.528 to 3.684 ns. The 214 spare registers' clock pins are tied and reach no clock. These figures are ``make checks`` on release 1.5's layouts.
 
 Resets
 ------
@@ -308,7 +308,7 @@ revision 0.
 Known limits
 ------------
 
-* The block is 5.05 times as wide as it is tall, against the specification's strip of about six, with the outline of release 1.2 (Montilla-RDO floorplan, section Outline). With clock gating the partition routes at 62.7% and the top's own area at 57.7%, against the specification's 62% and 60%: the partition's die area binds its height, and the top's content fell below what its strip holds at 60%. Both stand in the sign-off pending list.
+* The block is 5.05 times as wide as it is tall, against the specification's strip of about six, with the outline of release 1.2 (Montilla-RDO floorplan, section Outline). The partition routes at 62.3% of its core with its spare cells, against the specification's 62%, and the top's own area at 58.4% (58.1% without its spare cells), against 60%: its content fell below what its strip holds at 60% with clock gating, and it stands in the sign-off pending list.
 * The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
 * The BIST check runs without delays and injects stuck read data bits (in all 20 memories) and stuck address pins (in two); coupling and write-path faults and faults in the BIST engines were not injected.
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).

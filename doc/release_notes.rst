@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 makes the block ready for a functional fix after tape-out in the metal layers alone. Both levels carry
+spare cell groups, the top carries a metal-programmable revision, and the flow has a metal-only ECO stage, which
+was rehearsed on this release's top. The specification's limits, the ports, the outline and the partition's die
+are release 1.4's (Montilla-RDO specification, section ECO provisions; Runs, Spare cells and the metal revision).
+
+Plan and review:
+
+* The specification's new section ECO provisions states the spare group (18 cells chosen from the design's most
+  used cells), the coverage rule (every register within 250 um of a group of its band), the count that follows
+  (20 groups in the partition, 27 at the top), how spare pins are left and used, the metal revision and the
+  metal-only ECO steps. One reader with only the specification, the interface and the plan worked four cases
+  through it; the twelve findings and their fixes are in the design review (section ECO provisions review).
+
+RTL and testbench:
+
+* REVISION at 0x0E reads the base-layer revision (1) and the metal revision (0). Each metal revision bit comes
+  from a ``revision_bit`` wrapper of a TIEHI and a TIELO with the bit's net on one of them, and the IDCODE's
+  version field carries the metal revision's low four bits, so the IDCODE is 0x0052D001 (release 1.4:
+  0x1052D001). Synthesis keeps both ties of every pair.
+* The testbench reads REVISION in ``test=registers`` (read-only, kept after a core reset) and expects the IDCODE
+  from the expected metal revision, which ``+metal_revision=N`` sets; the gate-level BIST and TAP check reads both
+  (``BIST_GATES_METAL_REVISION``). The mutant draws and their survivors are release 1.4's.
+
+Layout:
+
+* The floorplan stages insert the spare groups by the coverage rule, fixed before any other cell, with every
+  input tied low through four shared ties a group. Every stage marks the spare cells, the revision ties and their
+  nets dont_touch and counts them against the plan; the revision pairs stand in one row beside the register file.
+* The top's new synthesis (252 cells fewer) made global routing fail along the inner banks' pin bands, where
+  repair had legalized the buffers of nets that cross over the banks. The placement and clock tree stages now move
+  such cells to the band's ends, and the tightest place asks 98% of what detailed routing can fill (release 1.4:
+  142%).
+* The partition's layout flow repairs hold on its bottom-edge inputs against a clock 0.1 ns later outside, which
+  took sign-off hold from +0.040 ns with the spare groups to +0.082 ns.
+* The landing gates, flat timing and the clock insertion check leave out outputs that drive no load and tied spare
+  clock pins; each still fails on a loaded net without wires or parasitics.
+* ``make area-table`` writes a table for each level, the spare groups a class of their own, and
+  ``make utilization`` gives both utilization figures with and without them.
+
+Metal-only ECO (Montilla-RDO integration notes, section Metal-only ECO):
+
+* ``make metal-eco`` maps each new gate of an ECO netlist to the nearest free spare of its cell within 250 um,
+  rewires the pins on the base release's routed database with every cell kept in place, routes the changed nets
+  again on the metal and via layers, writes the GDS and compares every layer below Metal1 with the base's by XOR.
+  ``make base-layer-fault`` (the compare must find one moved register) and ``make eco-map-test`` (a gate with no
+  spare in reach must stop the mapping) run in CI.
+* ``make metal-eco-rehearsal`` set metal revision 1 on this release's top: base layers equal, the netlist
+  equivalent to the RTL at metal revision 1, the gate-level check reading REVISION 0x0101 and IDCODE 0x1052D001,
+  and the sign-off command's checks on the changed layout (Runs, Metal-only ECO). The rehearsal does not ship.
+* The equivalence of each level's final netlist with its RTL must still find one gate swapped for another
+  (``make LEVEL-equiv-last-fault``, in CI), with the spare cells present.
+
+Figures against release 1.4 (full sign-off and ``make checks`` on the layouts of commit 7df564f, recorded in
+runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - Setup, worst mode and corner, partition / top
+     - +1.059 / +0.528 ns
+     - +0.788 / +0.577 ns
+   * - Hold, partition / top
+     - +0.073 / +0.099 ns
+     - +0.082 / +0.099 ns
+   * - Flat timing, setup / hold
+     - +0.527 / +0.073 ns
+     - +0.577 / +0.082 ns
+   * - Utilization, partition / top's own area (without the spare cells)
+     - 61.9% / 58.6%
+     - 62.3% (61.9%) / 58.4% (58.1%)
+   * - Spare cells, partition / top
+     - none
+     - 360 cells, 4,645 um2 / 486 cells, 6,271 um2
+   * - Routed standard cells, partition / top
+     - 430,769 / 377,515 um2
+     - 435,779 / 374,581 um2
+   * - Peak power, block (a partition)
+     - 79.5 mW (14.9)
+     - 77.6 mW (14.9)
+   * - Idle power, block (a partition), ``make idle-power``
+     - 49.0 mW (8.6)
+     - 47.1 mW (8.5)
+   * - Static IR drop at peak, partition / top
+     - 0.047% / 0.187%
+     - 0.044% / 0.137%
+   * - IR drop at 1.25 times peak, VDD / VSS
+     - 0.292% / 0.232%
+     - 0.217% / 0.226%
+   * - Current density, partition / top
+     - 12.6% / 22.5%
+     - 13.1% / 22.3%
+
+Figures that moved the wrong way, with their reasons (Runs, Spare cells and the metal revision): the partition's
+setup, still twice the 0.385 ns bar, and its current density, under the bar of 70%, with the spare groups fixed
+before placement and the new hold buffers on its bottom-edge inputs. The top's hold is 0.0005 ns under release
+1.4's (+0.0989 against +0.0994 ns), on a synchronizer's second stage in the TAP's status path, which the flow's
+hold repair pads to its margin of 0.05 ns over the 0.05 ns uncertainty.
+
 Release 1.4
 -----------
 

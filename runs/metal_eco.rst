@@ -151,8 +151,30 @@ net of its own. No gate needed a spare. Run on 4 threads:
    base_layers: NWell.drawing 31/0             852901       852901            0      0.000
    base_layers: PASSED 9 base layers equal
 
-The sign-off command's run on the rehearsal's layout is in the next section. The rehearsal does not ship:
-release 1.5 keeps metal revision 0.
+The rehearsal does not ship: release 1.5 keeps metal revision 0.
+
+Rehearsal sign-off
+------------------
+
+``make metal-eco-rehearsal-timing`` ran the sign-off command on the rehearsal's layout with
+``signoff/montilla_rdo.metal_eco.toml``, whose frozen check keeps the base layers, ports, pins and outline of
+release 1.5's final DEF. Every check it ran passed, with the base's slack:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 54 s
+   PASS  electrical   37 of 37 items passed, 98 s
+   PASS  slack        90 of 90 items passed, 102 s
+   PASS  frozen       4 of 4 items passed, 195 s
+   PASS  clocks       44 of 44 items passed, 217 s
+   PASS  routing      6 of 6 items passed, 249 s
+   PASS  drc          3 of 3 items passed, 426 s
+   PASS  lvs          11 of 11 items passed, 428 s
+   figures: wire_length_um=2.0728e+06 period_ns=7.692 setup_slack_ns=0.57722 hold_slack_ns=0.098942
+
+The first such run stopped at LVS, since the configuration did not say where the partition's whole run stands
+("nothing shows that this macro is clean"); its ``[[macro]]`` now names the base's report. The top's DRC runs
+without the kit's extra rules and density, as in the release's own sign-off.
 
 Unchecked
 ---------

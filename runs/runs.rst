@@ -788,10 +788,80 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - unchanged
      - Metal-only ECO
+   * - Top on the release 1.5 netlist with the spare groups
+     - montilla_rdo
+     - global routing failed (GRT-0116); also without the spare groups and on release 1.4's partition views
+     - 
+     - 
+     - 
+     - 8,600 tracks, 202%
+     - 
+     - 
+     - Spare cells and the metal revision
+   * - Top with release 1.4's netlist, new partition views
+     - montilla_rdo
+     - routed
+     - +0.217
+     - 0
+     - +0.078
+     - 7,250 tracks, 156%
+     - 0
+     - 368,325
+     - Spare cells and the metal revision
+   * - Top with cells that don't serve an inner bank moved out of its band
+     - montilla_rdo
+     - routed
+     - +0.285
+     - 0
+     - +0.048
+     - 900 tracks, 101%
+     - 0
+     - 369,210
+     - Spare cells and the metal revision
+   * - Partition with spare groups, full sign-off
+     - readout_group
+     - SIGNOFF FAIL on record only; hold +0.040 ns on open_frame[1]
+     - +0.837 (sign-off)
+     - 0
+     - +0.040
+     - 
+     - 0
+     - 434,369
+     - Spare cells and the metal revision
+   * - Partition, second hold repair in the capture mode
+     - readout_group
+     - sign-off slack only
+     - +0.840 (sign-off)
+     - 0
+     - +0.042
+     - 
+     - 
+     - 434,427
+     - Spare cells and the metal revision
+   * - Full sign-off at commit 7df564f, then --record (flow margin on the bottom-edge inputs)
+     - both
+     - SIGNOFF PASS at both levels, own checks pass
+     - +0.788 / +0.577 (sign-off)
+     - 0
+     - +0.082 / +0.099
+     - 688 tracks, 98% (top)
+     - 0
+     - 435,779 / 374,581
+     - Spare cells and the metal revision
+   * - Metal revision 1 rehearsed on release 1.5's top
+     - montilla_rdo
+     - ECO layout, base layers equal, equivalent at revision 1, gate-level reads pass
+     - +0.679 (flow)
+     - 0
+     - +0.099 (flow)
+     - 
+     - 0
+     - unchanged
+     - Metal-only ECO
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
 which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
 is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off of
-release 1.4 (built by the flow of commit 1524237).
+release 1.5 (built by the flow of commit 7df564f).

@@ -25,9 +25,10 @@ model = ["tb/sram_fault_pkg.sv", "tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_fault_pkg.sv", "tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
-# The partition is the base release's: a top ECO leaves it as it is
+# The partition is the base release's: a top ECO leaves it as it is, and its whole run is the base's
 [[macro]]
 name = "readout_group"
+report = "$base/signoff_full/readout_group/report.json"
 lef = "$base/readout_group/views/readout_group.lef"
 gds = "$base/readout_group/final.gds"
 lib = { slow = "$base/readout_group/views/readout_group_slow.lib", typical = "$base/readout_group/views/readout_group_typ.lib", fast = "$base/readout_group/views/readout_group_fast.lib" }
