@@ -134,3 +134,30 @@ other draws are unchanged. The 25 of 30 recorded above for the top's seed-2
 draw is the draw on release 1.0's RTL. Clock gating changed the RTL, and with it the draw, which gives 26 of 30 on
 either bench. Each survivor's answer, a test or a proof from reset, is in the design review (section
 Mutant survivors of release 1.3.1).
+
+Release 1.5
+-----------
+
+Release 1.5 changed the RTL in the top's register file (REVISION), the TAP (the IDCODE's version field) and the
+new ``revision_bit`` wrappers, and the bench reads both. The top's three draws were run again on release 1.5's
+bench, the partition's default draw in its full sign-off; every draw caught what release 1.3.1's caught, with the
+same survivors, each answered in the design review (section Mutant survivors of release 1.3.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Partition
+     - Top
+   * - default
+     - 29/30, 16/20 (17; 92, 96, 103, 108)
+     - 27/30, 20/20 (1, 9, 15)
+   * - seed 2
+     - not run again (RTL unchanged)
+     - 26/30, 20/20 (4, 12, 15, 27)
+   * - seed 3
+     - not run again (RTL unchanged)
+     - 29/30, 19/20 (1; 106)
+
+The top's draws ran as ``signoff run signoff/montilla_rdo.toml --only mutants --seed N`` in the working tree on
+commit 7df564f's RTL, which is release 1.5's.
