@@ -1,3 +1,68 @@
+Release 1.5
+===========
+
+Release 1.5 was built and judged from a clean checkout of commit dedf163 with an empty build folder. It differs
+from release 1.4 in the RTL's REVISION register, IDCODE version field and revision ties, the testbench's reads of
+both, the spare groups and revision placement of the flow, the inner banks' bands kept for the banks' cells, the
+partition's flow-only hold margin on its bottom-edge inputs, the metal-only ECO stage and its checks, the own
+checks' handling of spare outputs, the documents and the records (Runs, Spare cells and the metal revision; Runs,
+Metal-only ECO). The later commits change documents, records and the rehearsal's sign-off configuration only.
+
+Rebuild and full sign-off
+-------------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL to GDS, ran the sign-off command on each level and
+then the project's own checks, in 39 min 48 s, with the rehearsal's sign-off, ``make idle-power`` and a CI run
+beside it. The final DEFs of both levels are identical to the working tree's (the layouts of commit 7df564f), and
+the record check compared every figure with runs/signoff.csv (20 of 20 at each level):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   ir_drop: PASSED: VDD 0.2165%, VSS 0.2258% of the supply summed over 2 levels at 1.25x, limit 2%
+   flat_timing: mode func corner fast_1p32V_m40C setup 2.991 top 2.999 hold 0.082 top 0.099 PASS
+   handoff_views: files: PASSED 22 views of commit dedf16357b91 (clean) listed, 22 expected, 22 hashes match (0.3 s)
+
+Every own check passed with the figures of the README.
+
+A first rebuild of commit b847759 was stopped after 7 minutes: its own checks would have failed, since flat
+timing and the clock insertion check counted the spare cells' open outputs and tied clock pins, which commit
+dedf163 leaves out. Every process of it was ended and the checkout and build folder were made afresh.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first
+(output ``build/release/LEVEL``), with the CI run beside them:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 446 s
+   PASS  mutants      2 of 2 items passed, 639 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 502 s
+   PASS  mutants      2 of 2 items passed, 810 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+59 checks passed over the two levels and 9 had nothing to judge (the lock is compared in the working tree,
+where ``signoff lock`` passes); none failed. The mutant check's default draw caught 29 of 30 and 16 of 20 in the
+partition and 27 of 30 and 20 of 20 at the top, with release 1.3.1's survivors (partition 17, 92, 96, 103, 108;
+top 1, 9, 15). Every figure equals the README's: setup +0.788 and +0.577 ns, hold +0.082 and +0.099 ns, die areas
+1,334,749 and 7,052,436 um2, peak power 14.9 and 77.6 mW, 21,600 and 9,955 cells after synthesis. The sign-off
+pending list holds the top's utilization, 58.4% of its own area with the spare groups, which no check of the
+sign-off command judges. The idle figures come from ``make idle-power`` on the same layouts in the working tree
+(47.1 mW for the block), and the rehearsal's from the working tree's build (Runs, Metal-only ECO).
+
+CI runs of ``.ci/run`` with no ``HOME`` on clean clones passed: on commit 60e59b7, 28 passed and 0 failed in
+40 min 12 s beside the top's sign-off and the first rebuild; on commit 089cc87, which adds to dedf163 documents,
+records and the rehearsal's sign-off configuration only, 28 passed and 0 failed in 32 min 42 s beside the release
+runs. The steps new in this release took, in the second run: the rehearsal's layout and base-layer compare 83 s, its
+equivalence 4 s and its gate-level reads 16 s, the equivalence of a swapped gate 10 s and 7 s, and the
+base-layer compare of a moved cell 10 s.
+
 Release 1.4
 ===========
 

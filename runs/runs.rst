@@ -858,6 +858,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - unchanged
      - Metal-only ECO
+   * - make signoff from a clean checkout of commit dedf163, then --release
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes; DEFs identical to commit 7df564f's
+     - +0.788 / +0.577
+     - 0
+     - +0.082 / +0.099
+     - 
+     - 0
+     - 435,779 / 374,581
+     - Release 1.5
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
