@@ -8,6 +8,8 @@ Release 1.5 makes the block ready for a functional fix after tape-out in the met
 spare cell groups, the top carries a metal-programmable revision, and the flow has a metal-only ECO stage, which
 was rehearsed on this release's top. The specification's limits, the ports, the outline and the partition's die
 are release 1.4's (Montilla-RDO specification, section ECO provisions; Runs, Spare cells and the metal revision).
+Both levels pass ``signoff run --release`` from a clean checkout of commit dedf163 (Runs, Release 1.5), and
+release 1.4 stays buildable at commit c2d8514.
 
 Plan and review:
 
