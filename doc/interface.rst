@@ -378,7 +378,7 @@ With nothing else queued, the links free and the frame already open, a region-en
 Registers
 ---------
 
-Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlisted address return zero, and writes to it or to a read-only register have no effect. Counters saturate, and only a core reset clears them.
+Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlisted address return zero, and writes to it, to a read-only register or to a read-only bit have no effect. Counters saturate, and only a core reset clears them.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +436,10 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
      - Number of the open frame
    * - 0x09
      - STATUS
-     - RO
+     - RO, bit 5 W1C
      - 0
-     - Bit 0 throttle, bit 1 orbit suspect, bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed
+     - Bit 0 throttle, bit 1 orbit suspect, bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed, bit 5
+       THROTTLE_SEEN (below; from release 1.5.1)
    * - 0x0A
      - BUFFER_LEVEL
      - RO
@@ -462,7 +463,7 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
    * - 0x0E
      - REVISION
      - RO
-     - 0x0100
+     - 0x0101
      - Bits 15 to 8: base-layer revision; bits 7 to 0: metal revision (below)
    * - 0x10 to 0x1F
      - CLUSTERS r
@@ -475,12 +476,56 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
      - 0
      - Sum of region r's dropped-hit counts from its region-end words
 
+THROTTLE_SEEN (STATUS bit 5) tells a system that polls STATUS whether throttle was set at any time since it last
+cleared the bit, so that a throttle that set and cleared between two reads is not missed:
+
+* It is set at the end of every ``clk_core`` cycle in which throttle (STATUS bit 0) is set. So it reads one from the
+  cycle after the first in which bit 0 reads one; a read in that first cycle can return bit 0 one and bit 5 zero.
+  It stays set after throttle clears.
+* A register write to STATUS with bit 5 one clears it at the end of the ``clk_core`` cycle in which the write takes
+  effect. When throttle is set in that cycle, the set wins and the bit stays set. A write with bit 5 zero leaves it
+  as it is, and writes never change bits 4 to 0.
+* A core reset clears it. The first access after a core reset is performed once the core has left reset (section
+  Register port), and a read of STATUS then returns bit 5 zero unless throttle has been set since the release: after
+  a core reset the buffer is empty and THROTTLE_HIGH is 1536, so that takes more than 1,536 words in the buffer.
+* A register port reset alone leaves it as it is: the first read of STATUS after ``rst_reg_n`` alone returns the bit
+  as it stood before the reset, or one if throttle was set in between. A clearing write whose request had reached
+  the core before the reset is performed exactly once (section Resets), so the bit may read zero after it.
+
 REVISION tells one layout of the block from another. The base-layer revision counts the releases that change any
 layer below Metal1, contacts included; the metal revision counts the releases on one base that change only metal
 and via layers, and starts at 0 on each new base. A metal-only release changes only the metal field, both in
-REVISION and in the TAP's IDCODE (below). Release 1.5 reads 0x0100: base revision 1, metal revision 0. The metal
-field comes from tie cells that a metal change can flip (Montilla-RDO specification, section ECO provisions), not
-from a register, so it reads the same from the first cycle after the core's reset.
+REVISION and in the TAP's IDCODE (below). The metal field comes from tie cells that a metal change can flip
+(Montilla-RDO specification, section ECO provisions), not from a register, so it reads the same from the first
+cycle after the core's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Base-layer revision
+     - Metal revision
+     - REVISION
+     - IDCODE
+     - Change
+   * - 1.4 and earlier
+     - (none)
+     - (none)
+     - 0x0000 (unlisted address)
+     - 0x1052D001
+     - Before the register
+   * - 1.5
+     - 1
+     - 0
+     - 0x0100
+     - 0x0052D001
+     - Spare cells and the metal revision
+   * - 1.5.1
+     - 1
+     - 1
+     - 0x0101
+     - 0x1052D001
+     - THROTTLE_SEEN in STATUS bit 5, in the metal layers of release 1.5
 
 A write to REGION_ENABLE takes effect in the frame builder within four ``clk_core`` cycles of the core-side write and in the regions within eight.
 
@@ -504,7 +549,7 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 000
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x0052D001 in release 1.5: bits 31 to 28 the metal revision's low four bits, bits 27 to 12 the
+     - 32 bits, 0x1052D001 in release 1.5.1: bits 31 to 28 the metal revision's low four bits, bits 27 to 12 the
        part number 0x052D, bits 11 to 1 the manufacturer field 0x000, bit 0 one
    * - MBIST_CTRL
      - 1000
@@ -518,7 +563,7 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 000
 
 Until release 1.4 the IDCODE was 0x1052D001. From release 1.5 its version field is the metal revision's low four
 bits from the same tie cells as REVISION, so a board reads the metal revision without the register port: a
-release with metal revision 1 on base revision 1 reads 0x1052D001 again.
+release with metal revision 1 on base revision 1, such as release 1.5.1, reads 0x1052D001 again.
 
 SRAMs 0 to 15 are the region FIFOs in region order, and SRAMs 16 to 19 the packet buffer's banks 0 to 3.
 
@@ -579,7 +624,7 @@ The register port keeps its request and acknowledge in reset while either ``rst_
 A reset of one domain alone behaves as follows.
 
 * ``rst_core_n`` alone: regions drop ready and the links send idle words. Data in flight are lost, and frames start again from 0. A register access that is pending waits and is performed once the core has left reset. A running BIST stops, and the TAP reads done as zero.
-* ``rst_reg_n`` alone: ``reg_ack`` drops. An access whose request had reached the core is performed exactly once, and its acknowledge is lost. No access is repeated or invented.
+* ``rst_reg_n`` alone: ``reg_ack`` drops. An access whose request had reached the core is performed exactly once, and its acknowledge is lost. No access is repeated or invented. The registers, THROTTLE_SEEN included, keep their values.
 * ``trst_n`` alone: the TAP returns to Test-Logic-Reset and clears its start request. A running BIST completes, and BIST never starts from a TAP reset.
 
 No port takes a transfer while the logic behind it is in reset.

@@ -101,6 +101,21 @@ module register_file
     end
   end
 
+  // THROTTLE_SEEN, STATUS bit 5: set at the end of every cycle in which throttle is set, and cleared by a write of
+  // one to the bit, unless throttle is set in the same cycle. Only a core reset clears it otherwise.
+  logic throttle_seen;
+  logic throttle_seen_clear;
+
+  assign throttle_seen_clear = access && access_write && (access_address == ADDRESS_STATUS) && access_data[5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      throttle_seen <= 1'b0;
+    end else begin
+      throttle_seen <= throttle || (throttle_seen && !throttle_seen_clear);
+    end
+  end
+
   // Capture events from across the top
   logic parity_error_event;
   logic stale_word_event;
@@ -222,7 +237,7 @@ module register_file
           ADDRESS_STALE_WORDS: read_data = stale_words;
           ADDRESS_LATE_WORDS: read_data = late_words;
           ADDRESS_FRAME_NUMBER: read_data = frame_number;
-          ADDRESS_STATUS: read_data = {11'b0, bist_passed, bist_done, bist_running, orbit_suspect, throttle};
+          ADDRESS_STATUS: read_data = {10'b0, throttle_seen, bist_passed, bist_done, bist_running, orbit_suspect, throttle};
           ADDRESS_BUFFER_LEVEL: read_data = {4'b0, buffer_level};
           ADDRESS_ORBIT_FLAGGED: read_data = orbit_flagged_frames;
           ADDRESS_STROBES: read_data = strobe_count;

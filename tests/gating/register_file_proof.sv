@@ -1,6 +1,7 @@
-// Register file with scan held off. REVISION (address 0x0E), added in release 1.5 outside every clock gate, reads
-// zero in release 1.2: the wrapper ties the metal revision low and reads zero at that address, so that the proof
-// compares the gated logic alone. The testbench checks REVISION (test=registers).
+// Register file with scan held off. REVISION (address 0x0E), added in release 1.5, and THROTTLE_SEEN (STATUS bit 5),
+// added in release 1.5.1, are both outside every clock gate and read zero in release 1.2: the wrapper ties the
+// metal revision low, reads zero at 0x0E and masks STATUS bit 5, so that the proof compares the gated logic alone.
+// The testbench checks both (test=registers).
 
 module register_file_proof
   import rdo_pkg::*;
@@ -50,6 +51,8 @@ module register_file_proof
     .*
   );
 
-  assign read_data = access_address == 8'h0E ? 16'h0000 : unit_read_data;
+  assign read_data = access_address == 8'h0E ? 16'h0000
+                   : access_address == 8'h09 ? unit_read_data & ~16'h0020
+                   : unit_read_data;
 
 endmodule
