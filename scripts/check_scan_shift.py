@@ -178,6 +178,7 @@ class Netlist:
         self.blocks = blocks
         self.loads = {}
         self.outputs = {}
+        self.chained = set()
         for inst, (master, pins) in module.instances.items():
             for pin, bits in pins.items():
                 if master in blocks:
@@ -260,9 +261,25 @@ class Netlist:
                 net = self.outputs.get((inst, end))
             else:
                 flops += 1
+                self.chained.add(inst)
                 net = self.outputs.get((inst, "Q"))
             if net is None:
                 raise ValueError(f"{port}: {inst} drives no net")
+
+
+    def unscanned(self):
+        """Registers of this level on no chain whose clock pin is driven, not tied."""
+        drivers = {net: inst for (inst, _), net in self.outputs.items()}
+        found = set()
+        for inst, (master, pins) in self.module.instances.items():
+            if not re.match(r"sg13g2_s?df", master) or inst in self.chained:
+                continue
+            clock = (pins.get("CLK") or [None])[0]
+            driver = drivers.get(clock)
+            if driver is None or self.module.instances[driver][0].startswith("sg13g2_tie"):
+                continue
+            found.add(inst)
+        return found
 
 
 def trace_chains(netlist, block_chains):
@@ -372,6 +389,9 @@ def main():
     parser.add_argument("--extra", type=int, default=0, help="cycles shifted beyond twice the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--base-netlist", help="final netlist of the base release: the chains must be its own")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="register outside the chains that the base does not have, such as a spare in use")
     parser.add_argument("--out", required=True, help="work folder")
     args = parser.parse_args()
 
@@ -398,9 +418,39 @@ def main():
         if args.top not in modules:
             fail(f"no module {args.top} in {args.netlist}")
         top = modules[args.top]
-        chains = trace_chains(Netlist(top, cells, block_modules), block_chains)
+        top_netlist = Netlist(top, cells, block_modules)
+        chains = trace_chains(top_netlist, block_chains)
+        base_netlist = None
+        if args.base_netlist:
+            base_modules = read_netlist(args.base_netlist)
+            if args.top not in base_modules:
+                fail(f"no module {args.top} in {args.base_netlist}")
+            base_netlist = Netlist(base_modules[args.top], cells, block_modules)
+            base_chains = trace_chains(base_netlist, block_chains)
     except (ValueError, KeyError, IndexError) as error:
         fail(f"chain trace: {error}")
+
+    # Against the base release: the same chains, and only the listed registers added outside them
+    unscanned = top_netlist.unscanned()
+    say(f"{args.top}: {len(unscanned)} registers outside the chains")
+    if base_netlist is None:
+        if args.unscanned:
+            fail("--unscanned needs --base-netlist")
+    else:
+        if base_chains != chains:
+            changed = sorted(port for port in set(chains) | set(base_chains) if chains.get(port) != base_chains.get(port))
+            fail(f"the chains differ from the base's at {', '.join(changed)}")
+        say(f"every chain has the base's end, length and inversion")
+        base_unscanned = base_netlist.unscanned()
+        added = unscanned - base_unscanned
+        lost = base_unscanned - unscanned
+        if lost:
+            fail(f"{len(lost)} registers of the base outside the chains are gone or chained: {' '.join(sorted(lost)[:10])}")
+        if added != set(args.unscanned):
+            fail(f"registers outside the chains beyond the base's: {' '.join(sorted(added)) or 'none'}; "
+                 f"listed: {' '.join(sorted(args.unscanned)) or 'none'}")
+        for name in sorted(added):
+            say(f"unscanned beyond the base, as listed: {name}")
     for port in sorted(chains, key=bit_index):
         end, length, inverted = chains[port]
         if end != port.replace("scan_in", "scan_out"):

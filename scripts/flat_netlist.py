@@ -91,9 +91,16 @@ class Netlist:
                 found[f"{pin}[{len(bits) - 1 - offset}]"] = net
         return found
 
-    def write(self, path, changed=(), removed=()):
-        """Write the netlist with the given instances written anew and others left out, all else as read."""
+    def write(self, path, changed=(), removed=(), added=(), wires=()):
+        """Write the netlist with the given instances written anew and others left out, all else as read.
+        Added instances go before endmodule, and their new wires ahead of the first instance."""
         edits = [(instance.start, instance.end, instance.text()) for instance in changed]
+        if wires:
+            first = min(instance.start for instance in self.instances.values() if instance.end)
+            first = self.text.rfind("\n", 0, first) + 1
+            edits.append((first, first, "".join(f" wire {verilog_name(wire)};\n" for wire in wires)))
+        if added:
+            edits.append((self.body_end, self.body_end, "".join(f" {instance.text()}\n" for instance in added)))
         for instance in removed:
             # Take a removed instance's whole lines, indent and line break too
             start = self.text.rfind("\n", 0, instance.start) + 1

@@ -15,12 +15,17 @@ def main():
     parser.add_argument("--to", default="sg13g2_nand2_1", help="cell with the same pins that replaces it")
     parser.add_argument("--skip", default="spare_g", help="instance names left alone")
     parser.add_argument("--index", type=int, default=0, help="which matching instance, in netlist order")
+    parser.add_argument("--instance", help="the instance to swap, by name, spare or not")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
     pattern = re.compile(rf"^(\s*){re.escape(args.cell)}(\s+)(\S+)(\s*\()", re.M)
     matches = [match for match in pattern.finditer(text) if not match.group(3).lstrip("\\").startswith(args.skip)]
-    if len(matches) <= args.index:
+    if args.instance:
+        matches = [match for match in pattern.finditer(text) if match.group(3).lstrip("\\") == args.instance]
+        if len(matches) != 1:
+            sys.exit(f"netlist fault: no {args.cell} named {args.instance} in {args.netlist}")
+    elif len(matches) <= args.index:
         sys.exit(f"netlist fault: fewer than {args.index + 1} instances of {args.cell} in {args.netlist}")
 
     # Swap the chosen instance's cell and keep every connection
