@@ -12,6 +12,12 @@ CORNERS := slow typ fast
 
 RTL_FILES := rtl/rdo_pkg.sv $(filter-out rtl/rdo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The base release's layouts are rebuilt from its own copies of the RTL files that changed since, each in its place
+RTL_OVERLAY ?=
+ifneq ($(RTL_OVERLAY),)
+RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard $(RTL_OVERLAY)/$(notdir $(file))),$(file)))
+endif
+
 # Constraints of each level; both source the common files of their folder
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
 SDC_$(TOP) ?= constraints/$(TOP).sdc
@@ -22,6 +28,19 @@ SRAM_$(PARTITION) := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_$(TOP) := RM_IHPSG13_2P_512x32_c2_bm_bist
 BLACKBOX_$(PARTITION) :=
 BLACKBOX_$(TOP) := $(PARTITION)
+
+# Release 1.5.1: the partition and the top's base layers are release 1.5's, and the top carries a metal-only ECO.
+# The base is rebuilt from this checkout with release 1.5's copies of the RTL files that changed since, and
+# checked against the checksums of its recorded layouts.
+BASE_RELEASE := base/release_1_5
+BASE_BUILD = $(BUILD)/base_1_5
+METAL_ECO_LEVELS ?= $(TOP)
+METAL_ECO_PATCH_$(TOP) := flow/$(TOP)/metal_eco_1_5_1.patch
+# Spare registers in use, outside the scan chains (Montilla-RDO integration notes, section Metal-only ECO)
+METAL_ECO_UNSCANNED_$(TOP) := spare_g16_dfrbpq_1_1
+METAL_ECO_FILES := scripts/eco_patch.py scripts/revision_eco.py scripts/eco_map.py scripts/eco_changes.py \
+  scripts/flat_netlist.py scripts/layout_files.py scripts/merge_gds.py scripts/compare_base_layers.py \
+  flow/lib/metal_eco.tcl tools/metal_eco.mk
 
 # Mapping effort of synthesis. The partition's synthesized logic and buffers are 42% of its routed standard-cell
 # area (185,600 of 442,100 um2 in release 1.3.1), and the high effort maps them in 10,900 um2 less (3.1% of the
@@ -109,6 +128,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep "^synth: cells" $(BUILD)/$(1)/logs/synth.log || true
 
+ifeq ($(filter $(1),$(METAL_ECO_LEVELS)),)
 # Layout stages: each reads the database of the stage before and writes its own, with a DEF beside it
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(if $(BLACKBOX_$(1)),$(BUILD)/$(PARTITION)/abstract.sum) FORCE
 	$$(call digest,$$< $$($(1)_FLOW) flow/$(1)/floorplan.tcl $$(SDC_FILES) $$(if $(BLACKBOX_$(1)),$(BUILD)/$(PARTITION)/abstract.sum),$$($(1)_ENV))
@@ -161,6 +181,29 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/merge_gds.py $$($(1)_GD
 	  --lef $(TECH_LEF) $(CELL_LEF) $$($(1)_LEFS) --gds $$($(1)_GDS) --out $$@ \
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/gds.log
+
+else
+# A metal-only ECO of the base release's routed level: the patch written into its final netlist, laid out on its
+# database in the metal and via layers alone, with the base's placement
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/synth.v base-layouts FORCE
+	$$(call digest,$(addprefix $(BASE_BUILD)/$(1)/,final.odb final.v final.gds) $$(METAL_ECO_PATCH_$(1)) $$(METAL_ECO_FILES) \
+	  $$($(1)_FLOW) $$(SDC_FILES),$(CLOSING_CORNERS) $$(ECO_DISTANCE) $$(ECO_ROUTE_ARGS))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+	@echo "layout: $(1) metal-only ECO on $(BASE_BUILD)/$(1)"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(PYTHON) scripts/eco_patch.py --netlist $(BASE_BUILD)/$(1)/final.v --patch $$(METAL_ECO_PATCH_$(1)) \
+	  --out $(BUILD)/$(1)/metal_eco.v > $(BUILD)/$(1)/logs/patch.log 2>&1 || { cat $(BUILD)/$(1)/logs/patch.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/patch.log
+	@$$(MAKE) --no-print-directory metal-eco ECO_LEVEL=$(1) ECO_BASE=$(BASE_BUILD) ECO_NETLIST=$(BUILD)/$(1)/metal_eco.v \
+	  ECO_OUT=$(BUILD)/$(1)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/placed.def: base-layouts
+	@mkdir -p $(BUILD)/$(1)
+	@cmp -s $(BASE_BUILD)/$(1)/placed.def $$@ || cp $(BASE_BUILD)/$(1)/placed.def $$@
+endif
 
 # Pictures, floorplan check and utilization of the placed level
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def scripts/render_layout.py
@@ -374,6 +417,7 @@ endef
 $(addprefix check-scan-shift-,$(LEVELS)): check-scan-shift-%:
 	$(call run_check,scan_shift_$*,$(PYTHON) scripts/check_scan_shift.py --top $* --netlist $(BUILD)/$*/final.v \
 	  --cells $(CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) $(SCAN_ARGS_$*) --simulator "$(SIM)" \
+	  $(if $(filter $*,$(METAL_ECO_LEVELS)),--base-netlist $(BASE_BUILD)/$*/final.v $(addprefix --unscanned ,$(METAL_ECO_UNSCANNED_$*))) \
 	  $(CHECK_SIM_OPTIONS) --out $(CHECKS)/scan_shift_$*)
 
 # Control outputs known after reset, in four states on the final netlist
@@ -477,10 +521,12 @@ check-summary:
 	done > $(CHECKS)/summary.txt
 	@cat $(CHECKS)/summary.txt
 
-# Full sign-off: every level from its sources to GDS, the sign-off command on each level, one run at a time, then
-# the own checks. Only SIGNOFF PASS at every level and no failed check pass.
+# Full sign-off: every level from its sources to GDS (the metal-only ECO levels from the base release, whose
+# layouts must equal its recorded ones), the sign-off command on each level, one run at a time, then the own
+# checks. Only SIGNOFF PASS at every level and no failed check pass.
 signoff:
 	$(MAKE) all
+	$(MAKE) base-layouts-check
 	@status=0; for level in $(LEVELS); do \
 	  $(signoff_lock) $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	  grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$$level/report.json || { echo "signoff: $$level does not sign off"; status=1; }; \
@@ -499,7 +545,7 @@ ECO_DISTANCE := 250
 base_layer_compare = $(GDS_PYTHON) scripts/compare_base_layers.py --base $(1) --other $(2) --map $(LAYER_MAP) \
   --layer-props $(LAYER_PROPS) --threads $(THREADS)
 
-.PHONY: base-layers base-layer-fault eco-map-test metal-eco metal-eco-rehearsal $(addprefix metal-eco-rehearsal-,layout equiv timing gates)
+.PHONY: base-layers base-layer-fault eco-map-test metal-eco base-layouts base-layouts-check eco-equiv-fault
 
 # Every layer below Metal1 of OTHER_GDS against BASE_GDS
 base-layers:
@@ -572,40 +618,38 @@ metal-eco:
 	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_LEFS) --gds $(ECO_GDS) --out $(ECO_OUT)/final.gds,wrote)
 	$(call eco_step,base_layers,$(call base_layer_compare,$(ECO_BASE_LEVEL)/final.gds,$(ECO_OUT)/final.gds),^base_layers)
 
-# Rehearsal on the top of the project's build: metal revision 0 to 1 in a folder of its own, whose partition is
-# the base's, so that the gate-level checks find both netlists there
-REHEARSAL := $(BUILD)/metal_eco_rehearsal
-REHEARSAL_REVISION := 1
+# Base release of a metal-only ECO: every level built in BASE_BUILD from this checkout with the base's RTL files
+base-layouts:
+	@echo "base: $(BASE_RELEASE) in $(BASE_BUILD)"
+	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_OVERLAY=$(BASE_RELEASE)/rtl METAL_ECO_LEVELS= finish
 
-metal-eco-rehearsal:
-	$(MAKE) --no-print-directory metal-eco-rehearsal-layout
-	$(MAKE) --no-print-directory metal-eco-rehearsal-equiv
-	$(MAKE) --no-print-directory metal-eco-rehearsal-timing
-	$(MAKE) --no-print-directory metal-eco-rehearsal-gates
+# The base's layouts, and the partition built here, against the checksums of the base release's recorded layouts
+base-layouts-check: base-layouts $(BUILD)/$(PARTITION)/final.gds
+	@cd $(BASE_BUILD) && sha256sum --check --strict --quiet $(abspath $(BASE_RELEASE))/layouts.sha256 \
+	  && echo "base_layouts: PASSED, $(BASE_BUILD) equals the layouts of $(BASE_RELEASE)" \
+	  || { echo "base_layouts: FAILED, $(BASE_BUILD) differs from the layouts of $(BASE_RELEASE)"; exit 1; }
+	@grep " $(PARTITION)/" $(BASE_RELEASE)/layouts.sha256 | (cd $(BUILD) && sha256sum --check --strict --quiet) \
+	  && echo "base_layouts: PASSED, $(BUILD)/$(PARTITION) equals the partition of $(BASE_RELEASE)" \
+	  || { echo "base_layouts: FAILED, $(BUILD)/$(PARTITION) differs from the partition of $(BASE_RELEASE)"; exit 1; }
 
-metal-eco-rehearsal-layout:
-	@mkdir -p $(REHEARSAL)
-	@ln -sfn $(abspath $(BUILD)/$(PARTITION)) $(REHEARSAL)/$(PARTITION)
-	$(PYTHON) scripts/revision_eco.py --netlist $(BUILD)/$(TOP)/final.v --revision $(REHEARSAL_REVISION) --out $(REHEARSAL)/eco.v
-	$(MAKE) --no-print-directory metal-eco ECO_LEVEL=$(TOP) ECO_BASE=$(BUILD) ECO_NETLIST=$(REHEARSAL)/eco.v ECO_OUT=$(REHEARSAL)/$(TOP)
+# The ECO netlist with one patch gate given another function must fail equivalence with the RTL
+ECO_EQUIV_FAULT := $(BUILD)/eco_equiv_fault
+ECO_EQUIV_FAULT_GATE ?= eco_clear_n
 
-# The changed netlist against the RTL with the new revision, scan held off
-metal-eco-rehearsal-equiv:
-	@mkdir -p $(REHEARSAL)/equiv
-	$(MAKE) --no-print-directory $(TOP)-equiv-scan EQUIV_NETLIST=$(REHEARSAL)/$(TOP)/final.v \
-	  EQUIV_PARAMETERS="METAL_REVISION=$(REHEARSAL_REVISION)" EQUIV_DIR=$$(realpath $(REHEARSAL))/equiv
+eco-equiv-fault: $(BUILD)/$(TOP)/final.odb
+	@mkdir -p $(ECO_EQUIV_FAULT)
+	$(PYTHON) scripts/netlist_fault.py --netlist $(BUILD)/$(TOP)/final.v --cell sg13g2_nand2_1 --to sg13g2_nor2_1 --instance $$(awk '$$1 == "$(ECO_EQUIV_FAULT_GATE)" {print $$3}' $(BUILD)/$(TOP)/mapped.txt) \
+	  --out $(ECO_EQUIV_FAULT)/final.v
+	@$(MAKE) --no-print-directory $(TOP)-equiv-scan EQUIV_NETLIST=$(ECO_EQUIV_FAULT)/final.v EQUIV_DIR=$$(realpath $(ECO_EQUIV_FAULT)); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'NOT-EQUIVALENT (exit 1)' $(ECO_EQUIV_FAULT)/$(TOP)-scan/eqcheck.log; then \
+	    echo "eco_equiv_fault: PASSED, the patch with a wrong gate is not equivalent"; \
+	  else echo "eco_equiv_fault: FAILED, the patch with a wrong gate was not refused (exit $$status)"; exit 1; fi
 
-# Slack at every corner and mode, electrical limits, clocks, routing, antennas, DRC and LVS of the changed layout,
-# and the base layers judged against the base DEF, by the sign-off command
-metal-eco-rehearsal-timing:
-	$(signoff_lock) $(SIGNOFF) run signoff/$(TOP).metal_eco.toml -D base=$(BUILD) -D eco=$(REHEARSAL) \
-	  --only slack,electrical,clocks,routing,antenna,drc,lvs,frozen --out $(REHEARSAL)/signoff
-
-# REVISION and IDCODE read at the gate level on the changed netlist. The BIST and TAP check takes the expected
-# metal revision from BIST_GATES_METAL_REVISION; until it does, the dry runs for two revisions are alike and
-# this step fails.
-metal-eco-rehearsal-gates:
-	@for revision in 0 $(REHEARSAL_REVISION); do \
-	  $(MAKE) -s -n check-bist-gates BUILD=$(REHEARSAL) BIST_GATES_METAL_REVISION=$$revision | md5sum; \
-	done | uniq | [ $$(wc -l) -eq 2 ] || { echo "metal_eco: FAILED, check-bist-gates does not take BIST_GATES_METAL_REVISION, so REVISION and IDCODE are unchecked"; exit 1; }
-	$(MAKE) --no-print-directory check-bist-gates BUILD=$(REHEARSAL) BIST_GATES_METAL_REVISION=$(REHEARSAL_REVISION)
+# Table and picture of the top's patch: each new gate with its spare, each changed net's wire by layer
+.PHONY: metal-eco-report
+metal-eco-report: $(BUILD)/$(TOP)/final.odb
+	$(PYTHON) scripts/eco_table.py --mapped $(BUILD)/$(TOP)/mapped.txt --changes $(BUILD)/$(TOP)/changes.txt \
+	  --def $(BUILD)/$(TOP)/final.def --base-def $(BASE_BUILD)/$(TOP)/final.def \
+	  --title "Metal-only ECO of $(TOP) on $(BASE_RELEASE)" --out $(BUILD)/$(TOP)/eco_table.rst
+	$(GDS_PYTHON) scripts/eco_picture.py --def $(BUILD)/$(TOP)/final.def --lef $(CELL_LEF) \
+	  --mapped $(BUILD)/$(TOP)/mapped.txt --changes $(BUILD)/$(TOP)/changes.txt --out $(BUILD)/$(TOP)/eco_patch.png

@@ -565,11 +565,12 @@ Metal-only ECO
 A metal-only change goes through these steps, each a script of the flow:
 
 1. The ECO netlist: the base release's final netlist with the fix written in, using only spare cells and the
-   revision ties. New gates go in under names ``eco_*`` with the kit cell of their function.
+   revision ties. New gates go in under names ``eco_*`` with the kit cell of their function. The fix is kept as a
+   patch file of new gates and moved pins, which a script applies to the base's final netlist.
 2. Mapping: each new gate is given the nearest free spare cell of its function, measured from the centre of the
    pins that it connects to; the step stops if none is within 250 um.
-3. Layout: the base release's routed database takes the mapped netlist by the router's netlist update, and the
-   step stops if any instance was added, removed, moved or turned. Only the changed nets are routed again, on the
+3. Layout: the base release's routed database takes the mapped netlist pin by pin, each changed pin moved to its
+   new net, and the step stops if any instance was added, removed, moved or turned. Only the changed nets are routed again, on the
    metal and via layers; antennas are mended by a change of layer or a placed diode.
 4. Checks: every layer below Metal1, contacts included, equals the base release's GDS (an XOR in KLayout); the ECO
    netlist is equivalent to the changed RTL; the sign-off command's slack, electrical, clock, routing, antenna,

@@ -47,12 +47,11 @@ def steps(threads):
     # The base-layer compare of a metal-only ECO must find one register moved by a site
     yield "base-layer compare of a moved cell", ["make", f"THREADS={threads}", "base-layer-fault"]
 
-    # Metal-only ECO rehearsal on the top: metal revision 1, base layers compared, equivalence and gate-level reads
-    yield "metal-only ECO rehearsal layout", ["make", f"THREADS={threads}", "metal-eco-rehearsal-layout"]
-    yield "metal-only ECO rehearsal equivalence", ["make", "metal-eco-rehearsal-equiv"]
-    yield "metal-only ECO rehearsal REVISION and IDCODE", ["make", "metal-eco-rehearsal-gates"]
+    # The top's metal-only ECO, laid out by the layout flow on the base release's top with its base layers
+    # compared: a patch with one wrong gate must fail equivalence with the RTL
+    yield "equivalence of a wrong patch gate", ["make", "eco-equiv-fault"]
 
-    # Memory BIST and the TAP on the final netlists
+    # Memory BIST and the TAP on the final netlists, with REVISION and IDCODE of the metal revision
     yield "BIST and TAP on the final netlists", ["make", "check-bist-gates"]
 
 

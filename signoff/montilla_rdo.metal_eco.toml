@@ -5,7 +5,7 @@ design = "design.json"
 # base: build folder of the base release; eco: folder of the ECO's outputs
 [vars]
 base = "build"
-eco = "build/metal_eco_rehearsal"
+eco = "build/metal_eco"
 
 [files]
 synth = "$base/montilla_rdo/synth.v"
