@@ -37,7 +37,7 @@ BASE_BUILD = $(BUILD)/base_1_5
 METAL_ECO_LEVELS ?= $(TOP)
 METAL_ECO_PATCH_$(TOP) := flow/$(TOP)/metal_eco_1_5_1.patch
 # Spare registers in use, outside the scan chains (Montilla-RDO integration notes, section Metal-only ECO)
-METAL_ECO_UNSCANNED_$(TOP) := spare_g16_dfrbpq_1_1
+METAL_ECO_UNSCANNED_$(TOP) := spare_g17_dfrbpq_1_0
 METAL_ECO_FILES := scripts/eco_patch.py scripts/revision_eco.py scripts/eco_map.py scripts/eco_changes.py \
   scripts/flat_netlist.py scripts/layout_files.py scripts/merge_gds.py scripts/compare_base_layers.py \
   flow/lib/metal_eco.tcl tools/metal_eco.mk
@@ -187,7 +187,7 @@ else
 # database in the metal and via layers alone, with the base's placement
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/synth.v base-layouts FORCE
 	$$(call digest,$(addprefix $(BASE_BUILD)/$(1)/,final.odb final.v final.gds) $$(METAL_ECO_PATCH_$(1)) $$(METAL_ECO_FILES) \
-	  $$($(1)_FLOW) $$(SDC_FILES),$(CLOSING_CORNERS) $$(ECO_DISTANCE) $$(ECO_ROUTE_ARGS))
+	  $$($(1)_FLOW) $$(SDC_FILES),$(CLOSING_CORNERS) $$(ECO_DISTANCE) $$(ECO_MAP_ARGS) $$(ECO_ROUTE_ARGS))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 	@echo "layout: $(1) metal-only ECO on $(BASE_BUILD)/$(1)"
@@ -540,8 +540,10 @@ signoff:
 include tools/metal_eco.mk
 
 LAYER_PROPS := $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
-# Farthest spare cell from the pins of a new gate, along x plus y in um, as the spare groups' coverage rule allows
+# Farthest spare cell from the pins of a new gate, along x plus y in um, as the spare groups' coverage rule allows.
+# A patch that one group holds is kept in one group.
 ECO_DISTANCE := 250
+ECO_MAP_ARGS ?= --one-group
 base_layer_compare = $(GDS_PYTHON) scripts/compare_base_layers.py --base $(1) --other $(2) --map $(LAYER_MAP) \
   --layer-props $(LAYER_PROPS) --threads $(THREADS)
 
@@ -606,7 +608,7 @@ endef
 metal-eco:
 	@test -n "$(ECO_NETLIST)" || { echo "metal_eco: give ECO_NETLIST"; exit 1; }
 	@mkdir -p $(ECO_OUT)/logs
-	$(call eco_step,map,$(PYTHON) scripts/eco_map.py --netlist $(ECO_NETLIST) --def $(ECO_BASE_LEVEL)/final.def \
+	$(call eco_step,map,$(PYTHON) scripts/eco_map.py $(ECO_MAP_ARGS) --netlist $(ECO_NETLIST) --def $(ECO_BASE_LEVEL)/final.def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_LEFS) --distance $(ECO_DISTANCE) --out $(ECO_OUT)/mapped.v \
 	  --report $(ECO_OUT)/mapped.txt,^eco_map)
 	$(call eco_step,changes,$(PYTHON) scripts/eco_changes.py --base $(ECO_BASE_LEVEL)/final.v --eco $(ECO_OUT)/mapped.v \
@@ -634,11 +636,13 @@ base-layouts-check: base-layouts $(BUILD)/$(PARTITION)/final.gds
 
 # The ECO netlist with one patch gate given another function must fail equivalence with the RTL
 ECO_EQUIV_FAULT := $(BUILD)/eco_equiv_fault
-ECO_EQUIV_FAULT_GATE ?= eco_clear_n
+ECO_EQUIV_FAULT_GATE ?= eco_read_mask
+ECO_EQUIV_FAULT_CELL ?= sg13g2_a21oi_1
+ECO_EQUIV_FAULT_TO ?= sg13g2_o21ai_1
 
 eco-equiv-fault: $(BUILD)/$(TOP)/final.odb
 	@mkdir -p $(ECO_EQUIV_FAULT)
-	$(PYTHON) scripts/netlist_fault.py --netlist $(BUILD)/$(TOP)/final.v --cell sg13g2_nand2_1 --to sg13g2_nor2_1 --instance $$(awk '$$1 == "$(ECO_EQUIV_FAULT_GATE)" {print $$3}' $(BUILD)/$(TOP)/mapped.txt) \
+	$(PYTHON) scripts/netlist_fault.py --netlist $(BUILD)/$(TOP)/final.v --cell $(ECO_EQUIV_FAULT_CELL) --to $(ECO_EQUIV_FAULT_TO) --instance $$(awk '$$1 == "$(ECO_EQUIV_FAULT_GATE)" {print $$3}' $(BUILD)/$(TOP)/mapped.txt) \
 	  --out $(ECO_EQUIV_FAULT)/final.v
 	@$(MAKE) --no-print-directory $(TOP)-equiv-scan EQUIV_NETLIST=$(ECO_EQUIV_FAULT)/final.v EQUIV_DIR=$$(realpath $(ECO_EQUIV_FAULT)); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q 'NOT-EQUIVALENT (exit 1)' $(ECO_EQUIV_FAULT)/$(TOP)-scan/eqcheck.log; then \

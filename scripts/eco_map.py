@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--distance", type=float, default=250.0, help="farthest spare, along x plus y, in um")
     parser.add_argument("--prefix", default="eco_", help="name prefix of the new gates")
+    parser.add_argument("--one-group", action="store_true", help="keep the patch in one group where one holds it")
     parser.add_argument("--out", required=True, help="mapped netlist")
     parser.add_argument("--report", help="table of the gates and their spares")
     args = parser.parse_args()
@@ -103,58 +104,85 @@ def main():
 
     # Give each gate the nearest free spare of its cell, measured from the centre of the pins it joins. A gate
     # whose nets meet only other new gates waits until those have their spares.
-    placed = {}
-    chosen = {}
-    rows = []
-    waiting = list(gates)
-    while waiting:
-        progress = False
-        for name in list(waiting):
-            gate = netlist.instances[name]
-            points = []
-            for pin, net in netlist.pin_bits(gate).items():
-                if is_constant(net):
-                    continue
-                for other, other_pin in loads[net]:
-                    if other == name:
+    def assign(allowed):
+        """Spares for every gate among the allowed ones, or the reason why not."""
+        placed = {}
+        chosen = {}
+        rows = []
+        waiting = list(gates)
+        while waiting:
+            progress = False
+            for name in list(waiting):
+                gate = netlist.instances[name]
+                points = []
+                for pin, net in netlist.pin_bits(gate).items():
+                    if is_constant(net):
                         continue
-                    if other in placed:
-                        points.append(placed[other])
-                    elif other in design.components:
-                        component = design.components[other]
-                        try:
-                            points.append(instance_pin_centre(component, library, other_pin)[1:])
-                        except LayoutReadError as error:
-                            fail(str(error))
-                if net in ports:
-                    points.append(pin_centre(ports[net])[1:])
-            if not points:
-                continue
-            centre_x = (min(x for x, _ in points) + max(x for x, _ in points)) / 2
-            centre_y = (min(y for _, y in points) + max(y for _, y in points)) / 2
-
-            candidates = []
-            for spare in free:
-                if spare.master != gate.master or spare.name in chosen.values():
+                    for other, other_pin in loads[net]:
+                        if other == name:
+                            continue
+                        if other in placed:
+                            points.append(placed[other])
+                        elif other in design.components:
+                            component = design.components[other]
+                            try:
+                                points.append(instance_pin_centre(component, library, other_pin)[1:])
+                            except LayoutReadError as error:
+                                fail(str(error))
+                    if net in ports:
+                        points.append(pin_centre(ports[net])[1:])
+                if not points:
                     continue
-                box = macro_box(design.components[spare.name], library)
-                spare_x, spare_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-                candidates.append((abs(spare_x - centre_x) + abs(spare_y - centre_y), spare.name, (spare_x, spare_y)))
-            if not candidates:
-                fail(f"{name}: no free spare {gate.master} is left in the layout")
-            distance, spare_name, spare_place = min(candidates)
-            if distance > args.distance:
-                fail(f"{name}: no free spare {gate.master} within {args.distance:.0f} um of its pins' centre "
-                     f"({centre_x:.1f}, {centre_y:.1f}); the nearest, {spare_name}, is {distance:.1f} um away")
-            chosen[name] = spare_name
-            placed[name] = spare_place
-            rows.append((name, gate.master, spare_name, distance, centre_x, centre_y))
-            say(f"{name} {gate.master} -> {spare_name}, {distance:.1f} um from its pins' centre "
-                f"({centre_x:.1f}, {centre_y:.1f})")
-            waiting.remove(name)
-            progress = True
-        if not progress:
-            fail(f"{', '.join(waiting)}: no pin on a placed cell or port to measure from")
+                centre_x = (min(x for x, _ in points) + max(x for x, _ in points)) / 2
+                centre_y = (min(y for _, y in points) + max(y for _, y in points)) / 2
+
+                candidates = []
+                for spare in allowed:
+                    if spare.master != gate.master or spare.name in chosen.values():
+                        continue
+                    box = macro_box(design.components[spare.name], library)
+                    spare_x, spare_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                    candidates.append((abs(spare_x - centre_x) + abs(spare_y - centre_y), spare.name, (spare_x, spare_y)))
+                if not candidates:
+                    return None, f"{name}: no free spare {gate.master} is left"
+                distance, spare_name, spare_place = min(candidates)
+                if distance > args.distance:
+                    return None, (f"{name}: no free spare {gate.master} within {args.distance:.0f} um of its pins' "
+                                  f"centre ({centre_x:.1f}, {centre_y:.1f}); the nearest, {spare_name}, is "
+                                  f"{distance:.1f} um away")
+                chosen[name] = spare_name
+                placed[name] = spare_place
+                rows.append((name, gate.master, spare_name, distance, centre_x, centre_y))
+                waiting.remove(name)
+                progress = True
+            if not progress:
+                fail(f"{', '.join(waiting)}: no pin on a placed cell or port to measure from")
+        return (chosen, rows), None
+
+    # A patch that one group can hold takes the group with the least wire, so that its nets stay short
+    result = None
+    if args.one_group and gates:
+        groups = defaultdict(list)
+        for spare in free:
+            groups[SPARE.match(spare.name).group(1)].append(spare)
+        trials = []
+        for group, members in sorted(groups.items()):
+            trial, _ = assign(members)
+            if trial:
+                trials.append((sum(row[3] for row in trial[1]), group, trial))
+        if trials:
+            total, group, result = min(trials)
+            say(f"one group holds the patch: g{group}, {total:.1f} um from the gates' pins in all "
+                f"({len(trials)} groups could)")
+        else:
+            say("no one group holds the patch within reach; each gate takes its nearest spare")
+    if result is None:
+        result, reason = assign(free)
+        if result is None:
+            fail(reason)
+    chosen, rows = result
+    for name, master, spare_name, distance, centre_x, centre_y in rows:
+        say(f"{name} {master} -> {spare_name}, {distance:.1f} um from its pins' centre ({centre_x:.1f}, {centre_y:.1f})")
 
     # The spare takes the gate's connections, and keeps its ties on pins that the gate leaves open
     changed = []
