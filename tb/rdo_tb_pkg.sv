@@ -68,8 +68,8 @@ package rdo_tb_pkg;
   int unsigned seed = 1;
   bit armed = 0;
 
-  // Metal revision of the layout under test, 0 unless +metal_revision=N
-  logic [7:0] metal_revision = 8'd0;
+  // Metal revision of the layout under test, 1 as in release 1.5.1 unless +metal_revision=N
+  logic [7:0] metal_revision = 8'd1;
 
   // Case memories, read from the generated files
   logic [31:0] stimulus [CASE_WORDS];
