@@ -376,9 +376,11 @@ task automatic region_end_latencies(int first_frame);
   end
 endtask
 
-// Link busy, one busy line, throttle, full FIFOs and the frame builder's room check
+// Link busy, one busy line, throttle and THROTTLE_SEEN, full FIFOs and the frame builder's room check
 task automatic run_backpressure();
   logic [15:0] data;
+  logic [15:0] status;
+  int polls;
   int words_before;
   int truncated_before;
   watchdog_cycles = 120000;
@@ -406,6 +408,10 @@ task automatic run_backpressure();
   busy_mode = BUSY_FREE;
   wait_frames(10);
 
+  // Clear THROTTLE_SEEN while throttle is clear
+  reg_write(REG_STATUS, STATUS_THROTTLE_SEEN);
+  reg_expect(REG_STATUS, 16'h0000, "THROTTLE_SEEN before the lowered thresholds", STATUS_THROTTLE_SEEN | 16'h0001);
+
   // Throttle at lowered thresholds
   reg_write(REG_THROTTLE_HIGH, 200);
   reg_write(REG_THROTTLE_LOW, 100);
@@ -415,11 +421,45 @@ task automatic run_backpressure();
     cycles(1);
   check(throttle_seen, "no throttle with the buffer above THROTTLE_HIGH");
   reg_expect(REG_STATUS, 16'h0001, "throttle bit while throttling", 16'h0001);
+  reg_expect(REG_STATUS, STATUS_THROTTLE_SEEN, "THROTTLE_SEEN while throttling", STATUS_THROTTLE_SEEN);
   reg_read(REG_BUFFER_LEVEL, data);
   check(data > 200 && data <= 2048, $sformatf("buffer level %0d while throttling above 200", data));
   busy_mode = BUSY_FREE;
   cycles(400);
   reg_expect(REG_STATUS, 16'h0000, "throttle bit after the buffer drained", 16'h0001);
+  reg_expect(REG_STATUS, STATUS_THROTTLE_SEEN, "THROTTLE_SEEN after throttle cleared", STATUS_THROTTLE_SEEN | 16'h0001);
+
+  // Write STATUS with bit 5 zero, then one
+  reg_read(REG_STATUS, status);
+  reg_write(REG_STATUS, ~STATUS_THROTTLE_SEEN);
+  reg_expect(REG_STATUS, status, "STATUS after a write with bit 5 zero");
+  reg_write(REG_STATUS, 16'h0000);
+  reg_expect(REG_STATUS, status, "STATUS after a write of zero");
+  reg_write(REG_STATUS, STATUS_THROTTLE_SEEN);
+  reg_expect(REG_STATUS, status & ~STATUS_THROTTLE_SEEN, "STATUS after a write of one to bit 5");
+
+  // Clear THROTTLE_SEEN while throttle is set
+  busy_mode = BUSY_BOTH;
+  polls = 0;
+  do begin
+    reg_read(REG_STATUS, data);
+    polls++;
+  end while (!data[0] && polls < 200);
+  check(data[0], $sformatf("no throttle bit in %0d reads with the links busy", polls));
+  reg_write(REG_STATUS, STATUS_THROTTLE_SEEN);
+  reg_expect(REG_STATUS, STATUS_THROTTLE_SEEN | 16'h0001, "THROTTLE_SEEN after a write of one while throttling",
+             STATUS_THROTTLE_SEEN | 16'h0001);
+
+  // A register port reset alone keeps THROTTLE_SEEN
+  busy_mode = BUSY_FREE;
+  cycles(400);
+  apply_resets(0.0, 75.0, 0.0);
+  reg_expect(REG_STATUS, STATUS_THROTTLE_SEEN, "THROTTLE_SEEN after a register port reset",
+             STATUS_THROTTLE_SEEN | 16'h0001);
+  note($sformatf("backpressure: THROTTLE_SEEN writes done, STATUS %04h before them, throttle bit after %0d reads",
+                 status, polls));
+
+  // Reset thresholds, and a trailer that reports the throttle
   reg_write(REG_THROTTLE_HIGH, 1536);
   reg_write(REG_THROTTLE_LOW, 1024);
   wait_frames(14);
@@ -453,6 +493,20 @@ task automatic run_backpressure();
   reg_write(REG_THROTTLE_HIGH, 1536);
   reg_write(REG_THROTTLE_LOW, 1024);
   check_counters();
+
+  // A core reset clears THROTTLE_SEEN, read in the first access after it
+  reg_expect(REG_STATUS, STATUS_THROTTLE_SEEN, "THROTTLE_SEEN before a core reset", STATUS_THROTTLE_SEEN);
+  fork
+    reg_read(REG_STATUS, data);
+    begin
+      wait (reg_req);
+      apply_resets(150.0, 0.0, 0.0);
+    end
+  join
+  check((data & STATUS_THROTTLE_SEEN) == 0,
+        $sformatf("THROTTLE_SEEN after a core reset: register 0x09 reads 0x%04h in the first read, expected bit 5 zero",
+                  data));
+  note($sformatf("backpressure: STATUS %04h in the first read after a core reset", data));
 
   // Full FIFOs behind a held frame: the end of frame 1 fills them, the end of frame 2 waits for room
   start_traffic("full");

@@ -48,6 +48,9 @@ package rdo_tb_pkg;
   localparam logic [7:0] REG_CLUSTERS = 8'h10;
   localparam logic [7:0] REG_DROPPED = 8'h20;
 
+  // STATUS bit 5, THROTTLE_SEEN
+  localparam logic [15:0] STATUS_THROTTLE_SEEN = 16'h0020;
+
   // Identification: base-layer revision, and the IDCODE below its version field (part number 0x052D,
   // manufacturer field 0x000, bit 0 one)
   localparam logic [7:0] BASE_REVISION = 8'd1;
