@@ -27,8 +27,10 @@ module tb_register_port;
   localparam logic [7:0] ORBIT = 8'h0D;
   localparam logic [7:0] REVISION = 8'h0E;
 
-  // Base-layer revision 1, metal revision 0
-  localparam logic [15:0] REVISION_VALUE = 16'h0100;
+  // Base-layer revision 1, metal revision 1 as the top of release 1.5.1 sets it
+  localparam logic [7:0] METAL_REVISION = 8'd1;
+  localparam logic [15:0] REVISION_VALUE = {8'd1, METAL_REVISION};
+  localparam logic [15:0] THROTTLE_SEEN = 16'h0020;
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -71,7 +73,9 @@ module tb_register_port;
     .rst_n(core_rst_n)
   );
 
-  top_control u_dut (
+  top_control #(
+    .METAL_REVISION(METAL_REVISION)
+  ) u_dut (
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .rst_core_n(rst_core_n),
@@ -269,6 +273,7 @@ module tb_register_port;
   task automatic check_map();
     logic [15:0] value;
     logic [15:0] expected;
+    bit seen = 1'b0;
     $display("register map after reset");
     frame_number = 16'hA5C3;
     orbit_suspect = 1'b1;
@@ -346,8 +351,9 @@ module tb_register_port;
       buffer_level = $urandom;
       strobe_count = $urandom;
       orbit = $urandom;
+      seen = seen || throttle;
       expect_read(FRAME_NUMBER, frame_number);
-      expect_read(STATUS, {14'b0, orbit_suspect, throttle});
+      expect_read(STATUS, {10'b0, seen, 3'b0, orbit_suspect, throttle});
       expect_read(BUFFER_LEVEL, {4'b0, buffer_level});
       expect_read(STROBES, strobe_count);
       expect_read(ORBIT, orbit[15:0]);
@@ -661,6 +667,70 @@ module tb_register_port;
     $display("  %0d reset trials", trials);
   endtask
 
+  // ------------------------------------------------------------------
+  // THROTTLE_SEEN, STATUS bit 5
+
+  task automatic throttle_cycle();
+    @(negedge clk_core);
+    throttle = 1'b1;
+    @(negedge clk_core);
+    throttle = 1'b0;
+  endtask
+
+  // Write a one to bit 5 with throttle set, and drop throttle either in the cycle before the write takes effect
+  // or in the cycle after it
+  task automatic clear_under_throttle(input bit drop_before);
+    @(negedge clk_core);
+    throttle = 1'b1;
+    fork
+      reg_write(STATUS, THROTTLE_SEEN);
+      begin
+        if (drop_before) begin
+          do @(posedge clk_core);
+          while (!(u_dut.u_bridge.request_core === 1'b1 && u_dut.u_bridge.ack_core === 1'b0
+                   && u_dut.u_bridge.access === 1'b0));
+        end else begin
+          do @(posedge clk_core);
+          while (u_dut.u_bridge.access !== 1'b1);
+        end
+        @(negedge clk_core);
+        throttle = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic check_throttle_seen();
+    $display("THROTTLE_SEEN");
+    @(negedge clk_core);
+    throttle = 1'b0;
+    orbit_suspect = 1'b0;
+    reg_write(STATUS, THROTTLE_SEEN);
+    expect_read(STATUS, 16'h0000);
+
+    $display("  set by one cycle of throttle, kept by writes with bit 5 zero, cleared by a write of one");
+    throttle_cycle();
+    expect_read(STATUS, THROTTLE_SEEN);
+    reg_write(STATUS, ~THROTTLE_SEEN);
+    expect_read(STATUS, THROTTLE_SEEN);
+    reg_write(STATUS, 16'h0000);
+    expect_read(STATUS, THROTTLE_SEEN);
+    reg_write(STATUS, THROTTLE_SEEN);
+    expect_read(STATUS, 16'h0000);
+
+    $display("  throttle in the cycle of the clearing write keeps it, throttle a cycle earlier does not");
+    clear_under_throttle(1'b0);
+    expect_read(STATUS, THROTTLE_SEEN);
+    clear_under_throttle(1'b1);
+    expect_read(STATUS, 16'h0000);
+
+    $display("  kept by a register port reset, cleared by a core reset");
+    throttle_cycle();
+    reset_reg(REG_RESET_LENGTH);
+    expect_read(STATUS, THROTTLE_SEEN);
+    reset_core(CORE_RESET_LENGTH);
+    expect_read(STATUS, 16'h0000);
+  endtask
+
   initial begin
     $display("register port test");
 
@@ -684,6 +754,7 @@ module tb_register_port;
     check_map();
     check_counters();
     check_resets();
+    check_throttle_seen();
     $display("%0d checks", checks);
     if (errors == 0) begin
       $display("1 passed, 0 failed");

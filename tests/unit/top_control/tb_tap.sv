@@ -18,8 +18,9 @@ module tb_tap;
   localparam logic [7:0] CONTROL = 8'h04;
   localparam logic [7:0] STATUS = 8'h09;
 
-  // IDCODE of a base-layer release, metal revision 0 in bits 31 to 28
-  localparam logic [31:0] IDCODE_VALUE = 32'h0052_D001;
+  // IDCODE with metal revision 1 in bits 31 to 28, as the top of release 1.5.1 sets it
+  localparam logic [7:0] METAL_REVISION = 8'd1;
+  localparam logic [31:0] IDCODE_VALUE = {METAL_REVISION[3:0], 28'h052_D001};
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -51,7 +52,9 @@ module tb_tap;
     .rst_n(core_rst_n)
   );
 
-  top_control u_dut (
+  top_control #(
+    .METAL_REVISION(METAL_REVISION)
+  ) u_dut (
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .rst_core_n(rst_core_n),
