@@ -416,9 +416,9 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 BIST_GATES_CYCLES := 10240
 BIST_GATES_TOLERANCE := 512
 
-# Metal revision that the final netlists carry in REVISION and the IDCODE: 0 in a base-layer release, set on the
-# command line for a metal-only release
-BIST_GATES_METAL_REVISION ?= 0
+# Metal revision that the final netlists carry in REVISION and the IDCODE: 1 in release 1.5.1, set on the command
+# line for the netlists of another release (0 for release 1.5)
+BIST_GATES_METAL_REVISION ?= 1
 
 .PHONY: check-bist-gates
 CHECK_TARGETS += check-bist-gates
