@@ -59,8 +59,8 @@ Runs
    * - ``latency``
      - Frame end to trailer in the three uncontended cases, each region's end word alone, and the tag lead.
    * - ``backpressure``
-     - Bursty busy, one busy line, throttle, full FIFOs under a long busy and behind a held frame, then the
-       round-robin frames (section Round robin).
+     - Bursty busy, one busy line, throttle and THROTTLE_SEEN (section THROTTLE_SEEN), full FIFOs under a long
+       busy and behind a held frame, then the round-robin frames (section Round robin).
    * - ``enables``
      - Region enables: a dead region, words in flight, disables in mid-frame, realignment 64 frames behind,
        then enables set inside a burst of frame ends (section Enables).
@@ -231,10 +231,10 @@ Identification
 
 REVISION and the IDCODE carry the metal revision that the tie cells give (Montilla-RDO interface, sections
 Registers and Test access port), so what the bench expects depends on the layout under test. It expects metal
-revision 0, which the RTL and every netlist of a base-layer release give: REVISION 0x0100 and IDCODE 0x0052D001.
-For a netlist of a metal-only release you give each run its metal revision as a plusarg (``+metal_revision=1``
-expects REVISION 0x0101 and IDCODE 0x1052D001), and for the sign-off command you add it to each run's plusargs in
-``design.json``. Every run prints the values that it expects at its start.
+revision 1, which the RTL of release 1.5.1 and its netlists give: REVISION 0x0101 and IDCODE 0x1052D001. For the
+netlists of another release you give each run their metal revision as a plusarg (``+metal_revision=0`` expects
+release 1.5's REVISION 0x0100 and IDCODE 0x0052D001), and for the sign-off command you add it to each run's
+plusargs in ``design.json``. Every run prints the values that it expects at its start.
 
 .. list-table::
    :header-rows: 1
@@ -261,21 +261,67 @@ expects REVISION 0x0101 and IDCODE 0x1052D001), and for the sign-off command you
      - ``resets``
      - "IDCODE after trst_n in capture mode reads V, expected E"
 
-You can see the checks fail by running the RTL with ``+metal_revision=1``: ``registers`` then fails with
-"REVISION: register 0x0e reads 0x0100, expected 0x0101", and ``tap`` with "IDCODE after trst_n reads 0052d001,
-expected 1052d001".
+You can see the checks fail by running the RTL with ``+metal_revision=0``: ``registers`` then fails with
+"REVISION: register 0x0e reads 0x0101, expected 0x0100", and ``tap`` with "IDCODE after trst_n reads 1052d001,
+expected 0052d001".
 
 The BIST check on the final netlists (``make check-bist-gates``) reads REVISION through the register port and the
-IDCODE through the TAP in every scenario. It takes the metal revision from ``BIST_GATES_METAL_REVISION`` (0 by
-default), and a mismatch fails the scenario with a line such as "REVISION 0000 and IDCODE 1052d001 read, expected
-0100 and 0052d001 for metal revision 0", which the release 1.4 netlists give.
+IDCODE through the TAP in every scenario. It takes the metal revision from ``BIST_GATES_METAL_REVISION`` (1 by
+default), and a mismatch fails the scenario with a line such as "REVISION 0100 and IDCODE 0052d001 read, expected
+0101 and 1052d001 for metal revision 1", which the release 1.5 netlists give.
+
+THROTTLE_SEEN
+-------------
+
+STATUS bit 5 holds whether throttle was set since the bit was last cleared (Montilla-RDO interface, sections
+Registers and Resets). The ``backpressure`` run checks it around its throttle at lowered thresholds (200 and 100
+words), with the links held busy to set throttle and freed to clear it. Each check reads STATUS (0x09) and compares
+bit 5, together with bit 0 where throttle must be clear or set at the read. The checks of writes compare the whole
+register with the read before the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Message
+   * - Clear after a write of one with throttle clear, before the throttle
+     - "THROTTLE_SEEN before the lowered thresholds: register 0x09 reads V, expected 0x0000"
+   * - Set while throttling
+     - "THROTTLE_SEEN while throttling: register 0x09 reads V, expected 0x0020"
+   * - Still set, in the same read as bit 0 clear, once the buffer has drained
+     - "THROTTLE_SEEN after throttle cleared: register 0x09 reads V, expected 0x0020"
+   * - Writes of 0xFFDF and 0x0000 change nothing
+     - "STATUS after a write with bit 5 zero: register 0x09 reads V, expected E", and the same after "a write of
+       zero"
+   * - A write of 0x0020 clears bit 5 and no other
+     - "STATUS after a write of one to bit 5: register 0x09 reads V, expected E"
+   * - A write of 0x0020 while bit 0 reads one leaves bit 5 set
+     - "THROTTLE_SEEN after a write of one while throttling: register 0x09 reads V, expected 0x0021"
+   * - Kept by a register port reset alone, in the first read after it
+     - "THROTTLE_SEEN after a register port reset: register 0x09 reads V, expected 0x0020"
+   * - Cleared by a core reset, in a read that was requested before the reset and is performed after it
+     - "THROTTLE_SEEN before a core reset: register 0x09 reads V, expected 0x0020", then "THROTTLE_SEEN after a core
+       reset: register 0x09 reads V in the first read, expected bit 5 zero"
+
+Release 1.5's register file, which reads bit 5 as zero, fails ``backpressure`` with five of these messages:
+"THROTTLE_SEEN while throttling", "after throttle cleared", "after a write of one while throttling", "after a
+register port reset" and "before a core reset". Planted by hand, a clear on every write to STATUS failed "STATUS after a write
+with bit 5 zero", a clear that never acts failed "STATUS after a write of one to bit 5", and a core reset that
+kept the bit failed "THROTTLE_SEEN after a core reset".
+
+The ports can't show the cycle in which a write takes effect, and throttle stays set for many cycles after a write
+of one that meets it, so the bench can't tell the set winning from the clear winning and the bit being set again
+in the next cycle. A clear that wins passed ``backpressure`` when planted by hand. The register port test in
+``tests/unit/top_control`` drives throttle directly and drops it in the cycle after the write takes effect, where
+the bit must stay set, and in the cycle before, where it must clear.
 
 Tests beside the bench
 ----------------------
 
-Some behaviour needs more cycles than the bench's 40 s allow, and runs in unit tests that ``make ci`` runs
-(``tests/unit``). The sign-off command's mutant check doesn't run them, so a mutant that only they catch is still
-counted as a survivor there (Montilla-RDO design review, section Mutant survivors of release 1.3.1).
+Some behaviour needs more cycles than the bench's 40 s allow, or a view that the ports don't give, and runs in unit
+tests that ``make ci`` runs (``tests/unit``). The sign-off command's mutant check doesn't run them, so a mutant
+that only they catch is still counted as a survivor there (Montilla-RDO design review, section Mutant survivors of release 1.3.1).
 
 * Orbit count (``tests/unit/frame_builder``, test ``orbit``): the timing decoder and the frame builder with one
   heartbeat a cycle through all 2^24 orbits and across the wrap to zero. It checks the orbit count in every
@@ -283,6 +329,9 @@ counted as a survivor there (Montilla-RDO design review, section Mutant survivor
   every entry of the orbit table records each of bits 16 to 23 both set and clear. Bit 23 of the count is
   reached only after 8,388,608 heartbeats, over 64 ms of ``clk_core``. The test fails with entry 6's bit 23 held
   at 0, with the table's read of that bit held at 0, and with bit 22 of the decoder's count stuck at 0.
+* THROTTLE_SEEN at a clearing write (``tests/unit/top_control``, register port test): throttle dropped in the cycle
+  after the write of one takes effect and in the cycle before it (section THROTTLE_SEEN). The test fails with a
+  clear that wins over the set.
 
 Mutant survivors
 ----------------
