@@ -164,7 +164,7 @@ Bring-up
 
 1. Start all three clocks and hold ``scan_en`` and ``test_mode`` low.
 2. Assert ``rst_core_n``, ``rst_reg_n`` and ``trst_n`` for at least their minimum lengths.
-3. Read ID (0x00) through the register port and expect 0x52D0, and REVISION (0x0E) and expect 0x0100 in release 1.5. Read IDCODE through the TAP and expect 0x0052D001. The low byte of REVISION and bits 31 to 28 of the IDCODE give the metal revision, so a metal-only release reads 0x0101 and 0x1052D001.
+3. Read ID (0x00) through the register port and expect 0x52D0, and REVISION (0x0E) and expect 0x0101 in release 1.5.1. Read IDCODE through the TAP and expect 0x1052D001. The low byte of REVISION and bits 31 to 28 of the IDCODE give the metal revision, so release 1.5, on the same base, reads 0x0100 and 0x0052D001.
 4. Set THROTTLE_HIGH and THROTTLE_LOW if the defaults (1536 and 1024 words) don't suit the serializers' busy pattern.
 5. Send strobe 0 and start the matrix. Frames leave in order from frame 0.
 
