@@ -48,6 +48,9 @@ package rdo_tb_pkg;
   localparam logic [7:0] REG_CLUSTERS = 8'h10;
   localparam logic [7:0] REG_DROPPED = 8'h20;
 
+  // STATUS bit 5, THROTTLE_SEEN
+  localparam logic [15:0] STATUS_THROTTLE_SEEN = 16'h0020;
+
   // Identification: base-layer revision, and the IDCODE below its version field (part number 0x052D,
   // manufacturer field 0x000, bit 0 one)
   localparam logic [7:0] BASE_REVISION = 8'd1;
@@ -68,8 +71,8 @@ package rdo_tb_pkg;
   int unsigned seed = 1;
   bit armed = 0;
 
-  // Metal revision of the layout under test, 0 unless +metal_revision=N
-  logic [7:0] metal_revision = 8'd0;
+  // Metal revision of the layout under test, 1 as in release 1.5.1 unless +metal_revision=N
+  logic [7:0] metal_revision = 8'd1;
 
   // Case memories, read from the generated files
   logic [31:0] stimulus [CASE_WORDS];
