@@ -610,6 +610,103 @@ plan was then changed as the table says, and the spare cells and their count wer
        REVISION, which release 1.4 reads as zero.
      - Testbench reads of REVISION and IDCODE
 
+Review of the release 1.5.1 patch
+---------------------------------
+
+The patch plan of release 1.5.1, THROTTLE_SEEN in STATUS bit 5 in the metal layers of release 1.5's top, was worked
+through before its release layout by one reader who had no part in it and had only the Montilla-RDO interface,
+the specification's section ECO provisions and the plan, with its trial layout's figures. The reader worked the
+gates by hand and found the logic right against the interface (set, clear, the set winning over a clearing write,
+a write of zero, the read at 0x09 and elsewhere, both resets and the first read after each), and the leaf, the
+clock gating and the reset net sound. The plan was then changed as the table says. Its figures are those of the
+release layout (Runs, Release 1.5.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - The plan's gates needed four NAND2 and three inverters, more than a group holds, so the trial split the
+       cone between groups g16 and g17, 271 um apart. The flag's nets ran 316 and 328 um and the STATUS select
+       401 um, with no repeater.
+     - serious
+     - The cone is rewritten in one group's cells: an OAI21 of the inverted write strobe and the select with data
+       bit 5 holds the flag, a NAND2 with the inverted throttle gives the next state, and the XNOR2 with its second
+       input on the tie inverts bit 5's read term for an AOI21. The mapping keeps a patch that one group holds in
+       the group with the least distance: all eight cells in g17, the buffer left free. The longest new net is the
+       read mask, 255 um of wire to the read multiplexer, and every electrical limit holds.
+     - Sign-off electrical check on the ECO layout; patch table (Runs, Release 1.5.1)
+   * - T-2
+     - The plan said the flag loads throttle in shift as in functional mode. It loads from registers that are
+       shifting, so its state after a shift is unknown to the patterns, and in capture it reaches read data bit
+       5 when the shifted state reads STATUS. Release 1.5's patterns can fail a good 1.5.1 part.
+     - serious
+     - The integration notes (section Metal-only ECO, Release 1.5.1) tell the test engineer to generate the
+       patterns again from 1.5.1's final netlist with the flag's register non-scan, and to test THROTTLE_SEEN
+       through the register port, since scan does not observe it. No pattern set is part of the hand-off, so no
+       pattern simulation was run.
+     - Scan shift check with the chains compared to the base's (one listed register added); documented
+   * - T-3
+     - Existing nets grow: the clock leaf, the core reset net, the select and the write strobe. The plan gave no
+       transition, skew or recovery figure for them.
+     - moderate
+     - With the cone in g17 on the leaf of the packet buffer's throttle register, next to the group, the leaf grows
+       from 105 to 150 um and from 6 to 7 loads, the reset net from 101 to 228 um, the select from 53 to 239 um
+       and the write strobe from 35 to 206 um. The sign-off command's clock, electrical and slack checks pass at
+       every corner and mode, and the flow's timing gives the flag's reset pin +4.46 ns of recovery and +0.96 ns of
+       removal.
+     - Sign-off clocks, electrical and slack on the ECO layout
+   * - T-4
+     - The timing came from the trial's extraction without sign-off margins. A first one-group layout on the read
+       data leaf, stretched to g17, left 0.040 ns of hold into the flag.
+     - moderate
+     - The leaf of the packet buffer's throttle register clocks the flag near the throttle register's own clock,
+       and the top's sign-off hold stays at release 1.5's +0.0989 ns, setup at +0.577 ns. The group's buffer stays
+       free as a hold remedy.
+     - Sign-off slack in every mode and corner (Runs, Release 1.5.1)
+   * - T-5
+     - The clear reads the configuration registers' clock gate enable as its write strobe. A later change to that
+       enable would change the clear without pointing at STATUS.
+     - moderate
+     - Written in the integration notes (Release 1.5.1): any change to that gate's enable runs the THROTTLE_SEEN
+       checks again. This patch only adds a load to the enable, and the register file's gating proof still
+       passes.
+     - Gating proofs in CI; testbench run backpressure
+   * - T-6
+     - The plan did not say which netlist the equivalence reads, the one with ``eco_*`` names or the mapped one.
+     - minor
+     - Equivalence reads the layout's own netlist, with the spare names, against a synthesis of the changed RTL
+       (the sign-off command) and against the RTL (``make montilla_rdo-equiv-last``), registers matched by
+       function. A copy with the read mask's AOI21 swapped for an OAI21 is found not equivalent.
+     - ``make eco-equiv-fault`` in CI; sign-off equiv and rtl
+   * - T-7
+     - The plan did not say how the spares leave their ties, how the stage counts the groups once cells are used,
+       or how a later change sees them as taken.
+     - minor
+     - The mapped netlist moves each given pin off the group's tie and keeps the tie on the others. The stage
+       counts the spare cells by name, all 27 groups. A later mapping treats a spare as free only when its outputs
+       drive nothing and its inputs are on their ties, so the eight cells of g17 are taken.
+     - The ECO stage's log; mapping of any later patch
+   * - T-8
+     - The plan named no testbench case for the new bit.
+     - minor
+     - The testbench checks the set, the bit after throttle clears, a clearing write, a write of zero, a clearing
+       write while throttling, a core reset and a register port reset alone, and the first read after each
+       (Montilla-RDO testbench). The unit test of the top's control also catches a clear that wins over the set.
+     - Runs backpressure and the top control unit test, on the RTL and on the ECO netlist
+   * - T-9
+     - 1.5.1's IDCODE, 0x1052D001, is release 1.4's, and software on an earlier release reads bit 5 as zero and has
+       its clearing writes ignored.
+     - minor
+     - The release notes and the integration notes say that software reads REVISION 0x0101 or later before it
+       relies on bit 5, and that a board test reads REVISION as well as the IDCODE.
+     - Documented
+
 Mutant survivors
 ----------------
 

@@ -609,6 +609,9 @@ stops when the count differs from the plan's.
   every later stage place around them. Every spare cell and tie and every tie net is marked dont_touch by name at
   each stage, and each stage's log counts the groups and their cells.
 - The spare registers' clock pins are tied, so the clock tree does not see them.
+- Release 1.5.1 takes eight cells of the top's group g17, at x 2,699 um and y 147 um in the middle band, beside the
+  register file, for THROTTLE_SEEN (Montilla-RDO specification, section ECO provisions). Its layout keeps every
+  cell of release 1.5 in place, so the groups and the utilization figures below are release 1.5's.
 
 .. list-table::
    :header-rows: 1

@@ -204,8 +204,9 @@ Metal-only ECO
 --------------
 
 A fix after tape-out is made in the metal layers of a released layout, with the spare cells of each level and, at
-the top, the metal revision ties (Montilla-RDO specification, section ECO provisions). You write the fix into a
-copy of the base release's final netlist, and ``make metal-eco`` lays it out on the base's routed database.
+the top, the metal revision ties (Montilla-RDO specification, section ECO provisions). You write the fix as a patch
+of the base release's final netlist, and ``make metal-eco`` lays it out on the base's routed database. Release
+1.5.1 is the first such release (section Release 1.5.1 below).
 
 The partition holds 20 spare groups and the top 27, each of two reset registers, NAND2, NOR2 and inverter pairs,
 a multiplexer, an XNOR2, an AOI21 and OAI21, a buffer and an antenna diode, with every input tied low through
@@ -214,23 +215,39 @@ either level lies within 250 um of a group of its band. REVISION (0x0E) reads th
 high byte and the metal revision in its low byte, and the IDCODE's version field carries the metal revision's
 low four bits; only the metal field changes in a metal-only release (Montilla-RDO interface, section Registers).
 
+A patch file holds three kinds of statement, and ``#`` starts a comment:
 
 .. code-block:: text
 
-   make metal-eco ECO_LEVEL=readout_group ECO_BASE=build ECO_NETLIST=fix.v ECO_OUT=build/metal_eco/readout_group
+   revision 1
+   cell eco_hold_n sg13g2_o21ai_1 A1=eco_clear_select_n A2=eco_write_n B1=eco_throttle_seen Y=eco_hold_n
+   pin _08121_ A2 eco_read_mask
+
+``revision N`` sets the metal revision. ``cell`` adds a gate named ``eco_*`` of the kit cell of its function,
+and ``pin`` moves a pin of an existing cell to another net. A net is either new, named ``eco_*``, or
+``@INSTANCE/PIN``, the base net on that pin, so that the patch names the base's synthesized cells and registers
+rather than the names that repair gave its nets. ``scripts/eco_patch.py`` writes the ECO netlist from the patch
+and ``ECO_BASE/LEVEL/final.v``, and stops on a name that the base lacks and on a new net without a driver or a
+load:
+
+.. code-block:: text
+
+   python3 scripts/eco_patch.py --netlist build/montilla_rdo/final.v --patch fix.patch --out build/fix.v
+   make metal-eco ECO_LEVEL=montilla_rdo ECO_BASE=build ECO_NETLIST=build/fix.v ECO_OUT=build/metal_eco/montilla_rdo
 
 ``ECO_BASE`` is the build folder of the base release, and ``ECO_LEVEL`` is ``readout_group`` or
 ``montilla_rdo`` (the default). At the top, the partition's views and GDS are taken from the same base folder.
+When you write the patch:
 
-Write the ECO netlist from ``ECO_BASE/LEVEL/final.v``:
-
-* Add each new gate as an instance named ``eco_*`` of the kit cell of its function, and declare its new wires.
-  Only the cells that a spare group holds can be mapped.
-* Move the pins of existing cells that the fix changes to their new nets. Leave every other instance as it is.
+* Use only the cells that a spare group holds. A patch of up to two registers and about ten gates fits one group,
+  and the mapping then keeps it in the group that gives the least distance in all. An input that the patch
+  leaves out stays on the group's tie, so an XNOR2 with one open input is an inverter and a NOR2 another.
 * A new register needs ``CLK`` on a leaf net chosen by function: a free-running leaf of its unit's clock, or the
-  leaf of a clock gate whose enable is exactly its load condition. ``RESET_B`` goes on the reset net of the
-  registers it joins. It stays outside scan, so list it as an unscanned register of the change. Hold that falls
-  short is met with a spare buffer or inverter pair in the data path.
+  leaf of a clock gate whose enable is exactly its load condition. The leaf buffer must stay within the fanout
+  limit of 8, and a leaf stretched far to the group clocks the register late, which costs hold on short paths
+  into it. ``RESET_B`` goes on the reset net of the registers it joins. It stays outside scan, so list it as an
+  unscanned register of the change (``METAL_ECO_UNSCANNED_LEVEL`` in the makefile). Hold that falls short is met
+  with a spare buffer or inverter pair in the data path.
 * Where a long new net needs a diode, connect an ``eco_*`` instance of ``sg13g2_antennanp`` to it. It is mapped
   to the diode of a spare group like any other gate.
 
@@ -284,26 +301,75 @@ A change inside the partition changes all four copies: after its ECO, write the 
 changed layout and time the top on them, and compare both levels' base layers with the base release.
 
 Prove the ECO's ``final.v`` against the changed RTL with ``make LEVEL-equiv-scan EQUIV_NETLIST=...``, adding
-``EQUIV_PARAMETERS`` where the change is a parameter of the top.
+``EQUIV_PARAMETERS`` where the change is a parameter of the top. ``make metal-eco-report`` writes the patch's
+table (each new gate with its spare and distance, each changed net's wire by layer) and a picture of its area.
 
 Metal revision
 ~~~~~~~~~~~~~~
 
-``scripts/revision_eco.py`` writes the ECO netlist that sets the metal revision: for each bit that changes, it
-moves the bit's net from the pair's ``sg13g2_tielo`` to its ``sg13g2_tiehi`` (``u_bit.u_low`` and
-``u_bit.u_high``), or back. It adds no cell, and stops if a pair is incomplete.
+The patch's ``revision`` statement, like ``scripts/revision_eco.py``, moves each changed bit's net from the pair's
+``sg13g2_tielo`` to its ``sg13g2_tiehi`` (``u_bit.u_low`` and ``u_bit.u_high``), or back. It adds no cell, and
+stops if a pair is incomplete.
 
-``make metal-eco-rehearsal`` rehearses a metal-only release on the top of ``build`` after ``make all``. It sets
-metal revision 1 in ``build/metal_eco_rehearsal`` and runs, in order:
+Release 1.5.1
+~~~~~~~~~~~~~
 
-1. ``metal-eco-rehearsal-layout``: the generator, then ``make metal-eco`` with the base-layer compare.
-2. ``metal-eco-rehearsal-equiv``: the ECO netlist against the RTL with ``METAL_REVISION=1``, scan held off.
-3. ``metal-eco-rehearsal-timing``: the sign-off command's checks above on the changed layout.
-4. ``metal-eco-rehearsal-gates``: ``make check-bist-gates`` on the ECO netlist with
-   ``BIST_GATES_METAL_REVISION=1``, which reads REVISION and IDCODE.
+Release 1.5.1 adds THROTTLE_SEEN, STATUS bit 5 (Montilla-RDO interface, section Registers), in the metal layers of
+release 1.5's top, and sets metal revision 1, so it reads REVISION 0x0101 and IDCODE 0x1052D001. The partition is
+release 1.5's. ``make all`` rebuilds release 1.5 in ``build/base_1_5`` from this checkout, with release 1.5's
+copies of the two RTL files that changed since (``base/release_1_5/rtl``), builds the partition in ``build``,
+and lays out the top as the patch ``flow/montilla_rdo/metal_eco_1_5_1.patch`` on the base's routed top. ``make
+signoff`` also compares the base's layouts and the partition with the checksums of release 1.5's recorded
+layouts (``base/release_1_5/layouts.sha256``).
 
-The rehearsal of release 1.5 is recorded in Runs, Metal-only ECO. It does not ship: release 1.5 keeps metal
-revision 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Gate of the patch
+     - Spare cell
+     - Function
+   * - ``eco_throttle_seen_reg``
+     - ``spare_g17_dfrbpq_1_0``
+     - THROTTLE_SEEN, on the core reset and the free-running leaf ``clknet_leaf_82_clk_core``
+   * - ``eco_clear_select_n``
+     - ``spare_g17_nand2_1_0``
+     - STATUS select (address 0x09) and write data bit 5
+   * - ``eco_write_n``
+     - ``spare_g17_inv_1_1``
+     - Inverted write strobe, the configuration registers' clock gate enable
+   * - ``eco_hold_n``
+     - ``spare_g17_o21ai_1_0``
+     - The flag, unless a write of one clears it
+   * - ``eco_throttle_n``
+     - ``spare_g17_inv_1_0``
+     - Inverted STATUS throttle
+   * - ``eco_next``
+     - ``spare_g17_nand2_1_1``
+     - Next state: throttle, or the flag held
+   * - ``eco_read_term_n``
+     - ``spare_g17_xnor2_1_0``
+     - Inverted low term of read data bit 5 (second input on the group's tie)
+   * - ``eco_read_mask``
+     - ``spare_g17_a21oi_1_0``
+     - The term masked while STATUS is read with the flag set
+
+The clear reads the enable of the configuration registers' clock gate as its write strobe. A later change to that
+gate's enable changes the clear, so run the testbench's THROTTLE_SEEN checks again after any change to it.
+
+For test, the change means:
+
+* ``spare_g17_dfrbpq_1_0``, which holds THROTTLE_SEEN, is the one register of 1.5.1 outside the scan chains
+  beyond release 1.5's. The 20 chains keep release 1.5's ends, lengths and inversions, which the scan shift check
+  compares with the base netlist.
+* The register loads in shift and capture from registers that are shifting, so its state after a shift is not
+  known to the patterns, and in capture it reaches the read data register's bit 5 whenever the shifted state
+  reads STATUS. Release 1.5's patterns therefore do not apply to 1.5.1: generate the patterns again from 1.5.1's
+  final netlist with this register as a non-scan register. Scan does not observe the flag itself, so test
+  THROTTLE_SEEN functionally through the register port, as the testbench does.
+* A board test reads REVISION as well as the IDCODE: 1.5.1's IDCODE, 0x1052D001, is also release 1.4's.
+  Software must read REVISION 0x0101 or later before it relies on STATUS bit 5, since earlier releases read the
+  bit as zero and ignore the clearing write.
 
 Known limits
 ------------
@@ -314,5 +380,5 @@ Known limits
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).
 * The spare cells serve a fix of about two registers and ten gates a group within 250 um. A change to every
   region window entry, a new signal across a partition's edge or a change on the window's compare path needs a
-  base-layer release (Montilla-RDO specification, section ECO provisions). No functional metal-only change has
-  been made yet; only the metal revision was rehearsed.
+  base-layer release (Montilla-RDO specification, section ECO provisions). Release 1.5.1 is the first functional
+  metal-only change.

@@ -568,10 +568,11 @@ A metal-only change goes through these steps, each a script of the flow:
    revision ties. New gates go in under names ``eco_*`` with the kit cell of their function. The fix is kept as a
    patch file of new gates and moved pins, which a script applies to the base's final netlist.
 2. Mapping: each new gate is given the nearest free spare cell of its function, measured from the centre of the
-   pins that it connects to; the step stops if none is within 250 um.
+   pins that it connects to; the step stops if none is within 250 um. A patch that one group holds is kept in the
+   group that gives the least distance in all, so that its own nets stay inside the group.
 3. Layout: the base release's routed database takes the mapped netlist pin by pin, each changed pin moved to its
-   new net, and the step stops if any instance was added, removed, moved or turned. Only the changed nets are routed again, on the
-   metal and via layers; antennas are mended by a change of layer or a placed diode.
+   new net, and the step stops if any instance was added, removed, moved or turned. Only the changed nets are
+   routed again, on the metal and via layers; antennas are mended by a change of layer or a placed diode.
 4. Checks: every layer below Metal1, contacts included, equals the base release's GDS (an XOR in KLayout); the ECO
    netlist is equivalent to the changed RTL; the sign-off command's slack, electrical, clock, routing, antenna,
    DRC and LVS checks pass on the ECO layout, and its frozen check finds the base layers unchanged; the final
@@ -600,3 +601,26 @@ gates and the wire: the partition's worst path has 0.40 ns over the sign-off mar
 
 A change inside the partition changes all four copies. It runs on the partition's routed layout, whose views are
 then written again, and the top is timed on them; both levels' base layers are compared with the base release.
+
+The first metal-only release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5.1 adds THROTTLE_SEEN, STATUS bit 5 (Montilla-RDO interface, section Registers), in the metal layers of
+release 1.5's top, and sets metal revision 1. The change was asked for after the RTL freeze of release 1.5, by a
+request that a polling system see a throttle that set and cleared between two reads. Its patch is one register
+and seven gates, all in group g17 of the top's middle band, beside the register file:
+
+- The flag is the group's ``sg13g2_dfrbpq_1``, on the core reset net of the STATUS throttle register and on the
+  free-running ``clk_core`` leaf of the packet buffer's throttle register, which stands next to the group. It
+  stays outside scan.
+- Its next state is throttle, or the flag held unless a write of one to STATUS bit 5 clears it: an OAI21 of the
+  inverted write strobe and of a NAND2 of the STATUS select with write data bit 5, then a NAND2 with the inverted
+  throttle.
+- The read multiplexer's bit 5 takes the flag where STATUS is read: an AOI21 of the STATUS select and the flag
+  masks the bit's low term, which the group's XNOR2, its second input on the group's tie, inverts.
+- The patch reuses the base's nets for the STATUS select (the read multiplexer's decode of address 0x09), the
+  write strobe (the configuration registers' clock gate enable), write data bit 5, the STATUS throttle register
+  and the read multiplexer's term. No clock gate's enable changes. Metal revision bit 0 moves to its tie-high.
+
+The group's buffer, diode, multiplexer, NOR2 pair and second register stay free. The patch, its mapping, every
+changed net's length and layers and the release's sign-off are recorded in Runs, Release 1.5.1.

@@ -161,3 +161,35 @@ same survivors, each answered in the design review (section Mutant survivors of 
 
 The top's draws ran as ``signoff run signoff/montilla_rdo.toml --only mutants --seed N`` in the working tree on
 commit 7df564f's RTL, which is release 1.5's.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 changed the RTL in the top's register file (THROTTLE_SEEN) and the top's metal revision parameter,
+and the bench checks the new bit in ``test=backpressure``. The top's three draws were run again on the bench of
+commit 5e88a6c, and the default draws in both levels' full sign-off of the working tree after it. The draws did not land on the new lines, and
+every draw caught what release 1.5's caught, with the same survivors, each answered in the design review (section
+Mutant survivors of release 1.3.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Partition
+     - Top
+   * - default
+     - 29/30, 16/20 (17; 92, 96, 103, 108)
+     - 27/30, 20/20 (1, 9, 15)
+   * - seed 2
+     - not run again (RTL unchanged)
+     - 26/30, 20/20 (4, 12, 15, 27)
+   * - seed 3
+     - not run again (RTL unchanged)
+     - 29/30, 19/20 (1; 106)
+
+The top's seed draws ran as ``signoff run signoff/montilla_rdo.toml --only mutants --seed N -j 3`` in the working
+tree (output ``build/signoff_mut/top_seedN``, 630 and 603 s); the default draw took 670 s in the top's full sign-off. Since no draw mutated the new flag, the bench's
+THROTTLE_SEEN checks were judged on faults planted by hand in scratch copies of the register file: a clear on
+every write to STATUS, a clear that never acts and a core reset that keeps the bit each fail ``test=backpressure``
+with their own message; a clear that wins over the set passes it, because throttle sets the bit again in the next
+cycle, and fails the top control unit test (Montilla-RDO testbench).
