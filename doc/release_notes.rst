@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 adds THROTTLE_SEEN, STATUS bit 5, in the metal and via layers of release 1.5's top, as the first
+metal-only release (Montilla-RDO specification, section ECO provisions). The change was asked for after release
+1.5's RTL freeze, so that a system that polls STATUS sees a throttle that set and cleared between two reads. Its
+base layers are release 1.5's, and so is the partition. Release 1.5 stays buildable from commit dedf163, and this
+checkout rebuilds it as the base (Runs, Release 1.5.1).
+
+Function:
+
+* STATUS bit 5 is set at the end of every ``clk_core`` cycle in which throttle is set and stays set until a core
+  reset or a register write to STATUS with bit 5 one; the set wins when both meet, a write with bit 5 zero changes
+  nothing and bits 4 to 0 stay read-only. A register port reset leaves it (Montilla-RDO interface, section
+  Registers).
+* REVISION reads 0x0101 and the IDCODE 0x1052D001. That IDCODE is also release 1.4's, so a board test must read
+  REVISION, and software must read REVISION 0x0101 or later before it relies on bit 5, since earlier releases read
+  it as zero and ignore the clearing write.
+* Scan: the flag is outside the chains, whose ends, lengths and inversions are release 1.5's. Its state after a
+  shift is unknown to the patterns and reaches read data bit 5 in capture, so release 1.5's patterns do not apply:
+  generate them again from 1.5.1's final netlist (Montilla-RDO integration notes, section Metal-only ECO).
+
+Patch and layout:
+
+* The RTL changed only in the register file and the top's metal revision parameter. A synthesis of it gave the
+  cone, written by hand as a patch of eight gates (``flow/montilla_rdo/metal_eco_1_5_1.patch``) that reuses the
+  base's STATUS select, the configuration gate's enable as write strobe, write data bit 5, the STATUS throttle
+  register and bit 5's read term, and moves metal revision bit 0 to its tie-high.
+* The mapping keeps a patch that one group holds in the group with the least distance: all eight cells in g17.
+  The flag is clocked by the free-running leaf of the packet buffer's throttle register, which has room for a load
+  and keeps the flag's clock near its input's; the first trials broke a leaf buffer's fanout limit or lost hold.
+* One reviewer with the interface, the ECO provisions and the patch plan found nine points, two serious, in the
+  design review (section Review of the release 1.5.1 patch); the patch went from two groups to one and the test
+  notes were written.
+* ``make all`` rebuilds release 1.5 in ``build/base_1_5`` with release 1.5's copies of the changed RTL files, and
+  ``make signoff`` compares its layouts and the partition with release 1.5's recorded checksums. The patch is laid
+  out on the base's routed top, and the sign-off command's frozen check compares the base layers, pins and outline
+  with the base DEF.
+* New checks: ``make eco-equiv-fault`` (a wrong patch gate must fail equivalence), the scan shift check against the
+  base's chains with the listed unscanned register, and the testbench's THROTTLE_SEEN checks, which fail on release
+  1.5's RTL. CI runs the base rebuild, the patch layout, its base-layer compare, its equivalence and the gate-level
+  reads of REVISION and IDCODE; the metal revision rehearsal of release 1.5 is superseded by the patch.
+
+Figures against release 1.5 (full sign-off, ``make checks`` and ``make idle-power`` in the working tree at commit
+3c1c3fa, recorded in runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5
+     - 1.5.1
+   * - Setup, worst mode and corner, partition / top
+     - +0.788 / +0.577 ns
+     - +0.788 / +0.577 ns
+   * - Hold, partition / top
+     - +0.082 / +0.0989 ns
+     - +0.082 / +0.0989 ns
+   * - Flat timing, setup / hold
+     - +0.577 / +0.082 ns
+     - +0.577 / +0.082 ns
+   * - Top's synthesis, cells
+     - 9,955
+     - 9,972
+   * - Power at peak, block
+     - 77.6 mW
+     - 77.6 mW
+   * - Power at idle, block
+     - 47.1 mW
+     - 47.1 mW
+   * - IR drop at 1.25 times peak, VDD / VSS
+     - 0.217% / 0.226%
+     - 0.217% / 0.226%
+   * - Current density, top / partition
+     - 22.3% / 13.1%
+     - 22.3% / 13.1%
+
 Release 1.5
 -----------
 
