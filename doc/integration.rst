@@ -27,7 +27,7 @@ their checksums in ``build/handoff/MANIFEST`` whose first line names the commit 
    * - Constraints
      - ``montilla_rdo_func.sdc``, ``_mbist.sdc``, ``_shift.sdc`` and ``_capture.sdc``, with the port budgets resolved against the built clock tree
 
-Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +1.181 ns and hold +0.278 ns at slow), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
+Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +0.966 ns and hold +0.267 ns at slow in release 1.5.1, as in release 1.5), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
 
 Pins and supply
 ---------------
@@ -95,7 +95,7 @@ All ports are registered inside the block. The block was closed with the externa
      - shift clock
      - half the period, checked in ``shift`` only
 
-In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off the block meets setup by +0.528 ns and hold by +0.099 ns in every mode, and flat across the hierarchy by +0.527 ns and +0.073 ns.
+In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off of release 1.5.1 the block meets setup by +0.577 ns and hold by +0.099 ns in every mode, and flat across the hierarchy by +0.577 ns and +0.082 ns (Runs, Release 1.5.1).
 
 Clock insertion
 ---------------
