@@ -868,10 +868,61 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,779 / 374,581
      - Release 1.5
+   * - Release 1.5 rebuilt from this checkout as the base of 1.5.1
+     - both
+     - GDS; twelve files equal to release 1.5's recorded checksums, ODBs included
+     - +0.788 / +0.577 (1.5)
+     - 0
+     - +0.082 / +0.099 (1.5)
+     - 
+     - 0
+     - unchanged
+     - Patch of release 1.5.1
+   * - THROTTLE_SEEN, nine cells over groups g16 and g17, leaf 79
+     - montilla_rdo
+     - metal-only ECO; sign-off electrical fails (leaf buffer fanout 9 of 8)
+     - +0.679 (flow)
+     - 0
+     - +0.099 (flow)
+     - 
+     - 0
+     - unchanged
+     - Patch of release 1.5.1
+   * - Same, leaf 50 and leaf 51
+     - montilla_rdo
+     - metal-only ECO; hold +0.090 on leaf 50, +0.099 on leaf 51; nets over 300 um (review T-1)
+     - +0.680 (flow)
+     - 0
+     - +0.090 / +0.099 (flow)
+     - 
+     - 0
+     - unchanged
+     - Patch of release 1.5.1
+   * - Eight cells in group g17, leaf 51, then with the buffer
+     - montilla_rdo
+     - metal-only ECO; the flag's hold +0.040, then +0.092
+     - +0.680 (flow)
+     - 0
+     - +0.040 / +0.092 (flow)
+     - 
+     - 0
+     - unchanged
+     - Patch of release 1.5.1
+   * - Eight cells in group g17, leaf 82 (the release patch), full sign-off in the working tree
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, base layers equal, equivalent
+     - +0.788 / +0.577
+     - 0
+     - +0.082 / +0.099
+     - 
+     - 0
+     - 435,779 / 374,581
+     - Patch of release 1.5.1
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
 which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
-is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of the full sign-off of
-release 1.5 (built by the flow of commit 7df564f).
+is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of release 1.5.1 from the
+working tree at commit 3c1c3fa: the partition is release 1.5's, and the top is release 1.5's with the patch, whose
+area ``metal_eco_1_5_1.png`` shows (Runs, Patch of release 1.5.1).
