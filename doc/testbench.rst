@@ -267,8 +267,9 @@ expected 0052d001".
 
 The BIST check on the final netlists (``make check-bist-gates``) reads REVISION through the register port and the
 IDCODE through the TAP in every scenario. It takes the metal revision from ``BIST_GATES_METAL_REVISION`` (1 by
-default), and a mismatch fails the scenario with a line such as "REVISION 0100 and IDCODE 0052d001 read, expected
-0101 and 1052d001 for metal revision 1", which the release 1.5 netlists give.
+default), and a mismatch fails the scenario. On release 1.5's final netlists, as rebuilt in ``build/base_1_5``
+(``make check-bist-gates BUILD=build/base_1_5``), every scenario failed with "ERROR IDCODE 0052d001, expected
+1052d001 for metal revision 1" and "ERROR REVISION register 0100, expected 0101 for metal revision 1".
 
 THROTTLE_SEEN
 -------------
