@@ -189,7 +189,8 @@ $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/synth.v base-layouts FORCE
 	$$(call digest,$(addprefix $(BASE_BUILD)/$(1)/,final.odb final.v final.gds) $$(METAL_ECO_PATCH_$(1)) $$(METAL_ECO_FILES) \
 	  $$($(1)_FLOW) $$(SDC_FILES),$(CLOSING_CORNERS) $$(ECO_DISTANCE) $$(ECO_MAP_ARGS) $$(ECO_ROUTE_ARGS))
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+# The views of the partition built here serve the level's pictures, checks and sign-off
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum | $(if $(BLACKBOX_$(1)),$(PARTITION_LEF) $(foreach corner,$(CORNERS),$(call partition_lib,$(corner))))
 	@echo "layout: $(1) metal-only ECO on $(BASE_BUILD)/$(1)"
 	@mkdir -p $(BUILD)/$(1)/logs
 	@$$(PYTHON) scripts/eco_patch.py --netlist $(BASE_BUILD)/$(1)/final.v --patch $$(METAL_ECO_PATCH_$(1)) \
@@ -200,7 +201,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
 
-$(BUILD)/$(1)/placed.def: base-layouts
+$(BUILD)/$(1)/placed.def: base-layouts | $(BUILD)/$(1)/final.odb
 	@mkdir -p $(BUILD)/$(1)
 	@cmp -s $(BASE_BUILD)/$(1)/placed.def $$@ || cp $(BASE_BUILD)/$(1)/placed.def $$@
 endif
