@@ -54,3 +54,18 @@ $(addsuffix -equiv-last-fault,$(LEVELS)): %-equiv-last-fault: $(BUILD)/%/final.o
 	  grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/$*-scan/eqcheck.log \
 	  || { echo "equiv: $* ended without a difference found"; exit 1; }; \
 	  echo "equiv: $* found the swapped gate, as it must"
+
+# The ECO netlist with one patch gate given another function must fail equivalence with the RTL
+ECO_EQUIV_FAULT := $(BUILD)/eco_equiv_fault
+ECO_EQUIV_FAULT_GATE ?= eco_read_mask
+ECO_EQUIV_FAULT_CELL ?= sg13g2_a21oi_1
+ECO_EQUIV_FAULT_TO ?= sg13g2_o21ai_1
+
+eco-equiv-fault: $(BUILD)/$(TOP)/final.odb
+	@mkdir -p $(ECO_EQUIV_FAULT)
+	$(PYTHON) scripts/netlist_fault.py --netlist $(BUILD)/$(TOP)/final.v --cell $(ECO_EQUIV_FAULT_CELL) --to $(ECO_EQUIV_FAULT_TO) --instance $$(awk '$$1 == "$(ECO_EQUIV_FAULT_GATE)" {print $$3}' $(BUILD)/$(TOP)/mapped.txt) \
+	  --out $(ECO_EQUIV_FAULT)/final.v
+	@$(MAKE) --no-print-directory $(TOP)-equiv-scan EQUIV_NETLIST=$(ECO_EQUIV_FAULT)/final.v EQUIV_DIR=$$(realpath $(ECO_EQUIV_FAULT)); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'NOT-EQUIVALENT (exit 1)' $(ECO_EQUIV_FAULT)/$(TOP)-scan/eqcheck.log; then \
+	    echo "eco_equiv_fault: PASSED, the patch with a wrong gate is not equivalent"; \
+	  else echo "eco_equiv_fault: FAILED, the patch with a wrong gate was not refused (exit $$status)"; exit 1; fi
