@@ -918,6 +918,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,779 / 374,581
      - Patch of release 1.5.1
+   * - make signoff from a clean checkout of commit 09b6949, then --release
+     - both
+     - base layouts equal to release 1.5's; SIGNOFF PASS at both levels, own checks pass, release passes; the top's layout identical to the working tree's
+     - +0.788 / +0.577
+     - 0
+     - +0.082 / +0.099
+     - 
+     - 0
+     - 435,779 / 374,581
+     - Release 1.5.1
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
