@@ -556,7 +556,7 @@ REVISION (address 0x0E) reads the base-layer revision in bits 15 to 8 and the me
 bit comes from a ``revision_bit`` wrapper, which places a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` side by side with
 the bit's net on one of them: a metal-only release flips a bit by moving the net's Metal1 and Metal2 connection
 from one tie's output to the other's. The TAP's IDCODE version field (bits 31 to 28) takes the low four bits from
-the same nets. Release 1.5 is base revision 1, metal revision 0. The eight pairs stand beside the register file
+the same nets. Release 1.5 is base revision 1, metal revision 0, and release 1.5.1 metal revision 1. The eight pairs stand beside the register file
 (Montilla-RDO floorplan, section Spare cells) and are kept like the spare cells.
 
 Metal-only ECO
