@@ -91,4 +91,6 @@ release 1.5's recorded checksums; ``make signoff`` above does.
    ci: BIST and TAP on the final netlists: pass in 19 s
    26 passed, 0 failed
 
-The wrong-patch-gate case was run again from the equivalence include after it moved there, and passed.
+The wrong-patch-gate case was run again from the equivalence include after it moved there, and passed. A second
+CI run on a clean clone of commit fc35308, which holds the moved rule and the records, alone on the machine, took
+40 min 54 s: 26 passed, 0 failed.
