@@ -18,6 +18,12 @@ ifneq ($(RTL_OVERLAY),)
 RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard $(RTL_OVERLAY)/$(notdir $(file))),$(file)))
 endif
 
+# Period of clk_core outside shift, in ns: the specification's 7.692 ns (130 MHz). Another value times a trial of a
+# faster speed grade in a build folder of its own (Montilla-RDO specification, section Speed grade 150 MHz). The
+# constraints, synthesis and every layout session read it from the environment.
+CORE_PERIOD ?= 7.692
+export CORE_PERIOD
+
 # Constraints of each level; both source the common files of their folder
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
 SDC_$(TOP) ?= constraints/$(TOP).sdc
@@ -49,6 +55,13 @@ METAL_ECO_FILES := scripts/eco_patch.py scripts/revision_eco.py scripts/eco_map.
 SYNTH_EFFORT_$(PARTITION) := high
 SYNTH_EFFORT_$(TOP) := medium
 
+# Path classes: the stage, the modes, the setup margin (5% of the period) and the slack under which endpoints are
+# listed
+PATHS_STAGE ?= final
+PATHS_MODES ?= func mbist shift capture
+PATHS_SLACK_MAX ?= 2.0
+PATHS_MARGIN ?= $(shell awk "BEGIN { printf \"%.3f\", $(CORE_PERIOD) / 20 }")
+
 # Pictures wide enough to show the rows: about 1.5 um a pixel
 PICTURE_WIDTH_$(PARTITION) := 1600
 PICTURE_WIDTH_$(TOP) := 4000
@@ -68,7 +81,7 @@ CELL_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 sram_gds = $(SRAM_VIEWS)/gds/$(1).gds
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
-.PHONY: all model clean check pictures early timing utilization outline abstract area-table FORCE
+.PHONY: all model clean check pictures early timing utilization outline abstract area-table flat-paths FORCE
 .DELETE_ON_ERROR:
 
 all: finish pictures check utilization
@@ -100,12 +113,12 @@ $(1)_LEFS := $(call sram_lef,$(SRAM_$(1))) $(if $(BLACKBOX_$(1)),$(PARTITION_LEF
 $(1)_LIBS_slow := $(CELL_LIB_slow) $(call sram_lib,$(SRAM_$(1)),slow) $(if $(BLACKBOX_$(1)),$(call partition_lib,slow))
 $(1)_LIBS_typ := $(CELL_LIB_typ) $(call sram_lib,$(SRAM_$(1)),typ) $(if $(BLACKBOX_$(1)),$(call partition_lib,typ))
 $(1)_LIBS_fast := $(CELL_LIB_fast) $(call sram_lib,$(SRAM_$(1)),fast) $(if $(BLACKBOX_$(1)),$(call partition_lib,fast))
-$(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILES="$$(SDC_$(1))" SDC_MODE=flow EXTRA_LEFS="$$($(1)_LEFS)" \
+$(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILES="$$(SDC_$(1))" SDC_MODE=flow CORE_PERIOD=$(CORE_PERIOD) EXTRA_LEFS="$$($(1)_LEFS)" \
   LIBS_slow="$$($(1)_LIBS_slow)" LIBS_typ="$$($(1)_LIBS_typ)" LIBS_fast="$$($(1)_LIBS_fast)"
 $(1)_FLOW = $$(FLOW_LIB_FILES) flow/$(1)/setup.tcl scripts/scale_spef.py
 $(1)_GDS := $(CELL_GDS) $(call sram_gds,$(SRAM_$(1))) $(if $(BLACKBOX_$(1)),$(BUILD)/$(PARTITION)/final.gds)
 
-.PHONY: $(1) $(addprefix $(1)-,$(STAGES) picture check utilization early timing)
+.PHONY: $(1) $(addprefix $(1)-,$(STAGES) picture check utilization early timing paths script)
 $(1): $(1)-finish $(1)-picture $(1)-check
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
@@ -119,7 +132,7 @@ $(1)-picture: $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/routed.png
 
 # Synthesis
 $(BUILD)/$(1)/synth.sum: FORCE
-	$$(call digest,$(RTL_FILES) $$(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(1) $(BLACKBOX_$(1)) $(SYNTH_EFFORT_$(1)))
+	$$(call digest,$(RTL_FILES) $$(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(1) $(BLACKBOX_$(1)) $(SYNTH_EFFORT_$(1)) $(CORE_PERIOD))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@echo "synth: $(1)"
@@ -223,12 +236,48 @@ $(1)-utilization: $(BUILD)/$(1)/final.def
 $(1)-early: $(BUILD)/$(1)/placed.def
 	$(SIGNOFF) run signoff/$(1).toml --early $$<
 
+# Endpoints under the setup margin in every mode at the slow corner, and the worst hold at the fast corner, of
+# one stage's database, grouped by the path's cause (Runs, Speed grade trial)
+$(1)-paths: $(BUILD)/$(1)/$(PATHS_STAGE).odb
+	@mkdir -p $(BUILD)/$(1)/paths
+	@for mode in $(PATHS_MODES); do \
+	  env $$($(1)_ENV) CORNERS="slow fast" PATHS_STAGE=$(PATHS_STAGE) PATHS_MODE=$$$$mode PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	    PATHS_OUT=$(BUILD)/$(1)/paths/$(PATHS_STAGE)_$$$$mode.tsv $$(PNR_RUN) -log $(BUILD)/$(1)/paths/$(PATHS_STAGE)_$$$$mode.log \
+	    scripts/path_classes.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/paths/$(PATHS_STAGE)_$$$$mode.log; exit 1; }; \
+	  grep -h "^path_classes:" $(BUILD)/$(1)/paths/$(PATHS_STAGE)_$$$$mode.log; \
+	done
+	$(PYTHON) scripts/path_classes.py --level $(1) --period $(CORE_PERIOD) --margin $(PATHS_MARGIN) \
+	  $(foreach mode,$(PATHS_MODES),--paths $(mode)=$(BUILD)/$(1)/paths/$(PATHS_STAGE)_$(mode).tsv) \
+	  --title "$(1), $(PATHS_STAGE), clk_core at $(CORE_PERIOD) ns" --out $(BUILD)/$(1)/paths/$(PATHS_STAGE).rst
+
+# A script of your own in a layout session with the level's settings, for reading a database
+$(1)-script:
+	@test -n "$(SCRIPT)" || { echo "give SCRIPT"; exit 1; }
+	env $$($(1)_ENV) CORNERS="$(CLOSING_CORNERS)" $$(PNR_RUN) $(SCRIPT)
+
 # Timing sign-off of the routed level: slack, electrical limits and clocks
 $(1)-timing: $(BUILD)/$(1)/final.odb
 	$(signoff_lock) $(SIGNOFF) run signoff/$(1).toml --only slack,electrical,clocks --out $(BUILD)/signoff_runs/$(1)_timing
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Path classes of the final layouts timed flat, the partitions' netlists and wires under their instances
+flat-paths: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(PARTITION)/final.odb
+	@mkdir -p $(BUILD)/$(TOP)/paths
+	@for mode in $(PATHS_MODES); do \
+	  env $($(TOP)_ENV) PATHS_STAGE=final PATHS_MODE=$$mode PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	    PATHS_OUT=$(BUILD)/$(TOP)/paths/flat_$$mode.tsv PATHS_FLAT_INSTANCES="u_group0 u_group1 u_group2 u_group3" \
+	    PATHS_FLAT_NETLISTS="$(BUILD)/$(PARTITION)/final.v $(BUILD)/$(TOP)/final.v" \
+	    $(foreach corner,slow fast,PATHS_FLAT_LIBS_$(corner)="$(CELL_LIB_$(corner)) $(foreach sram,$(SRAM_$(PARTITION)) $(SRAM_$(TOP)),$(call sram_lib,$(sram),$(corner)))") \
+	    PATHS_FLAT_TOP_SPEF=$(BUILD)/$(TOP)/final.spef PATHS_FLAT_BLOCK_SPEF=$(BUILD)/$(PARTITION)/final.spef \
+	    $(PNR_RUN) -log $(BUILD)/$(TOP)/paths/flat_$$mode.log scripts/path_classes.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/$(TOP)/paths/flat_$$mode.log; exit 1; }; \
+	  grep -h "^path_classes:" $(BUILD)/$(TOP)/paths/flat_$$mode.log; \
+	done
+	$(PYTHON) scripts/path_classes.py --level $(TOP) --flat --period $(CORE_PERIOD) --margin $(PATHS_MARGIN) \
+	  $(foreach mode,$(PATHS_MODES),--paths $(mode)=$(BUILD)/$(TOP)/paths/flat_$(mode).tsv) \
+	  --title "Flat, final layouts, clk_core at $(CORE_PERIOD) ns" --out $(BUILD)/$(TOP)/paths/flat.rst
 
 # Partition views for the top: abstract and one timing view per corner, each corner in a session of its own and
 # from constraints without input drivers, whose delay the views would otherwise count into every arc
@@ -397,9 +446,9 @@ CHECK_LOGS := $(addprefix scan_shift_,$(LEVELS)) $(addprefix reset_unknowns_,$(L
 SCAN_ARGS_$(PARTITION) := --clock clk_core --high scan_en --high test_mode --high rst_n
 SCAN_ARGS_$(TOP) := --block $(BUILD)/$(PARTITION)/final.v --clock clk_core --clock clk_reg --clock tck \
   --high scan_en --high test_mode --high rst_core_n --high rst_reg_n --high trst_n
-RESET_ARGS_$(PARTITION) := --clock clk_core:7.692 --watch region_ready --watch grp_valid --watch bist_done \
+RESET_ARGS_$(PARTITION) := --clock clk_core:$(CORE_PERIOD) --watch region_ready --watch grp_valid --watch bist_done \
   --watch bist_fail --watch scan_out
-RESET_ARGS_$(TOP) := --block $(BUILD)/$(PARTITION)/final.v --clock clk_core:7.692 --clock clk_reg:25 --clock tck:50 \
+RESET_ARGS_$(TOP) := --block $(BUILD)/$(PARTITION)/final.v --clock clk_core:$(CORE_PERIOD) --clock clk_reg:25 --clock tck:50 \
   --watch region_ready --watch link0_word --watch link1_word --watch reg_ack --watch tdo --watch scan_out
 
 # Corner names of the sign-off command's parasitics and figures, from the cell libraries

@@ -4,7 +4,7 @@ set here [file dirname [info script]]
 source [file join $here modes.sdc]
 
 # Core clock
-set core_period [expr {$shift ? $shift_period : 7.692}]
+set core_period [expr {$shift ? $shift_period : $func_period}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 source [file join $here environment.sdc]
