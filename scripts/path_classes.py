@@ -29,18 +29,19 @@ TOP_CLASSES = [
     ("Link word ports", "link_encoder", lambda p: p["port"] and re.match(r"link\d_word", p["port"])),
     ("Register port", "register_bridge", lambda p: p["port"] and re.match(r"reg_", p["port"])),
     ("Other ports", "montilla_rdo", lambda p: bool(p["port"])),
+    ("Core reset to the partitions' pins", "reset_synchronizer", lambda p: re.match(r"u_group\d/rst_n$", p["end"])),
     ("Group streams at the partitions' pins", "stream_pipe, readout_group",
      lambda p: re.match(r"u_group\d/", p["start"]) or re.match(r"u_group\d/", p["end"])),
     ("Top stream pipeline", "stream_pipe",
      lambda p: re.match(r"u_stream\d|g_partition_pipe", p["end"]) or re.match(r"u_stream\d|g_partition_pipe", p["start"])),
     ("Frame builder, merge of the four streams", "frame_builder",
      lambda p: "u_frame_builder." in p["end"] or "u_frame_builder." in p["start"]),
+    ("Packet buffer BIST, read data to the compare", "memory_bist", lambda p: "u_buffer_bist." in p["end"] or "u_buffer_bist." in p["start"]),
     ("Packet buffer logic", "packet_buffer", lambda p: "u_packet_buffer." in p["end"] or "u_packet_buffer." in p["start"]),
     ("Link encoders", "link_encoder", lambda p: "u_link_encoder." in p["end"] or "u_link_encoder." in p["start"]),
     ("Timing decoder and orbit table", "timing_decoder, orbit_table",
      lambda p: "u_timing_decoder." in p["end"] or "u_timing_decoder." in p["start"]),
     ("Registers, TAP and BIST sequencer", "top_control", lambda p: "u_top_control." in p["end"] or "u_top_control." in p["start"]),
-    ("Packet buffer BIST", "memory_bist", lambda p: "u_buffer_bist." in p["end"] or "u_buffer_bist." in p["start"]),
 ]
 
 
