@@ -279,6 +279,23 @@ flat-paths: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(PARTITION)/final.odb
 	  $(foreach mode,$(PATHS_MODES),--paths $(mode)=$(BUILD)/$(TOP)/paths/flat_$(mode).tsv) \
 	  --title "Flat, final layouts, clk_core at $(CORE_PERIOD) ns" --out $(BUILD)/$(TOP)/paths/flat.rst
 
+# Timing of a trial build folder by the sign-off command, with each level's configuration pointed at the folder's
+# files. The release's own sign-off is make signoff.
+TRIAL_CHECKS ?= slack,clocks,electrical
+TRIAL_CORES ?= 4
+.PHONY: trial-signoff
+trial-signoff: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(PARTITION)/final.odb
+	@test "$(BUILD)" != "build" || { echo "trial-signoff: give a build folder of its own"; exit 1; }
+	@mkdir -p $(BUILD)/trial_signoff
+	@for level in $(LEVELS); do \
+	  sed -e 's#"build/#"$(BUILD)/#g' signoff/$$level.toml > $(BUILD)/trial_signoff/$$level.toml && \
+	  $(SIGNOFF) run $(BUILD)/trial_signoff/$$level.toml --only $(TRIAL_CHECKS) -j $(TRIAL_CORES) \
+	    --out $(BUILD)/trial_signoff/$$level; \
+	  $(PYTHON) scripts/path_classes.py --level $$level --period $(CORE_PERIOD) --margin $(PATHS_MARGIN) \
+	    --signoff $(BUILD)/trial_signoff/$$level --title "$$level, sign-off timing, clk_core at $(CORE_PERIOD) ns" \
+	    --out $(BUILD)/trial_signoff/$$level.rst || exit 1; \
+	done
+
 # Partition views for the top: abstract and one timing view per corner, each corner in a session of its own and
 # from constraints without input drivers, whose delay the views would otherwise count into every arc
 $(BUILD)/$(PARTITION)/abstract.sum: $(BUILD)/$(PARTITION)/$(ABSTRACT_FROM).sum FORCE
