@@ -707,6 +707,130 @@ release layout (Runs, Release 1.5.1).
        relies on bit 5, and that a board test reads REVISION as well as the IDCODE.
      - Documented
 
+Review of the 150 MHz plan
+--------------------------
+
+The plan for the 150 MHz grade (Montilla-RDO specification, section Speed grade 150 MHz) was worked through before
+any RTL change by one reader who had no part in it and had only the requirements, the Montilla-RDO interface and
+the specification with the plan, the trial's record and its path tables (Runs, Speed grade trial). The reader
+worked a bank's read with its clock early at both corners, a region taking back-to-back hits on adjacent addresses
+with a full window, the latency at the full window, the streams and port paths, and the area, and checked the
+library figures that the plan quotes (clock to DOUT 6.93 ns slow and 2.35 ns fast, the banks' setup and hold, the
+read data register's 0.32 ns setup) and found them right. The review read the plan's first version, which rested
+on the flow's listing alone. The trial's layouts were then timed by the sign-off command as well (``make
+trial-signoff``), and the plan was fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The bank read was planned with a 1.2 ns lead to +0.38 ns on the flow's figures, and the top's flow report
+       read 0.10 ns ahead of sign-off on release 1.5.1, which would leave about +0.29 ns at sign-off. The lead was
+       set at the trial's 78 ps of clock slew.
+     - serious
+     - The plan now rests on the sign-off command's timing of the trial (-0.403 ns on the read, where the flow's
+       listing read -0.418 ns; the listing runs 0.07 to 0.12 ns below sign-off). The lead is 1.3 ns as setup takes
+       the arrivals, for about +0.49 ns, and DOUT is counted at the slew limit's 150 ps (6.94 ns).
+     - Sign-off slack on release 2.0; the flow's stop on a lead under 1.3 ns
+   * - S-2
+     - Each bank has four clock pins. The library times the BIST inputs against ``A_BIST_CLK`` and
+       ``B_BIST_CLK`` and DOUT only from ``A_CLK`` and ``B_CLK``. Moving two pins would leave the March reads on
+       the old leaf, about 0.4 to 0.8 ns short, while timing read them from the early pins.
+     - serious
+     - All four pins move to the lead buffer, and the flow stops when a bank's four pins are not on one net. The
+       BIST inputs lose the lead like the functional ones, and the release lists their slack.
+     - The flow's stop; the gate-level BIST check, which must find a stuck bit in each bank
+   * - S-3
+     - A buffer driven from four levels up may drive a long net: a ``buf_4`` reaches 150 ps at about 84 fF at the
+       slow corner. The unshared clock path grows to about 1.4 ns, which the derates cut by about 0.07 ns each
+       way, and editing the built tree moves every sink below the tap.
+     - moderate
+     - The buffer stands next to the bank and gets the clock over a buffered route of its own. The lead is about
+       1.4 ns between the latest arrivals for 1.3 ns under the derates. The stage times again, repairs and checks
+       the clock slew at every pin at the slow and fast corners after the edit.
+     - The project's clock slew check at every corner; sign-off clocks and slack
+   * - S-4
+     - Bank enables loaded from the next state of the pointers would put a compare behind the level count's
+       next state (+0.198 ns in the flow), about -0.2 ns. An enable formed with an unregistered write strobe would
+       put the merge path on the banks' inputs with 1.3 ns less.
+     - serious
+     - The flags load from registers: a count of words in the banks with a flag for one word, and a one-hot bank
+       select with a flag for a pointer at a bank's last word. The write strobe is the frame builder's registered
+       ``buffer_write``. The level count, +0.302 ns at sign-off, takes its pop from a register.
+     - Proof of ``packet_buffer`` against release 1.5.1's at its ports; unit tests of the level's steps, the bank
+       step, the wrap and the bypass
+   * - S-5
+     - The partition's figures disagreed: +0.592 ns in the stage table against +0.427 ns in the class table for
+       the same layout, and a margin of 0.094 ns over 0.333 ns with no fallback.
+     - serious
+     - The stage table is the flow's report on the nominal extraction, the class table the slow corner's scaled
+       one; the record says so. The sign-off command reads the trial's partition at +0.506 ns (0.17 ns over the
+       margin), and hold at +0.065 ns. The release lays the partition out first and takes the go or no-go from
+       its sign-off; the fallback is a registered match vector (31 of 32 cycles), or a window of 16 with the
+       customer's agreement. Function and throughput are unchanged, since the RTL is.
+     - The partition's sign-off classes before the top is laid out; ``test=latency`` and ``test=window``
+   * - S-6
+     - The frame builder's early classification missed one next head: the arriving word after a pop of the last
+       stored word. The discard in the second trailer's cycle, the reset value and the tag's wrap were not stated.
+     - moderate
+     - The plan names the four next heads, the next open frame for a discard in that cycle, both registers at zero
+       after reset and the wrap from 255 to 0 as now. The other cases were worked and found right, and no cycle is
+       added.
+     - Proof of ``frame_builder`` against release 1.5.1's at its ports in every cycle; unit tests of each next head
+   * - S-7
+     - A late clock of 0.6 ns at the slow corner is about 0.27 ns at the fast one, so the outputs would miss hold by
+       about 0.25 ns without delay cells, and the registers' data and scan inputs need hold repair.
+     - moderate
+     - The lateness is set at the fast corner, 0.55 ns (about 1.2 ns at the slow one), which still leaves the
+       outputs about 1.0 ns of setup. The inputs get up to 80 hold cells, the 40 registers follow one another in
+       their chain, and the cell count is given for both.
+     - Sign-off port budgets and output hold at both corners; the scan shift check
+   * - S-8
+     - THROTTLE_SEEN was added by a patch of spare cells; the plan did not say how release 2.0 gets it.
+     - moderate
+     - Release 1.5.1's RTL carries the flag (the trial synthesized it). Release 2.0 synthesizes it as an ordinary
+       scan register, g17 is whole again and the patch is retired; the plan says so.
+     - ``test=backpressure`` and the top control unit test on release 2.0
+   * - S-9
+     - Release 2.0's IDCODE equals release 1.5's, so JTAG alone can't tell the grades apart.
+     - moderate
+     - None in the plan: the interface fixes the part number and the version field, and REVISION tells them
+       apart. A part number for the grade is left to the customer, as the plan says.
+     - ``test=tap`` and ``test=registers`` with ``+base_revision=2 +metal_revision=0``
+   * - S-10
+     - The locked limits time ``clk_core`` at 7.692 ns, so a sign-off of release 2.0 as configured would judge
+       130 MHz. The port delays kept in nanoseconds and link words at 150 MHz are assumptions of the grade.
+     - moderate
+     - The plan states that release 2.0 needs the specification's limits for 150 MHz in the lock before its
+       sign-off, and that until then its figures are the project's measurements at ``CORE_PERIOD=6.667``. The
+       trial's clock check of registers on port paths passed at 6.667 ns.
+     - The lock check and sign-off of release 2.0
+   * - S-11
+     - With a registered mismatch, ``done`` would rise before a fault on the last read set its fail bit. The
+       interface gives BIST's time at 130 MHz only.
+     - minor
+     - ``done`` gains the same stage. The plan gives 10,241 cycles and 68.3 us at 150 MHz for the interface's
+       section Memory BIST of release 2.0.
+     - The gate-level BIST check with a stuck bit at each bank's last word on port B
+   * - S-12
+     - With the slack left in the partition, metal-only fixes on its critical paths have less room than the ECO
+       provisions assume; the partition's 62.4% is over 62%.
+     - minor
+     - The plan measures the ECO provisions' reach again on release 2.0, and holds the partition to its locked
+       die area, as release 1.5.1 at 62.3%.
+     - ``make utilization`` and the spare counts of release 2.0
+   * - S-13
+     - Only the frame builder's fix had a proof or test of its own.
+     - moderate
+     - The plan's section Verification of the fixes gives each fix a check that can fail.
+     - As listed there
+
 Mutant survivors
 ----------------
 

@@ -526,6 +526,12 @@ cycle after the core's reset.
      - 0x0101
      - 0x1052D001
      - THROTTLE_SEEN in STATUS bit 5, in the metal layers of release 1.5
+   * - 2.0 (planned)
+     - 2
+     - 0
+     - 0x0200
+     - 0x0052D001
+     - ``clk_core`` at 150 MHz on a new layout (Montilla-RDO specification, section Speed grade 150 MHz)
 
 A write to REGION_ENABLE takes effect in the frame builder within four ``clk_core`` cycles of the core-side write and in the regions within eight.
 
@@ -563,7 +569,8 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 000
 
 Until release 1.4 the IDCODE was 0x1052D001. From release 1.5 its version field is the metal revision's low four
 bits from the same tie cells as REVISION, so a board reads the metal revision without the register port: a
-release with metal revision 1 on base revision 1, such as release 1.5.1, reads 0x1052D001 again.
+release with metal revision 1 on base revision 1, such as release 1.5.1, reads 0x1052D001 again, and release 2.0
+(base revision 2, metal revision 0) will read release 1.5's 0x0052D001. REVISION tells such releases apart.
 
 SRAMs 0 to 15 are the region FIFOs in region order, and SRAMs 16 to 19 the packet buffer's banks 0 to 3.
 

@@ -624,3 +624,346 @@ and seven gates, all in group g17 of the top's middle band, beside the register 
 
 The group's buffer, diode, multiplexer, NOR2 pair and second register stay free. The patch, its mapping, every
 changed net's length and layers and the release's sign-off are recorded in Runs, Release 1.5.1.
+
+Speed grade 150 MHz
+-------------------
+
+Release 2.0 is a faster grade of the same block. ``clk_core`` runs at 150 MHz, a period of 6.667 ns at the slow
+corner (1.08 V, 125 C), in every mode that runs on it. The uncertainties (setup 0.23 ns, hold 50 ps) and the port
+delays in nanoseconds stay as in section Constraints, and ``clk_reg`` (40 MHz), ``tck`` (20 MHz) and scan shift
+(25 MHz) are unchanged. The function, the ports and the registers are those of release 1.5.1. The block drops into
+the same die areas: the outline, the pin positions and the abstract are release 1.5.1's. Its layout is new, so it
+is a base-layer release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``clk_core``
+     - Base-layer revision
+     - Metal revision
+     - REVISION
+     - IDCODE
+   * - 1.5.1
+     - 130 MHz
+     - 1
+     - 1
+     - 0x0101
+     - 0x1052D001
+   * - 2.0
+     - 150 MHz
+     - 2
+     - 0
+     - 0x0200
+     - 0x0052D001
+
+Release 2.0 is synthesized from release 1.5.1's RTL, which carries THROTTLE_SEEN in the register file. The flag is
+then an ordinary register in the scan chains, group g17 is a whole spare group again, and release 1.5.1's patch is
+retired. Release 1.5.1 stays buildable from the commit that last carries it, where ``make signoff`` rebuilds it
+and checks its layouts against release 1.5's.
+
+The IDCODE's version field carries only the metal revision (Montilla-RDO interface, section Test access port), so
+release 2.0 reads the same IDCODE as release 1.5, and a JTAG read alone can't tell the two grades apart. REVISION
+does. A part number of its own for the grade would, but the interface fixes the part number, so that is left to
+the customer and the plan keeps the interface's rule.
+
+Trial
+~~~~~
+
+The plan rests on a trial of release 1.5.1's RTL, floorplan and flow at 6.667 ns, with nothing else changed, in a
+build folder of its own (Runs, Speed grade trial). Its routed layouts were timed by the sign-off command, each
+level's configuration pointed at the trial's files (``make trial-signoff``), and by the flow's own listing of every
+stage. The sign-off figures, in every mode at the slow corner for setup and the fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ns)
+     - Failing endpoints
+     - Hold (ns)
+   * - ``readout_group``
+     - +0.506
+     - 0
+     - +0.065
+   * - ``montilla_rdo``
+     - -0.403
+     - 256, all the packet buffer banks' read data
+     - +0.086
+
+Timing budget
+~~~~~~~~~~~~~
+
+Every class of path must keep 0.333 ns (5% of the period) of setup slack at the slow corner in every mode at
+sign-off. The trial's worst slack at sign-off, the fix and the slack that the fix is expected to give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 40 12
+
+   * - Class
+     - Trial (ns)
+     - Fix
+     - Planned (ns)
+   * - Packet buffer banks' read data
+     - -0.403
+     - The banks' four clock pins 1.3 ns ahead of their read data registers, from a higher level of the tree
+     - +0.49
+   * - Packet buffer banks' inputs
+     - +0.805
+     - Registered bank enables, no cycle added
+     - over +1.5
+   * - Frame builder, merge of the four streams
+     - +0.010
+     - Head words classified a cycle ahead in registers, no cycle added
+     - over +1.0
+   * - Packet buffer BIST compare
+     - +0.133
+     - Registered mismatch bit at each bank, one BIST cycle added
+     - over +2.0
+   * - Link word outputs (3.1 ns)
+     - +0.201
+     - Link word registers clocked late, without delay cells on the outputs
+     - over +1.0
+   * - Packet buffer level count
+     - +0.302
+     - The level counts a pop from a register, a cycle late
+     - over +1.0
+   * - Group arbiter grant and FIFO level
+     - +0.506
+     - None
+     - +0.51
+   * - Region window, compare and update
+     - +0.508
+     - None
+     - +0.51
+   * - Region ports (2.7 ns), partition and top
+     - +0.539
+     - None
+     - +0.54
+   * - Region FIFOs' read data
+     - +0.839
+     - None (lead 0.3 ns, as now)
+     - +0.84
+   * - Everything else at the top
+     - +0.736 or more
+     - None
+     - as the trial
+   * - Group streams across the partitions' bottom edge
+     - +2.494
+     - None
+     - as the trial
+
+The planned figures add to the trial's slack what each fix removes from the path, and they are estimates until the
+release's sign-off measures them. The flow's listing of the same layouts reads 0.07 to 0.12 ns below sign-off (it
+read release 1.5.1 so as well), and flat timing across the hierarchy finds no class that the levels alone don't.
+
+Packet buffer banks
+~~~~~~~~~~~~~~~~~~~
+
+A bank's clock to DOUT is 6.56 ns in the library at the slow corner, 6.93 ns with the trial's 78 ps of clock slew
+and the 5% derate, and 6.94 ns at the 150 ps that the slew limit allows. That is longer than the period. The read
+data register needs 0.32 ns of setup (``sg13g2_sdfrbpq_1``), so only the bank's clock arriving early can meet the
+read. The top's tree is about 3.2 ns deep at the banks. Release 1.5.1's lead of 0.4 ns is built at the leaves, by
+delaying the read data registers, and a lead of 1.3 ns built that way would take the time from the registers' own
+paths to the output queue and the BIST compare.
+
+The plan takes each bank's four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``) off their
+leaves after the tree is built, and drives them from one clock buffer next to the bank. A buffered route of its
+own brings that buffer the clock from the net of the banks' branch whose arrival gives the pins a lead of at least
+1.3 ns over the read data registers, as setup takes the arrivals with the derates. Since about 1.4 ns of the two
+clock paths is then not shared, the derates take about 0.07 ns each way, so the lead is about 1.4 ns between the
+latest arrivals. The tap lies about four levels above the leaves. The read data registers stay on their leaves,
+and release 1.5.1's lead buffers go. With 1.3 ns the read keeps about +0.49 ns.
+
+The library times DOUT from ``A_CLK`` and ``B_CLK`` only, and the BIST inputs against ``A_BIST_CLK`` and
+``B_BIST_CLK``, so a March read in the ``mbist`` mode runs on the BIST clocks while timing reads it from the
+functional ones. The four pins must therefore stay on one net, as the wrapper ties them today. The flow stops when
+a bank's four clock pins are not on one net or the lead is under 1.3 ns. The tree below the tap changes, so the
+stage times again, repairs, and checks the clock slew at every pin of the tree at the slow and fast corners
+(150 ps at the typical corner is the sign-off command's limit, and a ``buf_4`` reaches it at about 84 fF at the
+slow corner, which leaves about 69 fF of wire beside the four pins).
+
+What the early clock does elsewhere:
+
+* Every input of the bank loses the 0.9 ns added to the lead, its BIST inputs included. The memory enables had
+  +0.805 ns at sign-off, from the read pointer through the buffer's empty compare, and become registers (below).
+  Addresses and write data come from registers in the strip. ``A_DIN``'s setup is -0.92 to -0.80 ns, and
+  ``A_MEN``'s is 0.32 ns rising and 0.46 ns falling. The release lists every input pin's slack in every mode.
+* Hold at the bank's inputs gains the same time. ``A_DIN`` has the largest hold of the bank's pins, 0.98 to
+  1.05 ns at the slow corner, and ``A_ADDR`` 0.85 to 0.94 ns.
+* Hold at the read data registers loses it. The fast corner's clock to DOUT is 2.35 ns, and the lead there is
+  about 0.65 ns, so the registers keep about +1.5 ns.
+* The banks are on no port path, so the sign-off command's check of the clock at registers on port paths does not
+  see the lead. The project's clock insertion check lists the banks' pins apart.
+
+The bank enables are registered without adding a cycle. ``packet_buffer`` keeps the count of words in the banks,
+with a flag for one word, and a one-hot bank select for each pointer, with a flag for a pointer at a bank's last
+word. The empty flag and the bank selects then load from these registers and the write strobe, which is the
+frame builder's registered ``buffer_write``, so no compare follows the next state. Each bank's write, read and
+memory enable is an AND of register outputs. That is about 24 registers and 60 gates.
+
+Packet buffer level and BIST compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level count adds the write and subtracts a pop, and the pop comes late in the cycle from the link encoder
+through the output queue (+0.302 ns). The plan counts the pop from a register, so that the level, and with it
+BUFFER_LEVEL and throttle, follows a pop one cycle later. ``free_words`` does the same, so it understates the room
+for a cycle and the frame builder's room check stays safe. The interface gives throttle's thresholds and not its
+cycle, and a level that is one word high for a cycle sets throttle at most a cycle early and clears it at most a
+cycle late.
+
+The packet buffer's BIST engine stands in the strip's middle and compares the read data registers of banks at its
+ends (+0.133 ns). The plan gives the engine a register per bank and port that holds the read data's mismatch with
+the expected word, placed in the bank's pin band beside the read data registers, and sets the fail bits from it a
+cycle later. The expected-word pipeline and ``done`` gain a stage as well, so the fail bits are final when done
+rises. A BIST run takes 10,241 cycles plus its handshakes, 68.3 us at 150 MHz, which the interface's section
+Memory BIST must give for release 2.0. The partitions' engines keep their compare as it is.
+
+Frame builder
+~~~~~~~~~~~~~
+
+The merge decides in one cycle whether each group buffer's head is of the open frame, stale or late, grants one
+round robin and pops it, and the buffer loads its next head. The worst of 17 endpoints under the margin runs 26
+cells from ``frame_number`` through the tag compare, the end flag's look-up, the grant and the pop to a head
+register (+0.010 ns at sign-off).
+
+The plan keeps the decision in one cycle but takes the tag compare out of it. Each group gets two registers,
+current and stale, which hold the classification of the word that is its head in the next cycle, against the
+next cycle's open frame. The next head is one of four: the head kept when there is no pop, the buffer's next
+stored word after a pop, the arriving word into an empty buffer, and the arriving word after a pop of the last
+word. The next open frame is the frame number plus one in the cycle that writes the second trailer word, which also
+holds for a word discarded in that cycle. The tag compare wraps from 255 to 0 as now, and both registers reset to
+zero with the buffer empty. The region's end flag stays a live look-up in the grant, so an end flag set in the same
+cycle (by a granted region-end word or a disabled region's word) is seen as now. The two compares per group move
+into the registers' inputs, about eight cells off the grant path. Eight registers and about 150 gates are added,
+and no cycle.
+
+Link word outputs
+~~~~~~~~~~~~~~~~~
+
+The link words must hold 0.5 ns past the top's mean clock arrival (the constraints' own register lead, section
+Constraints), and the link registers are clocked 0.17 ns ahead of that mean at the fast corner. Hold repair put
+127 ``sg13g2_dlygate4sd3_1`` on the 40 outputs, four on the worst: 0.94 ns at the fast corner and 2.53 ns at the
+slow one.
+
+The plan clocks the 40 link word registers late through a chain of clock buffers ahead of their leaf, by 0.55 ns
+at the fast corner, which is about 1.2 ns at the slow one, so that their outputs hold with no delay cells. Their
+paths to the pins then take the 1.2 ns and about 0.5 ns of register and buffer, against 2.77 ns now, which gives
+about 1.0 ns. The word registers feed only the pins (each link's running disparity is a register of its own), so
+no path leaves them for the encoder. Their inputs from the encoders gain the 1.2 ns and need 0.25 to 0.55 ns of
+hold repair at the fast corner, up to 80 delay cells, and the 40 registers follow one another in their scan chain
+so that only the chain's entry needs more. The registers are clocked apart from the mean by more than the sign-off
+command allows registers on port paths, so the sign-off configuration lists them as registers clocked apart for
+pin timing, with this reason.
+
+Region units and partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition needs no change. The trial's partition signs off its timing at +0.506 ns (the arbiter's grant into
+a FIFO's level count), with the region window's compare and update at +0.508 ns and the region ports at +0.539 ns.
+Every region still takes one hit per cycle in the peak burst while its window holds, compares every hit with
+every open entry in the match stage and merges it in the update stage, and takes back-to-back hits on adjacent
+addresses by comparing each hit with the one in the update stage as well (section Region unit), because the
+window's RTL and its four stages are unchanged.
+
+The margin is 0.17 ns, and the flow reaches it only at the ECO stage's repair: its listing read +0.025 ns after the
+clock tree and -0.064 ns after detailed routing. The release therefore lays the partition out at 6.667 ns from the
+unchanged RTL, as the trial did, and it takes the go or no-go from the partition's full sign-off before the top is
+laid out. Should any class read under +0.333 ns there, the fallback is to register the match vector, with the
+update stage's hit compared a stage later through a forward path. That adds one cycle to a region's latency, so
+the full window's frame end to trailer becomes 31 cycles, still within 32. A window depth of 16 would also meet
+the period but needs the customer's agreement, since the accepted range is the specification's.
+
+Latency
+~~~~~~~
+
+No fix adds a cycle on the path from a frame end to the link pins, so the table in section Latency budget holds
+for release 2.0 as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles, 130 MHz
+     - Added at 150 MHz
+   * - Port register, window and FIFO bypass into the output queue
+     - 3
+     - 0 (1 with the partition's fallback)
+   * - Arbiter and partition edge
+     - 1
+     - 0
+   * - Top pipeline, longest stream
+     - 2
+     - 0
+   * - Frame builder buffer and merge (classification a cycle ahead)
+     - 2
+     - 0
+   * - Packet buffer bypass (registered bank enables)
+     - 1
+     - 0
+   * - Link encoder and output register (later clock)
+     - 2
+     - 0
+   * - Total
+     - 11
+     - 0
+
+The testbench measures 30 cycles from the last frame end to the trailer with a full window of 18 clusters, within
+the specification's 32 cycles, and must measure the same on release 2.0's RTL and final netlist.
+
+Verification of the fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is release 1.5.1's and takes the period, the base revision and the metal revision as plusargs
+(Montilla-RDO testbench). Each fix also has a check of its own that can fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fix
+     - Check
+   * - Bank clocks
+     - The flow's stop on a bank whose four clock pins are not on one net or whose lead is under 1.3 ns; the clock
+       slew at every pin of the tree at the slow and fast corners; the gate-level BIST check, which must find a stuck
+       bit in each bank
+   * - Registered bank enables and level count
+     - A proof that ``packet_buffer`` equals release 1.5.1's at its ports in every cycle, but for the level,
+       ``free_words`` and throttle, which must differ only in the cycle after a pop; unit tests of a level of 0, 1
+       and 0 with a write and a read in one cycle, the step from one bank to the next, the wrap at 2,047 and the
+       bypass while the busy lines toggle
+   * - Frame builder
+     - A proof that ``frame_builder`` equals release 1.5.1's at its ports in every cycle from any reachable state,
+       as the clock gating proofs are run (section Clock gating); unit tests of each of the four next heads
+   * - BIST compare
+     - The gate-level BIST check with a stuck bit at the last word of each bank on port B, read at done; the BIST
+       length against the interface's figure
+   * - Link words
+     - Sign-off's port budgets and output hold at both corners, with the registers listed; the scan shift check
+   * - Partition
+     - Every class at +0.333 ns or more at the partition's sign-off before the top is laid out
+   * - Latency
+     - ``test=latency`` on the RTL and, by the sign-off command, on the final netlist
+
+Area, power and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes add about 45 registers, 250 gates and up to 80 hold delay cells at the top, and remove the 127 delay
+cells from the link words, under 2,500 um2 in all. The trial's utilization was 58.3% of the top's own area (57.9%
+without spares), so the top stays near 58.5% in its fixed strip, under the specification's 60%. The partition
+keeps the trial's 62.4% (62.1% without spares), 0.1 point over release 1.5.1's, inside its locked die area. The
+spare groups (20 in the partition and 27 at the top) and the revision ties stay where they are, with the ties set
+for base revision 2 and metal revision 0. With 0.17 ns over the margin in the partition, a metal-only fix on its
+critical paths has less room than section What one group serves assumes for release 1.5.1, so those figures are
+measured again on release 2.0.
+
+Power scales with the clock. Scaled from release 1.5.1's sign-off by 150/130, the peak power is expected at about
+89 mW and the idle power at about 54 mW (77.6 mW and 47.1 mW), and the worst IR drop and current density at 1.25
+times the workload's current at about 0.26% and 26% (0.226% and 22.3%), each well within its limit of 2% and 70%.
+These are estimates, and the release must measure all four.
+
+The sign-off limits in force time ``clk_core`` at 7.692 ns, as the statement of work's 130 MHz does. Release 2.0
+must be judged against the specification's limits for 150 MHz, with its port delays in nanoseconds and its link
+words taken at 150 MHz, which the locked limits must carry before its sign-off. Until then the plan's figures are
+the project's own measurements at ``CORE_PERIOD=6.667``.

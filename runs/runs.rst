@@ -928,6 +928,26 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,779 / 374,581
      - Release 1.5.1
+   * - Trial at 6.667 ns (150 MHz) of release 1.5.1's RTL and floorplan, own build folder, measurement only
+     - readout_group
+     - final (routed)
+     - +0.592
+     - 0
+     - +0.089
+     - 787 before detailed routing
+     - 0
+     - 438,040, 26,688 cells
+     - Speed grade trial
+   * - Trial at 6.667 ns (150 MHz) of release 1.5.1's RTL and floorplan, own build folder, measurement only
+     - montilla_rdo
+     - final (routed)
+     - -0.388
+     - -33.3
+     - +0.087
+     - 870 before detailed routing
+     - 0
+     - 371,901, 19,170 cells
+     - Speed grade trial
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
