@@ -751,9 +751,11 @@ trial-signoff``), and the plan was fixed as the table says.
        slow corner. The unshared clock path grows to about 1.4 ns, which the derates cut by about 0.07 ns each
        way, and editing the built tree moves every sink below the tap.
      - moderate
-     - The buffer stands next to the bank and gets the clock over a buffered route of its own. The lead is about
-       1.4 ns between the latest arrivals for 1.3 ns under the derates. The stage times again, repairs and checks
-       the clock slew at every pin at the slow and fast corners after the edit.
+     - The trial's tree was measured (Runs, Speed grade trial, section Bank clock taps): a net with enough lead
+       lies six levels up, 580 to 650 um from each bank. The buffer stands next to the bank and gets the clock
+       over a route of two ``buf_4``. The lead is about 1.4 ns between the latest arrivals for 1.3 ns under the
+       derates. The stage times again, repairs and checks the clock slew at every pin at the slow and fast
+       corners after the edit.
      - The project's clock slew check at every corner; sign-off clocks and slack
    * - S-4
      - Bank enables loaded from the next state of the pointers would put a compare behind the level count's

@@ -773,8 +773,10 @@ leaves after the tree is built, and drives them from one clock buffer next to th
 own brings that buffer the clock from the net of the banks' branch whose arrival gives the pins a lead of at least
 1.3 ns over the read data registers, as setup takes the arrivals with the derates. Since about 1.4 ns of the two
 clock paths is then not shared, the derates take about 0.07 ns each way, so the lead is about 1.4 ns between the
-latest arrivals. The tap lies about four levels above the leaves. The read data registers stay on their leaves,
-and release 1.5.1's lead buffers go. With 1.3 ns the read keeps about +0.49 ns.
+latest arrivals. In the trial's tree such a net lies six levels above the leaves, at 1.69 to 1.91 ns, 580 to
+650 um from the bank (Runs, Speed grade trial, section Bank clock taps), so the route is two ``buf_4`` and leaves
+a lead of about 1.3 to 1.5 ns. The read data registers stay on their leaves, and release 1.5.1's lead buffers go.
+With 1.3 ns the read keeps about +0.49 ns.
 
 The library times DOUT from ``A_CLK`` and ``B_CLK`` only, and the BIST inputs against ``A_BIST_CLK`` and
 ``B_BIST_CLK``, so a March read in the ``mbist`` mode runs on the BIST clocks while timing reads it from the

@@ -383,6 +383,50 @@ At the final stage the lead was rebuilt to 0.37 to 0.43 ns and the read fails by
 0.333 ns needs a lead of about 1.15 ns. The region FIFOs' read (5.25 ns at the slow corner) keeps +0.859 ns with
 the partition's lead of 0.3 ns.
 
+Bank clock taps
+~~~~~~~~~~~~~~~
+
+To size the early bank clock, ``scripts/bank_clock_taps.tcl`` walked each bank's clock net up the trial's final
+tree (``make BUILD=build/speed150 CORE_PERIOD=6.667 METAL_ECO_LEVELS= montilla_rdo-script
+SCRIPT=scripts/bank_clock_taps.tcl TAPS_STAGE=final``, commit of this record). At each level it gives the net's
+latest arrival at the slow corner for the edge that clocks the bank, the driver's distance from the bank's clock
+pins, and the lead over the read data registers' earliest capture arrival if the pins were driven straight from
+that net. All four clock pins of a bank sit on two leaf nets, ``A_CLK`` with ``A_BIST_CLK`` and ``B_CLK`` with
+``B_BIST_CLK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Registers' capture (ns)
+     - Level 4: arrival, distance, lead
+     - Level 5
+     - Level 6
+   * - 0
+     - 3.633
+     - 2.245 ns, 628 um, 1.388 ns
+     - 2.000 ns, 621 um, 1.633 ns
+     - 1.906 ns, 617 um, 1.728 ns
+   * - 1
+     - 3.608
+     - 2.387 ns, 268 um, 1.221 ns
+     - 2.031 ns, 626 um, 1.577 ns
+     - 1.751 ns, 630 um, 1.857 ns
+   * - 2
+     - 3.544
+     - 2.241 ns, 610 um, 1.303 ns
+     - 1.995 ns, 579 um, 1.549 ns
+     - 1.862 ns, 582 um, 1.682 ns
+   * - 3
+     - 3.596
+     - 2.353 ns, 479 um, 1.242 ns
+     - 1.960 ns, 639 um, 1.636 ns
+     - 1.693 ns, 652 um, 1.903 ns
+
+The branch reaches a bank's neighbourhood only in its last four levels. Above them the nets are 580 to 650 um from
+the bank, so a tap there needs a route of its own of two buffers, which takes back about 0.3 to 0.4 ns. A tap six
+levels up leaves a lead of about 1.3 to 1.5 ns at every bank, and five levels up about 1.2 to 1.3 ns.
+
 Frame builder
 ~~~~~~~~~~~~~
 
