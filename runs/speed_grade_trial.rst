@@ -388,7 +388,7 @@ Bank clock taps
 
 To size the early bank clock, ``scripts/bank_clock_taps.tcl`` walked each bank's clock net up the trial's final
 tree (``make BUILD=build/speed150 CORE_PERIOD=6.667 METAL_ECO_LEVELS= montilla_rdo-script
-SCRIPT=scripts/bank_clock_taps.tcl TAPS_STAGE=final``, commit of this record). At each level it gives the net's
+SCRIPT=scripts/bank_clock_taps.tcl TAPS_STAGE=final``, commit 79913ee). At each level it gives the net's
 latest arrival at the slow corner for the edge that clocks the bank, the driver's distance from the bank's clock
 pins, and the lead over the read data registers' earliest capture arrival if the pins were driven straight from
 that net. All four clock pins of a bank sit on two leaf nets, ``A_CLK`` with ``A_BIST_CLK`` and ``B_CLK`` with
