@@ -30,6 +30,9 @@ def steps(threads):
     # Faults planted in copies of the RTL, each caught by the testbench's check of its invariant
     yield "testbench checks on planted faults", ["make", "-C", "tb", "plants", f"PLANT_JOBS={max(1, threads // 2)}"]
 
+    # The testbench's runs with clk_core at the planned 150 MHz grade's period, on this release's RTL
+    yield "testbench runs at 6.667 ns", ["make", "-C", "tb", "runs", "PERIOD_NS=6.667"]
+
     # Sign-off of the function: lock, design, bench and mutants
     for level in LEVELS:
         yield f"sign-off function {level}", ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
