@@ -11,13 +11,14 @@ module montilla_rdo_tb;
 
   // Clocks
   real core_period_ns = 7.692;
+  bit period_read = 0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic tck = 1'b0;
 
   initial begin
-    if ($value$plusargs("period_ns=%f", core_period_ns))
-      $display("bench: clk_core period %0.3f ns", core_period_ns);
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    period_read = 1;
     forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
@@ -429,6 +430,7 @@ module montilla_rdo_tb;
 
   // Run selection
   initial begin
+    int base;
     int metal;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -437,14 +439,27 @@ module montilla_rdo_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
 
-    // Take the metal revision that a metal-only release's netlist carries
+    // Take the revisions that the layout under test carries
+    if ($value$plusargs("base_revision=%d", base)) begin
+      if (base < 0 || base > 255)
+        fail($sformatf("+base_revision=%0d is outside 0 to 255", base));
+      else
+        base_revision = 8'(base);
+    end
     if ($value$plusargs("metal_revision=%d", metal)) begin
       if (metal < 0 || metal > 255)
         fail($sformatf("+metal_revision=%0d is outside 0 to 255", metal));
-      metal_revision = 8'(metal);
+      else
+        metal_revision = 8'(metal);
     end
-    note($sformatf("bench: expecting metal revision %0d, REVISION 0x%04h, IDCODE 0x%08h", metal_revision,
-                   expected_revision(), expected_idcode()));
+    wait (period_read);
+    note($sformatf("bench: clk_core period %0.3f ns, base revision %0d, metal revision %0d, expecting REVISION 0x%04h and IDCODE 0x%08h",
+                   core_period_ns, base_revision, metal_revision, expected_revision(), expected_idcode()));
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $error("plusargs out of range");
+      $finish;
+    end
     $readmemh("tests/cases/code_8b10b.hex", code_table);
     note($sformatf("bench: run %s", test_name));
     case (test_name)

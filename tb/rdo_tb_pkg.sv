@@ -51,9 +51,7 @@ package rdo_tb_pkg;
   // STATUS bit 5, THROTTLE_SEEN
   localparam logic [15:0] STATUS_THROTTLE_SEEN = 16'h0020;
 
-  // Identification: base-layer revision, and the IDCODE below its version field (part number 0x052D,
-  // manufacturer field 0x000, bit 0 one)
-  localparam logic [7:0] BASE_REVISION = 8'd1;
+  // IDCODE below its version field: part number 0x052D, manufacturer field 0x000, bit 0 one
   localparam logic [27:0] IDCODE_FIXED = {16'h052D, 11'h000, 1'b1};
 
   // TAP instructions
@@ -71,7 +69,8 @@ package rdo_tb_pkg;
   int unsigned seed = 1;
   bit armed = 0;
 
-  // Metal revision of the layout under test, 1 as in release 1.5.1 unless +metal_revision=N
+  // Revisions of the layout under test, both 1 as in release 1.5.1 unless +base_revision=N or +metal_revision=N
+  logic [7:0] base_revision = 8'd1;
   logic [7:0] metal_revision = 8'd1;
 
   // Case memories, read from the generated files
@@ -209,7 +208,7 @@ package rdo_tb_pkg;
 
   // Identification expected of the layout under test
   function automatic logic [15:0] expected_revision();
-    return {BASE_REVISION, metal_revision};
+    return {base_revision, metal_revision};
   endfunction
 
   function automatic logic [31:0] expected_idcode();
