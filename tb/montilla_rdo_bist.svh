@@ -83,7 +83,7 @@ task automatic run_bist();
   watchdog_cycles = 200000;
   load_case("traffic");
   cycles(4);
-  apply_resets(150.0, 75.0, 150.0);
+  apply_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
   cycles(8);
 
   // Leave Test-Logic-Reset for Run-Test/Idle, where every TAP operation starts
@@ -140,7 +140,7 @@ task automatic run_bist();
 
   // Data taking again after a core reset
   sram_fault_pkg::clear_faults();
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   cycles(8);
   reg_expect(REG_STATUS, 16'h0000, "BIST status after a core reset", 16'h001C);
   regions_restart();

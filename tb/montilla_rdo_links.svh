@@ -200,7 +200,7 @@ task automatic check_capture_mode();
   reg_expect(REG_REGION_ENABLE, 16'hFFFF, "REGION_ENABLE in capture mode");
   tap_reset_by_tms();
   tap_instruction(IR_BYPASS, captured);
-  apply_resets(0.0, 0.0, 150.0);
+  apply_resets(0.0, 0.0, TAP_RESET_NS);
   tap_run(TAP_IDLE, 2, 0, out);
   tap_data(32, 0, out);
   check(out[31:0] == expected_idcode(), $sformatf("IDCODE after trst_n in capture mode reads %08h, expected %08h",

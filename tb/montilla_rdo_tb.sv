@@ -10,20 +10,33 @@ module montilla_rdo_tb;
   import rdo_tb_pkg::*;
 
   // Clocks
-  real core_period_ns = 7.692;
+  real core_period_ns = REFERENCE_PERIOD_NS;
   bit period_read = 0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic tck = 1'b0;
 
+  // Place every clk_core edge from time zero rather than a half period after the last one. A half period that
+  // the 1 ps precision can't hold (3.3335 ns at 6.667 ns) would otherwise be rounded at each edge, and the
+  // clock would drift from the ns that the FIGURE lines give for its cycles.
   initial begin
+    longint edges = 0;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (!(core_period_ns > 0.0)) begin
+      fail($sformatf("+period_ns=%0.3f is not a clock period", core_period_ns));
+      $display("BENCH FAIL");
+      $finish;
+    end
     period_read = 1;
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      edges++;
+      #(real'(edges) * core_period_ns / 2.0 - $realtime);
+      clk_core = ~clk_core;
+    end
   end
 
-  always #12.5 clk_reg = ~clk_reg;
-  always #25 tck = ~tck;
+  always #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+  always #(TCK_PERIOD_NS / 2.0) tck = ~tck;
 
   // Resets, asserted just after time zero so that every start state sees a falling edge.
   // The simulator clears a register on its reset's falling edge only, where silicon clears it on the level. From a
@@ -378,7 +391,7 @@ module montilla_rdo_tb;
   task automatic start_traffic(string name);
     load_case(name);
     cycles(4);
-    apply_resets(150.0, 75.0, 150.0);
+    apply_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
     cycles(8);
     regions_restart();
     pacer_on = 1;

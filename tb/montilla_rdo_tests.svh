@@ -453,7 +453,7 @@ task automatic run_backpressure();
   // A register port reset alone keeps THROTTLE_SEEN
   busy_mode = BUSY_FREE;
   cycles(400);
-  apply_resets(0.0, 75.0, 0.0);
+  apply_resets(0.0, REG_RESET_NS, 0.0);
   reg_expect(REG_STATUS, STATUS_THROTTLE_SEEN, "THROTTLE_SEEN after a register port reset",
              STATUS_THROTTLE_SEEN | 16'h0001);
   note($sformatf("backpressure: THROTTLE_SEEN writes done, STATUS %04h before them, throttle bit after %0d reads",
@@ -500,7 +500,7 @@ task automatic run_backpressure();
     reg_read(REG_STATUS, data);
     begin
       wait (reg_req);
-      apply_resets(150.0, 0.0, 0.0);
+      apply_resets(CORE_RESET_NS, 0.0, 0.0);
     end
   join
   check((data & STATUS_THROTTLE_SEEN) == 0,
@@ -836,7 +836,7 @@ task automatic run_registers();
   watchdog_cycles = 80000;
   load_case("links");
   cycles(4);
-  apply_resets(150.0, 75.0, 150.0);
+  apply_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
   cycles(8);
 
   // Reset values
@@ -891,7 +891,7 @@ task automatic run_registers();
   note("registers: access checked");
 
   // Counters follow traffic, survive a register port reset and clear with a core reset
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   cycles(8);
   regions_restart();
   pacer_on = 1;
@@ -900,10 +900,10 @@ task automatic run_registers();
   check_counters();
   check_link_coverage();
   reg_read(REG_STROBES, data);
-  apply_resets(0.0, 75.0, 0.0);
+  apply_resets(0.0, REG_RESET_NS, 0.0);
   reg_expect(REG_STROBES, data, "STROBES after a register port reset");
   reg_expect(REG_FRAME_NUMBER, 16'(next_frame), "FRAME_NUMBER after a register port reset");
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   cycles(8);
   reg_expect(REG_STROBES, 16'h0000, "STROBES after a core reset");
   reg_expect(REG_FRAME_NUMBER, 16'h0000, "FRAME_NUMBER after a core reset");
@@ -935,7 +935,7 @@ task automatic reset_in_transfer(reset_kind_t kind, int offset, real step_ns);
       wait (reg_req);
       #(offset * step_ns);
       asserted = cycle;
-      apply_resets(core ? 150.0 : 0.0, port ? 75.0 : 0.0, tap ? 150.0 : 0.0);
+      apply_resets(core ? CORE_RESET_NS : 0.0, port ? REG_RESET_NS : 0.0, tap ? TAP_RESET_NS : 0.0);
     end
   join
 
@@ -968,7 +968,7 @@ localparam int READY_AFTER_RESET_EDGES = 5;
 
 task automatic ready_after_reset(real phase_ns, output int edges, output logic [15:0] first_ready);
   #(phase_ns);
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   edges = 0;
   first_ready = '0;
   while (first_ready == '0 && edges < 40) begin
@@ -990,7 +990,7 @@ task automatic run_resets();
 
   // From the start state, every reset together at its minimum length, then an access at once
   fork
-    apply_resets(150.0, 75.0, 150.0);
+    apply_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
     begin
       wait (!rst_reg_n);
       wait (rst_reg_n);
@@ -1023,15 +1023,15 @@ task automatic run_resets();
         reset_in_transfer(reset_kind, offset, core_period_ns);
     else
       for (int offset = 0; offset < 14; offset++)
-        reset_in_transfer(reset_kind, offset, 25.0);
+        reset_in_transfer(reset_kind, offset, REG_PERIOD_NS);
     note($sformatf("resets: %s in every cycle of a write done, %0d errors", reset_kind.name(), errors));
   end
 
   // A port reset with the bus idle invents no access
   reg_write(REG_THROTTLE_HIGH, 16'h0321);
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   cycles(4);
-  apply_resets(0.0, 75.0, 0.0);
+  apply_resets(0.0, REG_RESET_NS, 0.0);
   reg_expect(REG_THROTTLE_HIGH, 16'd1536, "THROTTLE_HIGH after an idle port reset");
 
   // A core reset with a read pending: the access waits and returns the right data
@@ -1039,7 +1039,7 @@ task automatic run_resets();
     reg_read(REG_THROTTLE_LOW, data);
     begin
       wait (reg_req);
-      apply_resets(150.0, 0.0, 0.0);
+      apply_resets(CORE_RESET_NS, 0.0, 0.0);
     end
   join
   check(data == 16'd1024, $sformatf("read pending over a core reset returns 0x%04h", data));
@@ -1054,7 +1054,7 @@ task automatic run_resets();
   busy_percent = 4;
   wait_frames(6);
   cycles(17);
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   cycles(6);
   regions_restart();
   wait_frames(5);
@@ -1066,17 +1066,17 @@ task automatic run_resets();
       wait (reg_req);
       repeat (3)
         @(posedge clk_reg);
-      apply_resets(0.0, 75.0, 0.0);
+      apply_resets(0.0, REG_RESET_NS, 0.0);
     end
   join
   wait_frames(9);
-  apply_resets(0.0, 0.0, 150.0);
+  apply_resets(0.0, 0.0, TAP_RESET_NS);
   wait_frames(12);
   reg_expect(REG_ID, 16'h52D0, "ID after the port and TAP resets in mid-traffic");
   note("resets: port and TAP resets in mid-traffic done");
 
   cycles(5);
-  apply_resets(150.0, 75.0, 150.0);
+  apply_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
   cycles(6);
   regions_restart();
   reg_expect(REG_ID, 16'h52D0, "ID after all resets in mid-traffic");
@@ -1096,7 +1096,7 @@ task automatic run_resets();
     regions_resume(16'h8000);
     wait_frames(1, 4000);
     cycles(10 + 9 * pass);
-    apply_resets(150.0, 0.0, 0.0);
+    apply_resets(CORE_RESET_NS, 0.0, 0.0);
     cycles(8);
     regions_restart();
     wait_paused(15, 1);
@@ -1152,9 +1152,9 @@ task automatic run_tap();
 
   // TMS walks toward Shift-DR while trst_n is low: the TAP must stay in Test-Logic-Reset and leave it with IDCODE
   fork
-    apply_resets(0.0, 0.0, 600.0);
+    apply_resets(0.0, 0.0, 12 * TCK_PERIOD_NS);
   join_none
-  #150;
+  #(3 * TCK_PERIOD_NS);
   tap_run(TAP_WALK, 4, 64'b0010, out);
   wait (trst_n);
   tap_run(TAP_IDLE, 3, 0, out);
@@ -1169,7 +1169,7 @@ task automatic run_tap();
     if (k == 2)
       reg_write(REG_CONTROL, 16'h0001);
     cycles(200 + 37 * k);
-    apply_resets(0.0, 0.0, 150.0);
+    apply_resets(0.0, 0.0, TAP_RESET_NS);
     cycles(100);
     reg_expect(REG_STATUS, 16'h0000, "BIST status after a TAP reset in traffic", 16'h001C);
   end
@@ -1201,7 +1201,7 @@ task automatic run_tap();
   tap_data(1, 1, out);
   cycles(400);
   reg_expect(REG_STATUS, 16'h0004, "BIST running", 16'h001C);
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   cycles(20);
   tap_bist_status(status);
   check(!status[0], "BIST done after a core reset stopped it");
@@ -1215,7 +1215,7 @@ task automatic run_tap();
   tap_data(1, 1, out);
   started = cycle;
   cycles(1000);
-  apply_resets(0.0, 0.0, 150.0);
+  apply_resets(0.0, 0.0, TAP_RESET_NS);
   polls = 0;
   do begin
     cycles(1000);
@@ -1229,7 +1229,7 @@ task automatic run_tap();
   reg_expect(REG_STATUS, 16'h0018, "BIST done and passed", 16'h001C);
 
   // Data taking again after a core reset
-  apply_resets(150.0, 0.0, 0.0);
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
   cycles(8);
   regions_restart();
   pacer_on = 1;

@@ -54,6 +54,15 @@ package rdo_tb_pkg;
   // IDCODE below its version field: part number 0x052D, manufacturer field 0x000, bit 0 one
   localparam logic [27:0] IDCODE_FIXED = {16'h052D, 11'h000, 1'b1};
 
+  // Clocks and the minimum reset lengths. The default clk_core period is release 1.5.1's, at which the runs'
+  // cycle limits were set.
+  localparam real REFERENCE_PERIOD_NS = 7.692;
+  localparam real REG_PERIOD_NS = 25.0;
+  localparam real TCK_PERIOD_NS = 50.0;
+  localparam real CORE_RESET_NS = 150.0;
+  localparam real REG_RESET_NS = 75.0;
+  localparam real TAP_RESET_NS = 150.0;
+
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
