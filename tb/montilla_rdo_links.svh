@@ -23,7 +23,8 @@ task automatic check_link_coverage();
 endtask
 
 // clk_reg edges since time zero. The clk_reg and clk_core edges repeat their pattern every
-// four clk_reg edges (13 clk_core edges), so the count modulo 4 gives the phase.
+// four clk_reg edges (13 clk_core edges at 7.692 ns, 15 at 6.667 ns), so the count modulo 4 gives the
+// phase. At a period that doesn't divide 100 ns the latency moves between phases, which are then skipped.
 longint reg_clock_edges = 0;
 
 always @(posedge clk_reg)
@@ -172,13 +173,13 @@ task automatic check_capture_mode();
   rst_core_n = 1'b0;
   power_up_test_mode = 1'b1;
   capture_release = 1;
-  cycles(20);
+  cycles(cycles_for(CORE_RESET_NS));
   rst_core_n = 1'b1;
   cycles(8);
 
   // Region ports at the first edge after the release
   for (int step = 0; step < 4; step++) begin
-    ready_after_reset(1.7 * step, edges, first_ready);
+    ready_after_reset(step * core_period_ns / 4.0, edges, first_ready);
     check(first_ready == 16'hFFFF, $sformatf("capture mode: regions %04h ready at the first edge with any ready",
                                              first_ready));
     check(edges == 1, $sformatf("capture mode: region_ready rises at edge %0d after the core reset, expected 1",
@@ -216,7 +217,7 @@ task automatic check_capture_mode();
   rst_core_n = 1'b0;
   cycles(2);
   power_up_test_mode = 1'b0;
-  cycles(18);
+  cycles(cycles_for(CORE_RESET_NS) - 2);
   rst_core_n = 1'b1;
   cycles(8);
 endtask

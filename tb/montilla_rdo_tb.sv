@@ -11,6 +11,7 @@ module montilla_rdo_tb;
 
   // Clocks
   real core_period_ns = REFERENCE_PERIOD_NS;
+  real watchdog_stretch = 1.0;
   bit period_read = 0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -27,6 +28,8 @@ module montilla_rdo_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if (core_period_ns < REFERENCE_PERIOD_NS)
+      watchdog_stretch = REFERENCE_PERIOD_NS / core_period_ns;
     period_read = 1;
     forever begin
       edges++;
@@ -346,6 +349,11 @@ module montilla_rdo_tb;
     check(next_frame >= count, $sformatf("only %0d frames after %0d cycles, %0d expected", next_frame, waited, count));
   endtask
 
+  // clk_core cycles that last at least the given time
+  function automatic int cycles_for(real ns);
+    return int'($ceil(ns / core_period_ns));
+  endfunction
+
   // Apply resets for the given lengths in ns, starting together
   task automatic apply_resets(real core_ns, real reg_ns, real tap_ns);
     // Keep clear of the clock edge that the caller may have waited for
@@ -432,10 +440,11 @@ module montilla_rdo_tb;
   `include "montilla_rdo_tests.svh"
   `include "montilla_rdo_enables.svh"
 
-  // Watchdog
+  // Watchdog. The runs set their limits at the reference period. At a shorter period the register and TAP
+  // accesses take more clk_core cycles, so the limit is stretched by the ratio of the periods.
   initial begin
-    wait (cycle >= watchdog_cycles);
-    fail($sformatf("watchdog: run did not end within %0d cycles", watchdog_cycles));
+    wait (real'(cycle) >= real'(watchdog_cycles) * watchdog_stretch);
+    fail($sformatf("watchdog: run did not end within %0d cycles", longint'(real'(watchdog_cycles) * watchdog_stretch)));
     $display("BENCH FAIL");
     $error("watchdog");
     $finish;

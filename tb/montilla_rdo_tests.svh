@@ -914,6 +914,9 @@ endtask
 // One reset pulse in clk_reg cycle offset of a register write
 typedef enum int {RESET_CORE, RESET_REG, RESET_CORE_REG, RESET_ALL, RESET_TAP} reset_kind_t;
 
+// clk_reg cycles from the request of a write to the port's return to idle, with a margin
+localparam int TRANSFER_REG_CYCLES = 14;
+
 task automatic reset_in_transfer(reset_kind_t kind, int offset, real step_ns);
   logic [15:0] before_high = 16'h0700 + 16'(offset);
   logic [15:0] marker_low = 16'h0100 + 16'(offset);
@@ -1001,9 +1004,9 @@ task automatic run_resets();
   join
   note("resets: first access after all resets done");
 
-  // Exact release of the region ports, from several phases of the core clock
+  // Exact release of the region ports, from four phases of the core clock
   for (int step = 0; step < 4; step++) begin
-    ready_after_reset(1.7 * step, edges, first_ready);
+    ready_after_reset(step * core_period_ns / 4.0, edges, first_ready);
     check(first_ready == 16'hFFFF, $sformatf("regions %04h ready at the first edge with any ready after a core reset",
                                              first_ready));
     check(edges == READY_AFTER_RESET_EDGES, $sformatf("region_ready rises at edge %0d after the core reset, expected %0d",
@@ -1015,14 +1018,15 @@ task automatic run_resets();
   check_register_release(3, "functional mode");
   check_capture_mode();
 
-  // Each reset in each cycle of a register transfer, a core reset in each core cycle
+  // Each reset in each cycle of a register transfer, a core reset in each core cycle. The transfer lasts
+  // a number of clk_reg cycles, so the core offsets that cover it grow as the core period shrinks.
   for (int kind = RESET_CORE; kind <= RESET_TAP; kind++) begin
     reset_kind = reset_kind_t'(kind);
     if (reset_kind == RESET_CORE)
-      for (int offset = 0; offset < 46; offset++)
+      for (int offset = 0; offset < cycles_for(TRANSFER_REG_CYCLES * REG_PERIOD_NS); offset++)
         reset_in_transfer(reset_kind, offset, core_period_ns);
     else
-      for (int offset = 0; offset < 14; offset++)
+      for (int offset = 0; offset < TRANSFER_REG_CYCLES; offset++)
         reset_in_transfer(reset_kind, offset, REG_PERIOD_NS);
     note($sformatf("resets: %s in every cycle of a write done, %0d errors", reset_kind.name(), errors));
   end
