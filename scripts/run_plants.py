@@ -62,10 +62,12 @@ def build(verilator, files, out, top, substitute=None):
     return out / "verilator" / top
 
 
-def run(binary, test, log_path, period_ns):
+def run(binary, test, log_path, arguments):
     # Run without the RTL's assertions, as the mutant check does, so that the bench's own checks must catch it
+    plusargs = [f"+period_ns={arguments.period_ns}", f"+base_revision={arguments.base_revision}",
+                f"+metal_revision={arguments.metal_revision}"]
     with open(log_path, "w") as log:
-        subprocess.run([str(binary), f"+test={test}", f"+period_ns={period_ns}", "+verilator+noassert"], cwd=ROOT,
+        subprocess.run([str(binary), f"+test={test}", *plusargs, "+verilator+noassert"], cwd=ROOT,
                        stdout=log, stderr=subprocess.STDOUT)
     text = log_path.read_text()
     lines = [line for line in text.splitlines() if line.startswith("BENCH ")]
@@ -89,7 +91,7 @@ def try_plant(plant, arguments):
         binary = build(arguments.verilator, arguments.files, out, arguments.top, (source, planted))
     except RuntimeError as error:
         return name, False, str(error)
-    log, verdict = run(binary, plant["run"], out / f"{plant['run']}.log", arguments.period_ns)
+    log, verdict = run(binary, plant["run"], out / f"{plant['run']}.log", arguments)
     seconds = time.monotonic() - start
     errors = [line for line in log.splitlines() if " ERROR " in line]
     caught = verdict == "BENCH FAIL" and any(plant["expect"] in line for line in errors)
@@ -106,6 +108,8 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--top", default="montilla_rdo_tb")
     parser.add_argument("--period-ns", default="7.692")
+    parser.add_argument("--base-revision", type=int, default=1)
+    parser.add_argument("--metal-revision", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", help="names of plants, with commas between them")
     arguments = parser.parse_args()
@@ -117,7 +121,8 @@ def main():
     if not plants:
         print("plants: nothing to plant")
         return 1
-    print(f"plants: {len(plants)} faults, {arguments.jobs} at a time", flush=True)
+    print(f"plants: {len(plants)} faults, {arguments.jobs} at a time, clk_core period {arguments.period_ns} ns, "
+          f"base revision {arguments.base_revision}, metal revision {arguments.metal_revision}", flush=True)
 
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:

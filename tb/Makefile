@@ -11,8 +11,13 @@ BENCH := $(addprefix $(ROOT)/tb/,rdo_tb_pkg.sv region_bfm.sv timing_bfm.sv busy_
 MODELS := $(ROOT)/tb/sram_fault_pkg.sv $(ROOT)/tb/sram_models.sv \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(dir $(CELL_MODELS))sg13g2_udp.v $(CELL_MODELS)
 RUNS := workload latency backpressure enables strobes registers resets tap window random bist fill
-PERIOD_NS := 7.692
 SEED ?= 1
+
+# The layout under test: clk_core period and revisions, release 1.5.1's unless given
+PERIOD_NS ?= 7.692
+BASE_REVISION ?= 1
+METAL_REVISION ?= 1
+PLUSARGS := +period_ns=$(PERIOD_NS) +base_revision=$(BASE_REVISION) +metal_revision=$(METAL_REVISION)
 BINARY := $(BUILD)/verilator/montilla_rdo_tb
 
 .PHONY: all cases model build runs plants sim sim-random clean $(addprefix run-,$(RUNS))
@@ -42,7 +47,7 @@ runs: $(addprefix run-,$(RUNS))
 
 $(addprefix run-,$(RUNS)): run-%: $(BINARY)
 	@cd $(ROOT) && start=$$(date +%s.%N); \
-	  $(BINARY) +test=$* +period_ns=$(PERIOD_NS) > $(BUILD)/$*.log 2>&1; \
+	  $(BINARY) +test=$* $(PLUSARGS) > $(BUILD)/$*.log 2>&1; \
 	  printf 'run %s: %s, %.2f s\n' $* "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/$*.log | tail -1)" \
 	    "$$(echo "$$(date +%s.%N) - $$start" | bc)"; \
 	  grep -E '^FIGURE' $(BUILD)/$*.log || true; \
@@ -53,26 +58,33 @@ PLANT_JOBS ?= 3
 
 plants: $(BUILD)/files.f
 	cd $(ROOT) && python3 scripts/run_plants.py --files $(BUILD)/files.f --build $(BUILD)/plants \
-	  --verilator "$(VERILATOR)" --period-ns $(PERIOD_NS) --jobs $(PLANT_JOBS)
+	  --verilator "$(VERILATOR)" --period-ns $(PERIOD_NS) --base-revision $(BASE_REVISION) \
+	  --metal-revision $(METAL_REVISION) --jobs $(PLANT_JOBS)
 
 # The simulator in four states, and from a random two-state start; the seed and start-state
-# options come from the tool settings as SIM_SEED and SIM_RANDOM_START
+# options come from the tool settings as SIM_SEED and SIM_RANDOM_START. Each target goes through all its
+# runs and then fails if any of them did not pass.
 sim: $(BUILD)/files.f
-	@cd $(ROOT) && for run in $(RUNS); do \
+	@cd $(ROOT) && failed=0; for run in $(RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(SIM) -f $(BUILD)/files.f --top montilla_rdo_tb $(call SIM_SEED,$(SEED)) +test=$$run +period_ns=$(PERIOD_NS) \
+	  $(SIM) -f $(BUILD)/files.f --top montilla_rdo_tb $(call SIM_SEED,$(SEED)) +test=$$run $(PLUSARGS) \
 	    > $(BUILD)/sim_$$run.log 2>&1; status=$$?; \
 	  printf 'sim %s: exit %s, %s, %.2f s\n' $$run $$status "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/sim_$$run.log | tail -1)" \
-	    "$$(echo "$$(date +%s.%N) - $$start" | bc)"; done
+	    "$$(echo "$$(date +%s.%N) - $$start" | bc)"; \
+	  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BUILD)/sim_$$run.log || failed=$$((failed + 1)); \
+	done; echo "sim: $$failed of $(words $(RUNS)) runs failed"; [ $$failed -eq 0 ]
 
 sim-random: $(BUILD)/files.f
 	@test -n "$(call SIM_RANDOM_START,$(SEED),montilla_rdo)" || { echo "sim-random: SIM_RANDOM_START is not set"; false; }
-	@cd $(ROOT) && for run in resets workload; do \
+	@cd $(ROOT) && failed=0; for run in resets workload; do \
+	  start=$$(date +%s.%N); \
 	  $(SIM) -f $(BUILD)/files.f --top montilla_rdo_tb $(call SIM_SEED,$(SEED)) \
-	    $(call SIM_RANDOM_START,$(SEED),montilla_rdo) +test=$$run +period_ns=$(PERIOD_NS) \
-	    > $(BUILD)/sim_random_$$run.log 2>&1; \
-	  echo "sim $$run from a random start: exit $$?, $$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/sim_random_$$run.log | tail -1)"; \
-	done
+	    $(call SIM_RANDOM_START,$(SEED),montilla_rdo) +test=$$run $(PLUSARGS) \
+	    > $(BUILD)/sim_random_$$run.log 2>&1; status=$$?; \
+	  printf 'sim %s from a random start: exit %s, %s, %.2f s\n' $$run $$status \
+	    "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/sim_random_$$run.log | tail -1)" "$$(echo "$$(date +%s.%N) - $$start" | bc)"; \
+	  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BUILD)/sim_random_$$run.log || failed=$$((failed + 1)); \
+	done; echo "sim-random: $$failed of 2 runs failed"; [ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
