@@ -597,6 +597,8 @@ Each reset is asserted asynchronously and released synchronously in its own cloc
 
 The minimum lengths cover three periods of the slowest clock that has to see the reset: ``tck`` for ``rst_core_n`` (the BIST handshake) and ``trst_n``, ``clk_reg`` for ``rst_reg_n``.
 
+The same lengths hold at a ``clk_core`` period of 6.667 ns (150 MHz). ``clk_reg`` and ``tck`` keep their periods, so each length still covers three periods of the slowest clock that has to see the reset. Every reset synchronizer and every register behind it is cleared asynchronously, so a reset takes effect without any ``clk_core`` edge. The one ``clk_core`` path that must see edges while a reset is asserted carries ``rst_reg_n`` to the core side of the register port through two stages, and 75 ns holds 11 ``clk_core`` periods at 6.667 ns, against 9 at 7.692 ns. After the release, the core side leaves reset two ``clk_core`` edges after ``rst_core_n`` rises (under 14 ns at 6.667 ns), well before the third ``clk_reg`` edge at which the register port samples a request.
+
 The release passes through the reset synchronizers of its domain, so the logic behind each port starts at a fixed edge of its clock. Edges are counted from the first rising edge after the reset port rises.
 
 .. list-table::
