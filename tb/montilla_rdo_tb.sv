@@ -23,10 +23,10 @@ module montilla_rdo_tb;
   initial begin
     longint edges = 0;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    // Keep the clock running on a bad period, so that the run selection can end the run
     if (!(core_period_ns > 0.0)) begin
       fail($sformatf("+period_ns=%0.3f is not a clock period", core_period_ns));
-      $display("BENCH FAIL");
-      $finish;
+      core_period_ns = REFERENCE_PERIOD_NS;
     end
     if (core_period_ns < REFERENCE_PERIOD_NS)
       watchdog_stretch = REFERENCE_PERIOD_NS / core_period_ns;
