@@ -23,7 +23,8 @@ Parts
    * - ``tb/montilla_rdo_tb.sv``
      - Clocks, power-up reset, the models, the strobe pacer, the run selection and the watchdog
    * - ``tb/rdo_tb_pkg.sv``
-     - Command records, the case arrays, the checks' state and counters, ``check`` and ``fail``
+     - Command records, the case arrays, the checks' state and counters, ``check`` and ``fail``, the clock
+       periods and minimum reset lengths, the revisions expected
    * - ``tb/region_bfm.sv``
      - One region port: plays its stream of the case (hits, frame ends, pauses, halts), holds valid against
        ready, counts hits, stalls and frame ends
@@ -41,8 +42,65 @@ Parts
      - The cases: each region's stimulus and the sections that the reference model expects, written to
        ``tests/cases/NAME.stim.hex`` and ``NAME.expect.hex``
 
-Regenerate the cases with ``make -C tb cases`` after a change of the model or of ``WINDOW_DEPTH``. Build and run
-the bench outside the sign-off command with ``make -C tb runs``.
+Regenerate the cases with ``make -C tb cases`` after a change of the model or of ``WINDOW_DEPTH``.
+
+The bench reads only its own files and the cases. It is compiled from the files of ``tb/`` (the ``.svh`` files
+through the include path), the RTL and three of the kit's models: the two-port SRAM core, the standard cells and
+their primitives. It takes ``WINDOW_DEPTH`` from the RTL's package. At run time it reads, from the project root,
+``tests/cases/NAME.stim.hex`` and ``NAME.expect.hex`` of its sixteen cases and ``tests/cases/code_8b10b.hex``,
+and ``make -C tb plants`` reads the faults from ``tests/cases/plants.txt``. The file opens of all twelve runs of
+``make -C tb runs``, traced, named no other file.
+
+Running the bench
+-----------------
+
+``make -C tb runs`` builds the bench with the open simulator that the sign-off command uses and runs each run
+once, and ``make -C tb run-NAME`` runs one. ``make -C tb sim`` runs each run in the simulator in four states,
+and ``make -C tb sim-random`` runs ``resets`` and ``workload`` from a random two-state start of the design.
+``make -C tb plants`` runs the planted faults (section Checks of the specification's invariants). Each target
+writes its logs to ``BUILD`` (``build/tb`` by default) and fails if a run fails.
+
+Three plusargs describe the layout under test, and the makefile passes them to every run that it starts, the
+planted faults' included, from make variables. Their defaults are release 1.5.1's, so the sign-off command, which
+gives each run ``+test=NAME`` alone, judges release 1.5.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 10 48
+
+   * - Plusarg
+     - Make variable
+     - Default
+     - Meaning
+   * - ``+period_ns=P``
+     - ``PERIOD_NS``
+     - 7.692
+     - ``clk_core`` period in ns; ``clk_reg`` stays at 25 ns and ``tck`` at 50 ns
+   * - ``+base_revision=N``
+     - ``BASE_REVISION``
+     - 1
+     - Base-layer revision, 0 to 255
+   * - ``+metal_revision=N``
+     - ``METAL_REVISION``
+     - 1
+     - Metal revision, 0 to 255
+   * - ``+test=NAME``
+     - ``RUNS``
+     - ``workload``
+     - The run (section Runs)
+   * - ``+seed=N``
+     -
+     - 1
+     - Seed of the regions' random gaps and of the ``random`` run's settings
+
+A revision outside 0 to 255, or a period that is not positive, ends the run at once with BENCH FAIL. Each run
+begins with a line that gives the period, the revisions and what it expects of them, for example::
+
+      0.0 ns cycle 0 bench: clk_core period 6.667 ns, base revision 2, metal revision 0, expecting REVISION 0x0200 and IDCODE 0x0052d001
+
+For the 150 MHz base-layer release (base revision 2, metal revision 0) you run
+``make -C tb runs sim sim-random plants PERIOD_NS=6.667 BASE_REVISION=2 METAL_REVISION=0``, and for the sign-off
+command you add ``+period_ns=6.667 +base_revision=2 +metal_revision=0`` to each run's plusargs in ``design.json``.
 
 Runs
 ----
@@ -169,7 +227,7 @@ reaches the links in these frames.
 
 The packet buffer stays nearly full through the queued frames, so the frame builder grants as the links free
 room, and the group arbiters grant as their buffers return credits. The links' busy pattern changes as each
-frame opens, within about 40 cycles, which is how long a register read takes:
+frame opens, within the time a register read takes (about 40 cycles at 7.692 ns, 46 at 6.667 ns):
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +287,12 @@ frame: its resynchronized section may then be discarded as stale or late, and no
 Identification
 --------------
 
-REVISION and the IDCODE carry the metal revision that the tie cells give (Montilla-RDO interface, sections
-Registers and Test access port), so what the bench expects depends on the layout under test. It expects metal
-revision 1, which the RTL of release 1.5.1 and its netlists give: REVISION 0x0101 and IDCODE 0x1052D001. For the
-netlists of another release you give each run their metal revision as a plusarg (``+metal_revision=0`` expects
-release 1.5's REVISION 0x0100 and IDCODE 0x0052D001), and for the sign-off command you add it to each run's
-plusargs in ``design.json``. Every run prints the values that it expects at its start.
+REVISION carries the base-layer revision and the metal revision, and the IDCODE the metal revision's low four
+bits (Montilla-RDO interface, sections Registers and Test access port), so what the bench expects depends on the
+layout under test. It expects base revision 1 and metal revision 1, which the RTL of release 1.5.1 and its
+netlists give: REVISION 0x0101 and IDCODE 0x1052D001. For another release you give each run its revisions
+(section Running the bench). ``+metal_revision=0`` expects release 1.5's REVISION 0x0100 and IDCODE 0x0052D001,
+and ``+base_revision=2 +metal_revision=0`` expects REVISION 0x0200 and IDCODE 0x0052D001.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +322,15 @@ plusargs in ``design.json``. Every run prints the values that it expects at its 
 You can see the checks fail by running the RTL with ``+metal_revision=0``: ``registers`` then fails with
 "REVISION: register 0x0e reads 0x0101, expected 0x0100", and ``tap`` with "IDCODE after trst_n reads 1052d001,
 expected 0052d001".
+
+A base revision that the layout doesn't carry fails ``registers`` in the same way. On release 1.5.1's RTL,
+``make -C tb run-registers BASE_REVISION=2`` ended with BENCH FAIL and these errors::
+
+      3237.5 ns cycle 421 ERROR REVISION: register 0x0e reads 0x0101, expected 0x0201
+     24262.5 ns cycle 3154 ERROR REVISION after a write: register 0x0e reads 0x0101, expected 0x0201
+     73087.5 ns cycle 9502 ERROR REVISION after a core reset: register 0x0e reads 0x0101, expected 0x0201
+
+The IDCODE doesn't carry the base revision, so ``make -C tb run-tap BASE_REVISION=2`` passed.
 
 The BIST check on the final netlists (``make check-bist-gates``) reads REVISION through the register port and the
 IDCODE through the TAP in every scenario. It takes the metal revision from ``BIST_GATES_METAL_REVISION`` (1 by
@@ -316,6 +383,195 @@ of one that meets it, so the bench can't tell the set winning from the clear win
 in the next cycle. A clear that wins passed ``backpressure`` when planted by hand. The register port test in
 ``tests/unit/top_control`` drives throttle directly and drops it in the cycle after the write takes effect, where
 the bit must stay set, and in the cycle before, where it must clear.
+
+Clock period
+------------
+
+The bench runs at the ``clk_core`` period that ``+period_ns`` gives, so the 150 MHz release (6.667 ns) is judged
+by the same files as release 1.5.1. It counts in ``clk_core`` cycles where the design does, in ``clk_reg`` or
+``tck`` cycles for the register port and the TAP, and in ns where the interface gives ns. Every place that counts
+time or cycles is listed below with what it does at another period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 23 50
+
+   * - Place
+     - Counts in
+     - At another period
+   * - ``clk_core``
+     - ns, ``+period_ns``
+     - Each edge is placed from time zero. Before, the half period of 3.3335 ns was rounded at every edge, and
+       6.667 ns ran at 6.668 ns: cycle 47,602 of ``backpressure`` came at 317,412.5 ns instead of 317,362.5 ns.
+   * - ``clk_reg``, ``tck``
+     - ns, 25 and 50
+     - Unchanged, as for the 150 MHz release
+   * - Power-up reset and its ``test_mode`` pulse
+     - ns, 0.1 and 1.1
+     - Both come before the first ``clk_core`` edge at any period above 2.2 ns
+   * - Reset lengths (``apply_resets``)
+     - ns, the interface's minimum lengths
+     - Unchanged. The lengths hold at 6.667 ns (Montilla-RDO interface, section Resets).
+   * - Core resets into and out of capture mode (``check_capture_mode``)
+     - ``clk_core`` cycles, 20
+     - The cycles that cover 150 ns: 20 at 7.692 ns, 23 at 6.667 ns. Twenty cycles were 133 ns at 6.667 ns, below
+       the minimum length.
+   * - Resets in each cycle of a write (``reset_in_transfer``)
+     - ``clk_core`` cycles for the core reset, 14 ``clk_reg`` cycles for the others
+     - The core offsets cover 14 ``clk_reg`` cycles: 46 at 7.692 ns, 53 at 6.667 ns. A fixed 46 left the last
+       43 ns of the write untried at 6.667 ns.
+   * - Release phases of the region ports (``ready_after_reset``)
+     - ns, steps of 1.7 ns
+     - Quarter periods, so that the four phases spread over the cycle at any period
+   * - TMS walk under ``trst_n`` (``run_tap``)
+     - ns, 600 and 150
+     - Written as 12 and 3 ``tck`` periods, unchanged
+   * - Release of the register port (``check_register_release``)
+     - ``clk_reg`` edges, phase modulo 4
+     - The edges of both clocks repeat every 100 ns, 13 ``clk_core`` periods at 7.692 ns and 15 at 6.667 ns, and
+       all four phases were compared at both. At a period that doesn't divide 100 ns the latency moves between
+       phases, and the check fails if fewer than three can be compared.
+   * - Watchdog (``watchdog_cycles``)
+     - ``clk_core`` cycles, set at 7.692 ns
+     - Stretched by 7.692 ns over the period where that is shorter, since register and TAP accesses then take
+       more cycles. At 6.667 ns ``bist`` used the largest share, 120,462 of 230,760 cycles.
+   * - Register port model and pin accesses (``timeout_cycles``, ``wait_ack``)
+     - ``clk_reg`` cycles, 4,000 and 100
+     - Unchanged, since the handshake runs on ``clk_reg``
+   * - Waits for frames, pauses and registers, the strobe pacer, busy patterns, region gaps
+     - ``clk_core`` cycles
+     - Unchanged. They follow or load the design cycle by cycle, which is what their checks count.
+   * - Enables set inside a burst (``enable_in_burst``)
+     - A register write among 72 frame ends, one a cycle
+     - The write takes more cycles at 6.667 ns, and the burst still ended 28 cycles after the last cycle that the
+       check needs (29 at 7.692 ns).
+   * - BIST length (``BIST_CYCLES``, ``BIST_HANDSHAKE``)
+     - ``clk_core`` cycles from the ``tck`` edge that raises the start request
+     - Unchanged. At both periods the last STATUS read without done was requested by cycle 10,237 and the
+       first with done acknowledged at cycle 10,265 or later, where the check needs under 10,250 and at least
+       10,240.
+   * - ``FIGURE peak_start_ns`` and ``peak_end_ns``
+     - ``clk_core`` cycles times the period
+     - Right at any period, since the clock keeps its period: 467 to 13,801 ns at 6.667 ns, 515 to 15,899 ns at
+       7.692 ns
+   * - SRAM models
+     - The kit's core without delays, on the design's clocks
+     - Follow any period
+
+Before these changes the bench already passed at 6.667 ns on release 1.5.1's RTL: every run of ``runs``
+(43.8 s) and ``sim`` (40.9 s) and both runs of ``sim-random`` (20.6 s) passed, and all ten planted faults were
+caught (27.5 min, one at a time). It passed although its clock ran at 6.668 ns, its core resets stopped 43 ns
+short of the end of a write, and its capture-mode resets were 17 ns shorter than the minimum length.
+
+With the changes every run passed at both periods on release 1.5.1's RTL. The cycles grow at 6.667 ns where a
+run waits on register or TAP accesses, and most in ``resets``, which also tries seven more core offsets in each
+write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 15 15 15 15
+
+   * - Run
+     - Cycles at 7.692 ns
+     - Cycles at 6.667 ns
+     - ``runs``, 7.692 ns
+     - ``runs``, 6.667 ns
+     - ``sim``, 7.692 ns
+     - ``sim``, 6.667 ns
+   * - ``workload``
+     - 5,670
+     - 5,833
+     - pass, 0.7 s
+     - pass, 0.8 s
+     - pass, 2.0 s
+     - pass, 1.8 s
+   * - ``latency``
+     - 8,595
+     - 9,069
+     - pass, 1.3 s
+     - pass, 1.2 s
+     - pass, 1.7 s
+     - pass, 1.6 s
+   * - ``backpressure``
+     - 47,106
+     - 47,621
+     - pass, 4.8 s
+     - pass, 5.4 s
+     - pass, 5.0 s
+     - pass, 5.2 s
+   * - ``enables``
+     - 9,463
+     - 9,526
+     - pass, 1.5 s
+     - pass, 1.1 s
+     - pass, 2.1 s
+     - pass, 1.6 s
+   * - ``strobes``
+     - 9,827
+     - 9,976
+     - pass, 1.2 s
+     - pass, 0.9 s
+     - pass, 1.3 s
+     - pass, 1.3 s
+   * - ``registers``
+     - 9,502
+     - 10,209
+     - pass, 1.1 s
+     - pass, 1.2 s
+     - pass, 1.9 s
+     - pass, 1.8 s
+   * - ``resets``
+     - 38,402
+     - 43,200
+     - pass, 4.5 s
+     - pass, 4.9 s
+     - pass, 3.1 s
+     - pass, 2.8 s
+   * - ``tap``
+     - 20,631
+     - 21,557
+     - pass, 2.1 s
+     - pass, 2.1 s
+     - pass, 1.7 s
+     - pass, 2.9 s
+   * - ``window``
+     - 92,858
+     - 93,170
+     - pass, 9.4 s
+     - pass, 10.1 s
+     - pass, 11.0 s
+     - pass, 15.3 s
+   * - ``random``
+     - 6,463
+     - 6,617
+     - pass, 0.6 s
+     - pass, 0.9 s
+     - pass, 1.4 s
+     - pass, 1.8 s
+   * - ``bist``
+     - 119,529
+     - 120,462
+     - pass, 11.3 s
+     - pass, 11.7 s
+     - pass, 5.8 s
+     - pass, 8.9 s
+   * - ``fill``
+     - 18,170
+     - 18,635
+     - pass, 2.1 s
+     - pass, 2.9 s
+     - pass, 2.2 s
+     - pass, 2.1 s
+   * - All
+     -
+     -
+     - 12 pass, 40.7 s
+     - 12 pass, 43.2 s
+     - 12 pass, 39.3 s
+     - 12 pass, 47.2 s
+
+``sim-random`` passed both its runs at both periods (25.4 s at 7.692 ns, 26.8 s at 6.667 ns), and ``plants``
+caught all ten faults at both (26.3 and 25.9 min, one at a time).
 
 Tests beside the bench
 ----------------------
