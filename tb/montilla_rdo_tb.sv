@@ -10,19 +10,36 @@ module montilla_rdo_tb;
   import rdo_tb_pkg::*;
 
   // Clocks
-  real core_period_ns = 7.692;
+  real core_period_ns = REFERENCE_PERIOD_NS;
+  real watchdog_stretch = 1.0;
+  bit period_read = 0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic tck = 1'b0;
 
+  // Place every clk_core edge from time zero rather than a half period after the last one. A half period that
+  // the 1 ps precision can't hold (3.3335 ns at 6.667 ns) would otherwise be rounded at each edge, and the
+  // clock would drift from the ns that the FIGURE lines give for its cycles.
   initial begin
-    if ($value$plusargs("period_ns=%f", core_period_ns))
-      $display("bench: clk_core period %0.3f ns", core_period_ns);
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    longint edges = 0;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    // Keep the clock running on a bad period, so that the run selection can end the run
+    if (!(core_period_ns > 0.0)) begin
+      fail($sformatf("+period_ns=%0.3f is not a clock period", core_period_ns));
+      core_period_ns = REFERENCE_PERIOD_NS;
+    end
+    if (core_period_ns < REFERENCE_PERIOD_NS)
+      watchdog_stretch = REFERENCE_PERIOD_NS / core_period_ns;
+    period_read = 1;
+    forever begin
+      edges++;
+      #(real'(edges) * core_period_ns / 2.0 - $realtime);
+      clk_core = ~clk_core;
+    end
   end
 
-  always #12.5 clk_reg = ~clk_reg;
-  always #25 tck = ~tck;
+  always #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+  always #(TCK_PERIOD_NS / 2.0) tck = ~tck;
 
   // Resets, asserted just after time zero so that every start state sees a falling edge.
   // The simulator clears a register on its reset's falling edge only, where silicon clears it on the level. From a
@@ -332,6 +349,11 @@ module montilla_rdo_tb;
     check(next_frame >= count, $sformatf("only %0d frames after %0d cycles, %0d expected", next_frame, waited, count));
   endtask
 
+  // clk_core cycles that last at least the given time
+  function automatic int cycles_for(real ns);
+    return int'($ceil(ns / core_period_ns));
+  endfunction
+
   // Apply resets for the given lengths in ns, starting together
   task automatic apply_resets(real core_ns, real reg_ns, real tap_ns);
     // Keep clear of the clock edge that the caller may have waited for
@@ -377,7 +399,7 @@ module montilla_rdo_tb;
   task automatic start_traffic(string name);
     load_case(name);
     cycles(4);
-    apply_resets(150.0, 75.0, 150.0);
+    apply_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
     cycles(8);
     regions_restart();
     pacer_on = 1;
@@ -418,10 +440,11 @@ module montilla_rdo_tb;
   `include "montilla_rdo_tests.svh"
   `include "montilla_rdo_enables.svh"
 
-  // Watchdog
+  // Watchdog. The runs set their limits at the reference period. At a shorter period the register and TAP
+  // accesses take more clk_core cycles, so the limit is stretched by the ratio of the periods.
   initial begin
-    wait (cycle >= watchdog_cycles);
-    fail($sformatf("watchdog: run did not end within %0d cycles", watchdog_cycles));
+    wait (real'(cycle) >= real'(watchdog_cycles) * watchdog_stretch);
+    fail($sformatf("watchdog: run did not end within %0d cycles", longint'(real'(watchdog_cycles) * watchdog_stretch)));
     $display("BENCH FAIL");
     $error("watchdog");
     $finish;
@@ -429,6 +452,7 @@ module montilla_rdo_tb;
 
   // Run selection
   initial begin
+    int base;
     int metal;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -437,14 +461,27 @@ module montilla_rdo_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
 
-    // Take the metal revision that a metal-only release's netlist carries
+    // Take the revisions that the layout under test carries
+    if ($value$plusargs("base_revision=%d", base)) begin
+      if (base < 0 || base > 255)
+        fail($sformatf("+base_revision=%0d is outside 0 to 255", base));
+      else
+        base_revision = 8'(base);
+    end
     if ($value$plusargs("metal_revision=%d", metal)) begin
       if (metal < 0 || metal > 255)
         fail($sformatf("+metal_revision=%0d is outside 0 to 255", metal));
-      metal_revision = 8'(metal);
+      else
+        metal_revision = 8'(metal);
     end
-    note($sformatf("bench: expecting metal revision %0d, REVISION 0x%04h, IDCODE 0x%08h", metal_revision,
-                   expected_revision(), expected_idcode()));
+    wait (period_read);
+    note($sformatf("bench: clk_core period %0.3f ns, base revision %0d, metal revision %0d, expecting REVISION 0x%04h and IDCODE 0x%08h",
+                   core_period_ns, base_revision, metal_revision, expected_revision(), expected_idcode()));
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $error("plusargs out of range");
+      $finish;
+    end
     $readmemh("tests/cases/code_8b10b.hex", code_table);
     note($sformatf("bench: run %s", test_name));
     case (test_name)
