@@ -790,8 +790,9 @@ What the early clock does elsewhere:
 
 * Every input of the bank loses the 0.9 ns added to the lead, its BIST inputs included. The memory enables had
   +0.805 ns at sign-off, from the read pointer through the buffer's empty compare, and become registers (below).
-  Addresses and write data come from registers in the strip. ``A_DIN``'s setup is -0.92 to -0.80 ns, and
-  ``A_MEN``'s is 0.32 ns rising and 0.46 ns falling. The release lists every input pin's slack in every mode.
+  Addresses and write data come from registers in the strip. At sharp clock edges ``A_DIN``'s setup is -0.92 to
+  -0.80 ns, and ``A_MEN``'s is 0.32 ns rising and 0.46 ns falling, up to 0.85 and 0.97 ns at slow data edges. The
+  release lists every input pin's slack in every mode.
 * Hold at the bank's inputs gains the same time. ``A_DIN`` has the largest hold of the bank's pins, 0.98 to
   1.05 ns at the slow corner, and ``A_ADDR`` 0.85 to 0.94 ns.
 * Hold at the read data registers loses it. The fast corner's clock to DOUT is 2.35 ns, and the lead there is
