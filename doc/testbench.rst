@@ -98,8 +98,10 @@ begins with a line that gives the period, the revisions and what it expects of t
 
       0.0 ns cycle 0 bench: clk_core period 6.667 ns, base revision 2, metal revision 0, expecting REVISION 0x0200 and IDCODE 0x0052d001
 
-For the 150 MHz base-layer release (base revision 2, metal revision 0) you run
-``make -C tb runs sim sim-random plants PERIOD_NS=6.667 BASE_REVISION=2 METAL_REVISION=0``, and for the sign-off
+The bench and its cases are fixed for the 150 MHz grade: ``tb/`` and the stimulus, expected sections, code table
+and plants list in ``tests/cases/`` stay as they are, so that the grade is judged by the files that judged
+release 1.5.1, through the plusargs alone. For the 150 MHz base-layer release (base revision 2, metal revision 0)
+you run ``make -C tb runs sim sim-random plants PERIOD_NS=6.667 BASE_REVISION=2 METAL_REVISION=0``, and for the sign-off
 command you add ``+period_ns=6.667 +base_revision=2 +metal_revision=0`` to each run's plusargs in ``design.json``.
 
 Runs
