@@ -94,3 +94,31 @@ release 1.5's recorded checksums; ``make signoff`` above does.
 The wrong-patch-gate case was run again from the equivalence include after it moved there, and passed. A second
 CI run on a clean clone of commit fc35308, which holds the moved rule and the records, alone on the machine, took
 40 min 54 s: 26 passed, 0 failed.
+
+Rebuild with the core period as a setting
+-----------------------------------------
+
+Commit 2b2fc00 made the constraints take ``clk_core``'s period from ``CORE_PERIOD`` (default 7.692 ns) and passed it
+to synthesis, the layout sessions and the digests, so every stage of both levels ran again. In the working tree,
+``make all base-layouts-check`` rebuilt release 1.5's base and the partition identical to release 1.5's recorded
+layouts and laid out the patch again, in 7 min 52 s.
+
+``make signoff THREADS=8`` then ran in a clean checkout of commit 22b70db, which also holds the testbench for the
+150 MHz grade, with an empty build folder, in 32 min 13 s. It exited 0:
+
+.. code-block:: text
+
+   base_layouts: PASSED, build/base_1_5 equals the layouts of base/release_1_5
+   base_layouts: PASSED, build/readout_group equals the partition of base/release_1_5
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS montilla_rdo: 31 passed; not applicable: lock, rebuilt, faults
+
+The top's and the partition's final DEFs are identical to the working tree's, and every figure is as recorded:
+setup +0.788 and +0.577 ns, hold +0.082 and +0.0989 ns, peak power 77.6 mW, and every own check passed with the
+same lines (flat timing +0.577/+0.082 ns, IR drop 0.2165%/0.2258%, current density 13.10%/22.25%, TopMetal2 10 um,
+clock insertion over 17,014 sinks, BIST and TAP reading metal revision 1, the hand-off views). The sign-off bench
+ran the new testbench at its defaults: 17 of 17 items passed, and gatesim 24 of 24.
+
+``.ci/run`` ran on a clean clone of the same commit with no HOME, beside the ``make signoff`` run, in 39 min 14 s:
+27 steps passed and none failed, the new step among them (``ci: testbench runs at 6.667 ns: pass in 211 s``).
+The later commits change documents only.

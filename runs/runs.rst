@@ -948,6 +948,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 371,901, 19,170 cells
      - Speed grade trial
+   * - make signoff from a clean checkout of commit 22b70db (core period as a setting, testbench for the 150 MHz grade); CI
+     - both
+     - base layouts equal to release 1.5's; SIGNOFF PASS at both levels, own checks pass, DEFs identical to the working tree's; CI 27 of 27
+     - +0.788 / +0.577
+     - 0
+     - +0.082 / +0.099
+     - 
+     - 0
+     - 435,779 / 374,581
+     - Release 1.5.1
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
