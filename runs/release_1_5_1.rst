@@ -121,4 +121,5 @@ ran the new testbench at its defaults: 17 of 17 items passed, and gatesim 24 of 
 
 ``.ci/run`` ran on a clean clone of the same commit with no HOME, beside the ``make signoff`` run, in 39 min 14 s:
 27 steps passed and none failed, the new step among them (``ci: testbench runs at 6.667 ns: pass in 211 s``).
-The later commits change documents only.
+A second run on a clean clone of commit e4b7d9a, which adds the documents and records, alone on the machine, took
+38 min 27 s: 27 passed, 0 failed.
