@@ -195,6 +195,7 @@ Each strobe writes the recorded orbit into an eight-entry table at its count mod
 
 * If the frame's strobe hasn't arrived when the frame opens, the orbit field is zero and the header is marked orbit missing. The strobe is then counted as received, so that one lost strobe affects one frame.
 * If eight more strobes have arrived since, the entry has been overwritten. The orbit field is zero and the header is marked orbit overwritten.
+* The lead is the count of strobes less the number of the frame being opened. The block follows these rules for any lead up to 4,294,967,295 (2^32 - 1), which a strobe in every cycle reaches after 33 s at 130 MHz. A strobe that would take the lead above that ends the count until the next core reset: from then on every header is marked orbit overwritten with the orbit field zero, and each frame opens as if its strobe had arrived.
 * Each parity error adds one to a count of unexplained errors, and each missing strobe that is counted as received takes one off. While the count is not zero, every header is marked orbit suspect, because a lost command may have been a heartbeat or a strobe. The count saturates at 255, and an orbit reset clears it.
 
 Frames

@@ -1,6 +1,9 @@
 // Strobe count and orbit table
 
-module orbit_table (
+module orbit_table #(
+  // Width of the lead of strobes over the open frame (Montilla-RDO interface, section Timing commands)
+  parameter int LEAD_W = 32
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -25,7 +28,9 @@ module orbit_table (
 );
 
   logic [7:0][23:0] entries;
-  logic [15:0] strobes_ahead;
+  logic [LEAD_W-1:0] strobes_ahead;
+  logic lead_full;
+  logic lead_lost;
 
   // Open the count gate on any event that moves a count. Not every register changes on each (the strobe count
   // holds on a frame advance, the others on a strobe with a frame advance), so they keep their own hold.
@@ -38,17 +43,29 @@ module orbit_table (
     .gated_clk(count_clk)
   );
 
-  // Keep the strobe count less the frame number in a register of its own, to avoid a subtraction
-  // ahead of every frame decision
+  // Keep the lead of the strobe count over the frame number in a register of its own, to avoid a subtraction
+  // ahead of every frame decision. The lead has no bound, so it is counted wider than the 16-bit strobe count and
+  // frame number, which it equals modulo 2^16. A strobe beyond the widest lead sets the lost state, in which the
+  // count and the flags hold until a core reset: every entry is then taken as overwritten and every frame's
+  // strobe as arrived.
+  assign lead_full = &strobes_ahead;
+
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobes_ahead <= '0;
+      lead_lost <= 1'b0;
+    end else if (lead_lost) begin
+      strobes_ahead <= strobes_ahead;
     end else if (count_missing) begin
-      strobes_ahead <= 16'd1;
+      strobes_ahead <= LEAD_W'(1);
     end else if (strobe && !frame_advance) begin
-      strobes_ahead <= strobes_ahead + 16'd1;
+      if (lead_full) begin
+        lead_lost <= 1'b1;
+      end else begin
+        strobes_ahead <= strobes_ahead + LEAD_W'(1);
+      end
     end else if (frame_advance && !strobe) begin
-      strobes_ahead <= strobes_ahead - 16'd1;
+      strobes_ahead <= strobes_ahead - LEAD_W'(1);
     end
   end
 
@@ -57,15 +74,19 @@ module orbit_table (
     if (!rst_n) begin
       strobe_arrived <= 1'b0;
       entry_overwritten <= 1'b0;
+    end else if (lead_lost) begin
+      // Hold both flags, which the strobe that set the lost state left high
+      strobe_arrived <= strobe_arrived;
+      entry_overwritten <= entry_overwritten;
     end else if (count_missing) begin
       strobe_arrived <= 1'b1;
       entry_overwritten <= 1'b0;
     end else if (strobe && !frame_advance) begin
       strobe_arrived <= 1'b1;
-      entry_overwritten <= (strobes_ahead >= 16'd8);
+      entry_overwritten <= (strobes_ahead >= LEAD_W'(8));
     end else if (frame_advance && !strobe) begin
-      strobe_arrived <= (strobes_ahead > 16'd1);
-      entry_overwritten <= (strobes_ahead > 16'd9);
+      strobe_arrived <= (strobes_ahead > LEAD_W'(1));
+      entry_overwritten <= (strobes_ahead > LEAD_W'(9));
     end
   end
 
@@ -132,11 +153,11 @@ module orbit_table (
 
   flags_match_count : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (strobe_arrived == (strobes_ahead != '0)) && (entry_overwritten == (strobes_ahead > 16'd8))
+    (strobe_arrived == (strobes_ahead != '0)) && (entry_overwritten == (strobes_ahead > LEAD_W'(8)))
   );
 
   ahead_matches_counts : assert property (
-    @(posedge clk) disable iff (!rst_n) strobes_ahead == strobe_count - frame_number
+    @(posedge clk) disable iff (!rst_n) !lead_lost |-> (16'(strobes_ahead) == strobe_count - frame_number)
   );
 
   missing_only_when_absent : assert property (
@@ -147,8 +168,13 @@ module orbit_table (
     @(posedge clk) disable iff (!rst_n) suspect == (unexplained != '0)
   );
 
+  // A frame closes only once its own strobe is counted, so the lead is never below one at a frame advance
   count_not_behind : assert property (
-    @(posedge clk) disable iff (!rst_n) !strobes_ahead[15]
+    @(posedge clk) disable iff (!rst_n) frame_advance |-> (strobes_ahead != '0)
+  );
+
+  lost_only_when_full : assert property (
+    @(posedge clk) disable iff (!rst_n) lead_lost |-> lead_full
   );
 
 endmodule
