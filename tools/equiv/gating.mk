@@ -9,6 +9,11 @@ GATED_UNITS := region_window region_fifo group_arbiter frame_group_buffer packet
 GATING_DIR = $(realpath $(BUILD))/gating
 GATING_LIB := $(CELL_LIB_slow)
 
+# Reference of each unit: its release 1.2 RTL, or, for a unit whose function has changed since, release 1.2's
+# ungated RTL with the change (tests/gating/ungated/UNIT.sv)
+GATING_CHANGED_UNITS := orbit_table
+gating_reference = tests/gating/$(if $(filter $(1),$(GATING_CHANGED_UNITS)),ungated,release_1_2)/$(1).sv
+
 # Modules below each unit, unchanged since release 1.2, and the macros they hold
 GATING_SOURCES_region_fifo := rtl/sram_2p_256x32.sv
 GATING_SOURCES_packet_buffer := rtl/sram_2p_512x32.sv
@@ -22,7 +27,7 @@ define gating_proof
 	@mkdir -p $(3)/in
 	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(call gating_libs,$(1))) $(addprefix --blackbox ,$(GATING_MACROS_$(1))) \
 	  --findings $(3)/in/reference.findings -o $(3)/in/reference.v \
-	  rtl/rdo_pkg.sv $(GATING_SOURCES_$(1)) tests/gating/release_1_2/$(1).sv > $(3)/reference.log 2>&1 \
+	  rtl/rdo_pkg.sv $(GATING_SOURCES_$(1)) $(call gating_reference,$(1)) > $(3)/reference.log 2>&1 \
 	  || { tail -20 $(3)/reference.log; exit 1; }
 	@$(SYNTH) --top $(1)_proof $(addprefix --lib ,$(call gating_libs,$(1))) --threads 2 --same-polarity \
 	  --stages $(3)/in/stages -o $(3)/in/netlist.v \
@@ -30,7 +35,7 @@ define gating_proof
 	  || { tail -20 $(3)/synth.log; exit 1; }
 	@sed -e 's|@UNIT@|$(1)|g' -e "s|@LIBS@|$(foreach lib,$(call gating_libs,$(1)),'$(lib)',)|" -e 's|,\]|]|' \
 	  tools/equiv/gating.yaml > $(3)/job.yaml
-	@echo "gating: $(1) gated against release 1.2, $$(grep -c sg13g2_slgcp $(3)/in/netlist.v) clock gates"
+	@echo "gating: $(1) gated against $(call gating_reference,$(1)), $$(grep -c sg13g2_slgcp $(3)/in/netlist.v) clock gates"
 	@cd $(3) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(3)/eqcheck.log; exit $$status
 endef
 
