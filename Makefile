@@ -527,9 +527,10 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 BIST_GATES_CYCLES := 10240
 BIST_GATES_TOLERANCE := 512
 
-# Metal revision that the final netlists carry in REVISION and the IDCODE: 1 in release 1.5.1, set on the command
-# line for the netlists of another release (0 for release 1.5)
-BIST_GATES_METAL_REVISION ?= 1
+# Revisions that the final netlists carry in REVISION and the IDCODE: base 2 and metal 0 in release 1.6, set on the
+# command line for the netlists of another release
+BIST_GATES_BASE_REVISION ?= 2
+BIST_GATES_METAL_REVISION ?= 0
 
 .PHONY: check-bist-gates
 CHECK_TARGETS += check-bist-gates
@@ -540,7 +541,7 @@ check-bist-gates:
 	  --netlist $(BUILD)/$(TOP)/final.v --block $(BUILD)/$(PARTITION)/final.v $(addprefix --model ,$(CHECK_MODELS)) \
 	  --bench tests/bist_gates/bist_gates_tb.sv --scenarios tests/bist_gates/scenarios.txt \
 	  --code-table tests/cases/code_8b10b.hex --spec-cycles $(BIST_GATES_CYCLES) --cycle-tolerance $(BIST_GATES_TOLERANCE) \
-	  --metal-revision $(BIST_GATES_METAL_REVISION) --simulator "$(SIM)" $(CHECK_SIM_OPTIONS) --jobs 1 --out $(CHECKS)/bist_gates)
+	  --base-revision $(BIST_GATES_BASE_REVISION) --metal-revision $(BIST_GATES_METAL_REVISION) --simulator "$(SIM)" $(CHECK_SIM_OPTIONS) --jobs 1 --out $(CHECKS)/bist_gates)
 
 # Hand-off views loaded as an integrator loads them, with the block timed in a wrapper at the slow corner
 HANDOFF_WRAPPER := tests/cases/handoff_wrapper.v

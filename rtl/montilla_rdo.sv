@@ -3,9 +3,9 @@
 module montilla_rdo
   import rdo_pkg::*;
 #(
-  // Metal revision of the tie pairs (Montilla-RDO interface, register REVISION): 0 in a base-layer release, 1 in
-  // release 1.5.1, the first metal-only release on base revision 1
-  parameter logic [7:0] METAL_REVISION = 8'd1
+  // Metal revision of the tie pairs (Montilla-RDO interface, register REVISION): 0 in a base-layer release such as
+  // release 1.6
+  parameter logic [7:0] METAL_REVISION = 8'd0
 ) (
   // Core clock domain
   input  logic clk_core,

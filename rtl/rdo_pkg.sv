@@ -44,7 +44,7 @@ package rdo_pkg;
   // Identification
   localparam logic [15:0] CHIP_ID = 16'h52D0;
   // Base-layer revision, fixed in the RTL; the metal revision comes from the tie pairs of revision_bit
-  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] BASE_REVISION = 8'd2;
   // IDCODE below its version field (bits 31 to 28), which carries the metal revision's low four bits
   localparam logic [27:0] JTAG_IDCODE_BASE = 28'h052_D001;
 

@@ -34,7 +34,6 @@ RESULT = re.compile(r"cycles (-?\d+) done (\d) passed (\d) fail ([0-9a-fA-Fx]+) 
 IDENTIFICATION = re.compile(r"identification: REVISION ([0-9a-fA-FxzXZ]+) IDCODE ([0-9a-fA-FxzXZ]+)$")
 
 # Identification of the block (Montilla-RDO interface, sections Registers and Test access port)
-BASE_REVISION = 1
 IDCODE_FIXED = 0x052D001
 
 output_lock = threading.Lock()
@@ -199,8 +198,8 @@ def describe(scenario, memories):
     return f"{len(scenario.faults)} SRAMs with one bit of {pin_list(pins)} stuck, SRAM:BIT=VALUE {faults}"
 
 
-def expected_revision(metal):
-    return BASE_REVISION << 8 | metal
+def expected_revision(base, metal):
+    return base << 8 | metal
 
 
 def expected_idcode(metal):
@@ -214,7 +213,7 @@ def expected_fail(scenario):
     return mask
 
 
-def write_fault(path, scenario, memories, code_table, spec_cycles, tolerance, cycle_limit, metal):
+def write_fault(path, scenario, memories, code_table, spec_cycles, tolerance, cycle_limit, base, metal):
     text = describe(scenario, memories)
     clean = not scenario.faults
     lines = [f"// Scenario {scenario.name}", ""]
@@ -227,6 +226,7 @@ def write_fault(path, scenario, memories, code_table, spec_cycles, tolerance, cy
     lines.append(f"localparam int SPEC_CYCLES = {spec_cycles};")
     lines.append(f"localparam int CYCLE_TOLERANCE = {tolerance};")
     lines.append(f"localparam int CYCLE_LIMIT = {cycle_limit};")
+    lines.append(f"localparam logic [7:0] BASE_REVISION = 8'h{base:02x};")
     lines.append(f"localparam logic [7:0] METAL_REVISION = 8'h{metal:02x};")
     lines.append("")
     forces = []
@@ -292,13 +292,13 @@ def run_scenario(scenario, args, files, work):
         if text == f"{name} PASS":
             verdict = "PASS"
     problems = []
-    revision = f"{expected_revision(args.metal_revision):04x}"
+    revision = f"{expected_revision(args.base_revision, args.metal_revision):04x}"
     idcode = f"{expected_idcode(args.metal_revision):08x}"
     if identification is None:
         problems.append("no identification line")
     elif (identification[0].lower(), identification[1].lower()) != (revision, idcode):
         problems.append(f"REVISION {identification[0]} and IDCODE {identification[1]} read, expected {revision} and "
-                        f"{idcode} for metal revision {args.metal_revision}")
+                        f"{idcode} for base revision {args.base_revision} and metal revision {args.metal_revision}")
     if process.returncode != 0:
         problems.append(f"simulator exit {process.returncode}")
     if result is None:
@@ -331,6 +331,8 @@ def main():
     parser.add_argument("--code-table", required=True, help="8b/10b decoding table")
     parser.add_argument("--spec-cycles", type=int, required=True, help="BIST length in clk_core cycles, as specified")
     parser.add_argument("--cycle-tolerance", type=int, required=True, help="allowed difference from the specified length")
+    parser.add_argument("--base-revision", type=int, required=True,
+                        help="base-layer revision that the netlists' register file must give, 0 to 255")
     parser.add_argument("--metal-revision", type=int, default=0,
                         help="metal revision that the netlists' tie cells must give, 0 to 255")
     parser.add_argument("--simulator", required=True, help="simulator command")
@@ -345,6 +347,8 @@ def main():
             fail(f"missing file {path}")
     if not 1 <= args.jobs <= 4:
         fail("--jobs must be 1 to 4")
+    if not 0 <= args.base_revision <= 255:
+        fail("--base-revision must be 0 to 255")
     if not 0 <= args.metal_revision <= 255:
         fail("--metal-revision must be 0 to 255")
     os.makedirs(args.out, exist_ok=True)
@@ -390,7 +394,8 @@ def main():
         work = os.path.abspath(os.path.join(args.out, name))
         os.makedirs(work, exist_ok=True)
         text = write_fault(os.path.join(work, "bist_gates_fault.svh"), scenario, memories, code_table,
-                           args.spec_cycles, args.cycle_tolerance, cycle_limit, args.metal_revision)
+                           args.spec_cycles, args.cycle_tolerance, cycle_limit, args.base_revision,
+                           args.metal_revision)
         files = os.path.join(work, "files.f")
         with open(files, "w") as listing:
             for path in [*args.model, args.block, args.netlist, args.bench]:
@@ -403,8 +408,9 @@ def main():
         jobs.append((scenario, files, work))
 
     # Simulate, up to four at once
-    say(f"expecting REVISION {expected_revision(args.metal_revision):04x} and IDCODE "
-        f"{expected_idcode(args.metal_revision):08x}, metal revision {args.metal_revision}")
+    say(f"expecting REVISION {expected_revision(args.base_revision, args.metal_revision):04x} and IDCODE "
+        f"{expected_idcode(args.metal_revision):08x}, base revision {args.base_revision}, metal revision "
+        f"{args.metal_revision}")
     say(f"running {len(jobs)} scenarios, {args.jobs} at once, BIST length checked against {args.spec_cycles} +- {args.cycle_tolerance} cycles")
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -427,7 +433,7 @@ def main():
     if failed:
         say(f"FAILED {len(failed)} of {len(outcomes)} scenarios: {', '.join(failed)}")
         return 1
-    say(f"PASSED {len(outcomes)} scenarios: REVISION and IDCODE give metal revision {args.metal_revision}, BIST through the TAP finds every injected fault in its own memory's fail bit, and data taking resumes")
+    say(f"PASSED {len(outcomes)} scenarios: REVISION and IDCODE give base revision {args.base_revision} and metal revision {args.metal_revision}, BIST through the TAP finds every injected fault in its own memory's fail bit, and data taking resumes")
     return 0
 
 

@@ -13,10 +13,10 @@ MODELS := $(ROOT)/tb/sram_fault_pkg.sv $(ROOT)/tb/sram_models.sv \
 RUNS := workload latency backpressure enables strobes registers resets tap window random bist fill
 SEED ?= 1
 
-# The layout under test: clk_core period and revisions, release 1.5.1's unless given
+# The layout under test: clk_core period and revisions, release 1.6's unless given
 PERIOD_NS ?= 7.692
-BASE_REVISION ?= 1
-METAL_REVISION ?= 1
+BASE_REVISION ?= 2
+METAL_REVISION ?= 0
 PLUSARGS := +period_ns=$(PERIOD_NS) +base_revision=$(BASE_REVISION) +metal_revision=$(METAL_REVISION)
 BINARY := $(BUILD)/verilator/montilla_rdo_tb
 

@@ -54,7 +54,7 @@ package rdo_tb_pkg;
   // IDCODE below its version field: part number 0x052D, manufacturer field 0x000, bit 0 one
   localparam logic [27:0] IDCODE_FIXED = {16'h052D, 11'h000, 1'b1};
 
-  // Clocks and the minimum reset lengths. The default clk_core period is release 1.5.1's, at which the runs'
+  // Clocks and the minimum reset lengths. The default clk_core period is the specification's, at which the runs'
   // cycle limits were set.
   localparam real REFERENCE_PERIOD_NS = 7.692;
   localparam real REG_PERIOD_NS = 25.0;
@@ -78,9 +78,10 @@ package rdo_tb_pkg;
   int unsigned seed = 1;
   bit armed = 0;
 
-  // Revisions of the layout under test, both 1 as in release 1.5.1 unless +base_revision=N or +metal_revision=N
-  logic [7:0] base_revision = 8'd1;
-  logic [7:0] metal_revision = 8'd1;
+  // Revisions of the layout under test, base 2 and metal 0 as in release 1.6 unless +base_revision=N or
+  // +metal_revision=N
+  logic [7:0] base_revision = 8'd2;
+  logic [7:0] metal_revision = 8'd0;
 
   // Case memories, read from the generated files
   logic [31:0] stimulus [CASE_WORDS];

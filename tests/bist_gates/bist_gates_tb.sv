@@ -5,7 +5,6 @@
 module bist_gates_tb;
 
   localparam logic [15:0] ID_VALUE = 16'h52D0;
-  localparam logic [7:0] BASE_REVISION = 8'd1;
   localparam logic [27:0] IDCODE_FIXED = 28'h052_D001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -21,7 +20,7 @@ module bist_gates_tb;
   localparam int READY_EDGES = 5;
   localparam logic [19:0] RESET_IDLE_WORD = 20'h3EAAA;
 
-  // Scenario: fault forces, expected status, the BIST length limits and the metal revision
+  // Scenario: fault forces, expected status, the BIST length limits and the revisions
   `include "bist_gates_fault.svh"
 
   localparam logic [15:0] REVISION_VALUE = {BASE_REVISION, METAL_REVISION};
