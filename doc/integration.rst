@@ -186,6 +186,10 @@ them as follows:
   neither change.
 * The BIST engines' gate takes ``test_mode`` as its test enable and is open in both test modes.
 
+Change ``rst_core_n``, ``rst_reg_n`` and ``trst_n`` only while shifting, at least half a shift period before the next
+clock edge, and never in the shift period before a capture pulse. The constraints bound every reset port at half the
+shift period in shift and capture, with no removal check, on that rule.
+
 After a scan test, drop ``test_mode`` and apply a core reset with the clocks running before you take data: the
 registers and the reset synchronizers hold pattern data, and the reset also closes every gate until its first
 load.

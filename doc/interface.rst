@@ -136,8 +136,10 @@ A region takes one hit per cycle, and holds ``region_ready`` high, as long as th
 * during a core reset and until the block has left it: ready rises at the fifth rising edge of ``clk_core`` after ``rst_core_n`` is released (two edges in the top's reset synchronizer, two in the partition's and one in the ready register),
 * while ``throttle`` is set (see Packet buffer),
 * in a cycle in which the region's FIFO write port is needed twice,
-* while a frame end can't be taken because its region-end word has no room in the FIFO,
-* while a frame end would take the region's tag 120 or more frames ahead of the frame that the frame builder has open, so a region's frame count stops at the open frame's number plus 119. This keeps tags, which wrap at 256, unambiguous.
+* whenever the FIFO's words and the region-end words still owed to it leave no room for one more region-end word,
+* once a frame end would take the region's tag 120 or more frames ahead of the frame that the frame builder has open, so a region's frame count stops at the open frame's number plus 119. This keeps tags, which wrap at 256, unambiguous.
+
+Ready is registered and can't know whether the next transfer is a hit or a frame end, so in the last two cases it is low for hits as well.
 
 Clustering
 ~~~~~~~~~~
@@ -196,7 +198,7 @@ Each strobe writes the recorded orbit into an eight-entry table at its count mod
 * If the frame's strobe hasn't arrived when the frame opens, the orbit field is zero and the header is marked orbit missing. The strobe is then counted as received, so that one lost strobe affects one frame.
 * If eight more strobes have arrived since, the entry has been overwritten. The orbit field is zero and the header is marked orbit overwritten.
 * The lead is the count of strobes less the number of the frame being opened. The block follows these rules for any lead up to 4,294,967,295 (2^32 - 1), which a strobe in every cycle reaches after 33 s at 130 MHz. A strobe that would take the lead above that ends the count until the next core reset: from then on every header is marked orbit overwritten with the orbit field zero, and each frame opens as if its strobe had arrived.
-* Each parity error adds one to a count of unexplained errors, and each missing strobe that is counted as received takes one off. While the count is not zero, every header is marked orbit suspect, because a lost command may have been a heartbeat or a strobe. The count saturates at 255, and an orbit reset clears it.
+* Each parity error adds one to a count of unexplained errors, and each missing strobe that is counted as received takes one off. The header of a frame whose strobe is missing is marked with the count as it stood before. While the count is not zero, every header is marked orbit suspect, because a lost command may have been a heartbeat or a strobe. Once the count reaches 255 it stays there, missing strobes included, until an orbit reset clears it, because errors beyond 255 can no longer be accounted for.
 
 Frames
 ------
@@ -231,7 +233,7 @@ The links show both orders. A word carries its region, and the frame builder's b
 Discards
 ~~~~~~~~
 
-A word whose frame tag is older than the open frame is discarded and counted as stale. A word of a region whose section of the open frame has already ended is discarded and counted as late. A disabled region sends a region-end word marked disabled for every frame, and the frame builder usually writes its own first, so such a word is discarded without a count when it is stale or late. None of these reaches the links.
+A word whose frame tag is older than the open frame is discarded and counted as stale. A word of a region whose section of the open frame has already ended is discarded and counted as late. A disabled region sends a region-end word marked disabled for every frame, and the frame builder usually writes its own first, so such a word is discarded without a count, and without setting the trailer's late or stale flag, when it is stale or late. None of these reaches the links.
 
 Packet words
 ~~~~~~~~~~~~
@@ -354,7 +356,7 @@ A region-end word that the frame builder writes for a disabled region has only t
 Links
 -----
 
-The two links are bonded. In a cycle in which both busy lines were sampled low two clock edges earlier, the link encoders send one packet word: bits 31 to 16 on link 0 and bits 15 to 0 on link 1. Otherwise both send an idle word and no packet word is taken. An idle word is also sent ahead of every first header word, and whenever the packet buffer is empty.
+The two links are bonded. When both busy lines are sampled low at a rising edge of ``clk_core``, the link outputs carry one packet word from the second rising edge after it: bits 31 to 16 on link 0 and bits 15 to 0 on link 1. Otherwise both send an idle word and no packet word is taken. An idle word is also sent ahead of every first header word, and whenever the packet buffer is empty.
 
 Each link word carries two 8b/10b symbols, the first in bits 19 to 10 and the second in bits 9 to 0. The first symbol encodes the higher byte. Each link keeps its own running disparity, which is negative after reset and passes from the first symbol to the second. A symbol's bits 9 to 0 are abcdei fghj of the standard code, with a in bit 9 and sent first.
 
@@ -365,12 +367,12 @@ Packet buffer and throttle
 
 The packet buffer holds 2,048 words between the frame builder and the links. It can't overflow: the frame builder takes a word only while the buffer has room for it, for the remaining region-end words it may have to write itself and for the frame's trailer words.
 
-When the buffer holds more than THROTTLE_HIGH words, the block sets ``throttle`` and drops ``region_ready`` on every region. It clears ``throttle`` when the buffer holds fewer than THROTTLE_LOW words.
+When the buffer holds more than THROTTLE_HIGH words, the block sets ``throttle`` and drops ``region_ready`` on every region. It clears ``throttle`` when the buffer holds fewer than THROTTLE_LOW words. If THROTTLE_HIGH is below THROTTLE_LOW, a level can meet both conditions, and throttle is then set.
 
 Latency
 -------
 
-With nothing else queued, the links free and the frame already open, a region-end word reaches the link pins within 12 cycles of its frame-end transfer, and the trailer follows the last region-end word after two more words. The time from the last frame-end transfer of a frame to its first trailer word at the link pins is at most 32 cycles in each of these cases:
+With nothing else queued, the links free and the frame already open, a region-end word reaches the link pins within 12 cycles of its frame-end transfer, and the first trailer word follows the last region-end word in the next cycle. The time from the last frame-end transfer of a frame to its first trailer word at the link pins is at most 32 cycles in each of these cases:
 
 * one region ends the frame last, with an empty window,
 * all sixteen regions end the frame in the same cycle,
@@ -434,7 +436,7 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
      - FRAME_NUMBER
      - RO
      - 0
-     - Number of the open frame
+     - Number of the open frame, or of the next frame from a frame's second trailer word until that frame opens
    * - 0x09
      - STATUS
      - RO, bit 5 W1C
@@ -470,12 +472,12 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
      - CLUSTERS r
      - RO
      - 0
-     - Sum of region r's cluster counts from its region-end words
+     - Sum of region r's cluster counts from those of its region-end words that reach the links
    * - 0x20 to 0x2F
      - DROPPED r
      - RO
      - 0
-     - Sum of region r's dropped-hit counts from its region-end words
+     - Sum of region r's dropped-hit counts from those of its region-end words that reach the links
 
 THROTTLE_SEEN (STATUS bit 5) tells a system that polls STATUS whether throttle was set at any time since it last
 cleared the bit, so that a throttle that set and cleared between two reads is not missed:
@@ -580,7 +582,7 @@ Memory BIST
 
 Memory BIST runs March C- on all 20 SRAMs at once, first through port A and then through port B: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0 up, with all-zero and all-one words. Ten operations a word on each port of the 512-word banks take 10,240 ``clk_core`` cycles, about 79 us at 130 MHz, and the start and done handshakes add a few cycles.
 
-A rising start request starts BIST only while CONTROL bit 0 is set. Otherwise it is ignored, and you must drop the request and raise it again. BIST clears done when it starts and sets done and the fail bits when it ends. They stay until the next start. A running BIST ends even if the request drops or the TAP is reset. BIST overwrites the FIFOs and the packet buffer, so you must apply a core reset before taking data again.
+A rising start request starts BIST only while CONTROL bit 0 is set. Otherwise it is ignored, and you must drop the request and raise it again. BIST clears done when it starts and sets done and the fail bits when it ends. They stay until the next start. While BIST runs, a rising start request is ignored, and clearing CONTROL bit 0 doesn't stop it. A running BIST ends even if the request drops or the TAP is reset. BIST overwrites the FIFOs and the packet buffer, so you must apply a core reset before taking data again.
 
 Resets
 ------
@@ -620,6 +622,10 @@ The release passes through the reset synchronizers of its domain, so the logic b
      - ``region_ready`` rises
      - as stated in Region ports
      - first ``clk_core`` edge
+   * - ``rst_core_n``
+     - the block samples ``timing_cmd``
+     - third ``clk_core`` edge
+     - first ``clk_core`` edge
    * - ``rst_reg_n``, or ``rst_core_n`` if it is released later
      - the register port samples ``reg_req``
      - third ``clk_reg`` edge
@@ -628,6 +634,8 @@ The release passes through the reset synchronizers of its domain, so the logic b
      - the TAP samples ``tms``
      - third ``tck`` edge
      - first ``tck`` edge
+
+A timing command at the first or second ``clk_core`` edge after ``rst_core_n`` rises is lost in the functional modes.
 
 The register port keeps its request and acknowledge in reset while either ``rst_reg_n`` or ``rst_core_n`` is asserted, so its release counts from the later of the two. A request that you hold high across the release is taken at that edge and acknowledged after the same time as any other access. While ``test_mode`` is high, in the shift and capture modes, every reset synchronizer passes its port straight through, so that scan controls the resets.
 
