@@ -35,12 +35,14 @@ SRAM_$(TOP) := RM_IHPSG13_2P_512x32_c2_bm_bist
 BLACKBOX_$(PARTITION) :=
 BLACKBOX_$(TOP) := $(PARTITION)
 
-# Release 1.5.1: the partition and the top's base layers are release 1.5's, and the top carries a metal-only ECO.
-# The base is rebuilt from this checkout with release 1.5's copies of the RTL files that changed since, and
-# checked against the checksums of its recorded layouts.
+# Metal-only releases: a level listed in METAL_ECO_LEVELS is laid out as a metal-only ECO of the base release's
+# routed level, rebuilt from this checkout with the base's copies of the RTL files that changed since and checked
+# against the checksums of its recorded layouts. Release 1.6 is a base-layer release and lays out both levels from
+# this checkout. Release 1.5.1's ECO of the top (its patch below, on release 1.5) runs in make signoff at commit
+# 12eb500, whose RTL the overlay turns back into release 1.5's.
 BASE_RELEASE := base/release_1_5
 BASE_BUILD = $(BUILD)/base_1_5
-METAL_ECO_LEVELS ?= $(TOP)
+METAL_ECO_LEVELS ?=
 METAL_ECO_PATCH_$(TOP) := flow/$(TOP)/metal_eco_1_5_1.patch
 # Spare registers in use, outside the scan chains (Montilla-RDO integration notes, section Metal-only ECO)
 METAL_ECO_UNSCANNED_$(TOP) := spare_g17_dfrbpq_1_0
@@ -589,12 +591,12 @@ check-summary:
 	done > $(CHECKS)/summary.txt
 	@cat $(CHECKS)/summary.txt
 
-# Full sign-off: every level from its sources to GDS (the metal-only ECO levels from the base release, whose
-# layouts must equal its recorded ones), the sign-off command on each level, one run at a time, then the own
-# checks. Only SIGNOFF PASS at every level and no failed check pass.
+# Full sign-off: every level from its sources to GDS, the partition checked against release 1.5's, the sign-off
+# command on each level, one run at a time, then the own checks. Only SIGNOFF PASS at every level and no failed
+# check pass.
 signoff:
 	$(MAKE) all
-	$(MAKE) base-layouts-check
+	$(MAKE) partition-layout-check
 	@status=0; for level in $(LEVELS); do \
 	  $(signoff_lock) $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	  grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$$level/report.json || { echo "signoff: $$level does not sign off"; status=1; }; \
@@ -701,6 +703,17 @@ base-layouts-check: base-layouts $(BUILD)/$(PARTITION)/final.gds
 	@grep " $(PARTITION)/" $(BASE_RELEASE)/layouts.sha256 | (cd $(BUILD) && sha256sum --check --strict --quiet) \
 	  && echo "base_layouts: PASSED, $(BUILD)/$(PARTITION) equals the partition of $(BASE_RELEASE)" \
 	  || { echo "base_layouts: FAILED, $(BUILD)/$(PARTITION) differs from the partition of $(BASE_RELEASE)"; exit 1; }
+
+# The partition built here against release 1.5's recorded partition layout: its RTL and layout are unchanged since
+PARTITION_RELEASE := base/release_1_5
+
+.PHONY: partition-layout-check
+partition-layout-check: $(BUILD)/$(PARTITION)/final.gds
+	@grep -E " $(PARTITION)/final\.(def|v|gds|odb)$$" $(PARTITION_RELEASE)/layouts.sha256 > $(BUILD)/$(PARTITION)/release_layout.sha256
+	@test $$(wc -l < $(BUILD)/$(PARTITION)/release_layout.sha256) -eq 4 || { echo "partition_layout: FAILED, no four checksums"; exit 1; }
+	@cd $(BUILD) && sha256sum --check --strict --quiet $(abspath $(BUILD))/$(PARTITION)/release_layout.sha256 \
+	  && echo "partition_layout: PASSED, $(BUILD)/$(PARTITION) equals the partition of $(PARTITION_RELEASE)" \
+	  || { echo "partition_layout: FAILED, $(BUILD)/$(PARTITION) differs from the partition of $(PARTITION_RELEASE)"; exit 1; }
 
 # Table and picture of the top's patch: each new gate with its spare, each changed net's wire by layer
 .PHONY: metal-eco-report

@@ -50,11 +50,7 @@ def steps(threads):
     # The base-layer compare of a metal-only ECO must find one register moved by a site
     yield "base-layer compare of a moved cell", ["make", f"THREADS={threads}", "base-layer-fault"]
 
-    # The top's metal-only ECO, laid out by the layout flow on the base release's top with its base layers
-    # compared: a patch with one wrong gate must fail equivalence with the RTL
-    yield "equivalence of a wrong patch gate", ["make", "eco-equiv-fault"]
-
-    # Memory BIST and the TAP on the final netlists, with REVISION and IDCODE of the metal revision
+    # Memory BIST and the TAP on the final netlists, with REVISION and IDCODE of the release's revisions
     yield "BIST and TAP on the final netlists", ["make", "check-bist-gates"]
 
 

@@ -7,12 +7,6 @@ synth = "build/montilla_rdo/synth.v"
 def = "build/montilla_rdo/final.def"
 gds = "build/montilla_rdo/final.gds"
 
-# Release 1.5.1 is a metal-only ECO of release 1.5's top, rebuilt in the base build folder
-[frozen]
-start = "build/base_1_5/montilla_rdo/final.def"
-keep = ["base_layers", "ports", "pins", "outline"]
-reason = "a metal-only ECO keeps every cell of the base release in its place, and the top's pins"
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/sram_fault_pkg.sv", "tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
