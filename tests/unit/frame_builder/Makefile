@@ -36,7 +36,14 @@ orbit_FILES := $(addprefix $(RTL)/, rdo_pkg.sv clock_gate.sv frame_group_buffer.
 orbit_TOP := tb_orbit_count
 orbit_MODELS := $(builder_MODELS)
 
-TESTS := builder smoke orbit
+# Lead bound and lost state of the orbit table, with a lead narrow enough to reach
+LEAD_W ?= 5
+lead_FILES := $(RTL)/clock_gate.sv $(ORBIT_TABLE_RTL) $(CURDIR)/tb_orbit_lead.sv
+lead_TOP := tb_orbit_lead
+lead_MODELS := $(builder_MODELS)
+lead_PARAMS := -GLEAD_W=$(LEAD_W)
+
+TESTS := builder smoke orbit lead
 
 DEFINES := +define+FUNCTIONAL
 TIMESCALE := --timescale 1ns/1ps
@@ -54,7 +61,7 @@ $(addprefix sim-,$(TESTS)): sim-%:
 	@mkdir -p $(BUILD)/sim_$*
 	@printf '%s\n' $(DEFINES) $($*_FILES) $($*_MODELS) > $(BUILD)/sim_$*/files.f
 	@echo "simulate $* with seed $(SEED)"
-	cd $(BUILD)/sim_$* && $(SIM) -f files.f $(TIMESCALE) --top $($*_TOP) --seed $(SEED) \
+	cd $(BUILD)/sim_$* && $(SIM) -f files.f $(TIMESCALE) $($*_PARAMS) --top $($*_TOP) --seed $(SEED) \
 		2>&1 | tee run.log; test $${PIPESTATUS[0]} -eq 0
 
 # Verilator
@@ -62,7 +69,7 @@ $(addprefix verilate-,$(TESTS)): verilate-%:
 	@mkdir -p $(BUILD)/verilator_$*
 	@echo "verilate $*"
 	$(VERILATOR) --binary --timing --assert -j $(JOBS) $(TIMESCALE) $(DEFINES) -Wno-fatal -Wno-lint -Wno-style \
-		--top-module $($*_TOP) -Mdir $(BUILD)/verilator_$*/obj \
+		--top-module $($*_TOP) $($*_PARAMS) -Mdir $(BUILD)/verilator_$*/obj \
 		$($*_FILES) $($*_MODELS) > $(BUILD)/verilator_$*/build.log 2>&1 \
 		|| (tail -40 $(BUILD)/verilator_$*/build.log; exit 1)
 	$(BUILD)/verilator_$*/obj/V$($*_TOP) +verilator+seed+$(SEED) 2>&1 | tee $(BUILD)/verilator_$*/run.log; \
