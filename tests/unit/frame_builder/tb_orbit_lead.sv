@@ -130,16 +130,20 @@ module tb_orbit_lead #(
     longint lead;
     bit arrived_expected;
     bit overwritten_expected;
+    string state;
 
     lead = strobes - frame;
+    state = "";
+    if (lost) begin
+      state = " (lost)";
+    end
     arrived_expected = lost || lead > 0;
     overwritten_expected = lost || lead > 8;
 
     checks++;
     if (strobe_arrived !== arrived_expected || entry_overwritten !== overwritten_expected) begin
       mismatch($sformatf("frame %0d, lead %0d%s: strobe_arrived %b entry_overwritten %b, expected %b %b", frame, lead,
-                         lost ? " (lost)" : "", strobe_arrived, entry_overwritten, arrived_expected,
-                         overwritten_expected));
+                         state, strobe_arrived, entry_overwritten, arrived_expected, overwritten_expected));
     end
 
     if (!lost && lead > 0 && lead <= 8 && strobe_orbits.exists(frame)) begin
