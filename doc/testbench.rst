@@ -588,6 +588,11 @@ that only they catch is still counted as a survivor there (Montilla-RDO design r
   every entry of the orbit table records each of bits 16 to 23 both set and clear. Bit 23 of the count is
   reached only after 8,388,608 heartbeats, over 64 ms of ``clk_core``. The test fails with entry 6's bit 23 held
   at 0, with the table's read of that bit held at 0, and with bit 22 of the decoder's count stuck at 0.
+* Lead bound (``tests/unit/frame_builder``, test ``lead``): the orbit table alone with a 5-bit lead (make variable
+  ``LEAD_W``), driven as the frame builder drives it with random strobes, orbits and frame lengths and checked in
+  every cycle against a model whose lead has no bound. It must open frames at every lead from 0 to 31, climb to 31
+  and back to 0, enter the lost state on a strobe beyond 31 and leave it by a core reset, and it fails with the
+  lost state never set and with the overwritten threshold at 7.
 * THROTTLE_SEEN at a clearing write (``tests/unit/top_control``, register port test): throttle dropped in the cycle
   after the write of one takes effect and in the cycle before it (section THROTTLE_SEEN). The test fails with a
   clear that wins over the set.
