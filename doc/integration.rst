@@ -164,7 +164,7 @@ Bring-up
 
 1. Start all three clocks and hold ``scan_en`` and ``test_mode`` low.
 2. Assert ``rst_core_n``, ``rst_reg_n`` and ``trst_n`` for at least their minimum lengths.
-3. Read ID (0x00) through the register port and expect 0x52D0, and REVISION (0x0E) and expect 0x0101 in release 1.5.1. Read IDCODE through the TAP and expect 0x1052D001. The low byte of REVISION and bits 31 to 28 of the IDCODE give the metal revision, so release 1.5, on the same base, reads 0x0100 and 0x0052D001.
+3. Read ID (0x00) through the register port and expect 0x52D0, and REVISION (0x0E) and expect 0x0200 in release 1.6. Read IDCODE through the TAP and expect 0x0052D001. The low byte of REVISION and bits 31 to 28 of the IDCODE give the metal revision, and the high byte of REVISION the base revision, so release 1.5.1 reads 0x0101 and 0x1052D001.
 4. Set THROTTLE_HIGH and THROTTLE_LOW if the defaults (1536 and 1024 words) don't suit the serializers' busy pattern.
 5. Send strobe 0 and start the matrix. Frames leave in order from frame 0.
 
@@ -210,7 +210,8 @@ Metal-only ECO
 A fix after tape-out is made in the metal layers of a released layout, with the spare cells of each level and, at
 the top, the metal revision ties (Montilla-RDO specification, section ECO provisions). You write the fix as a patch
 of the base release's final netlist, and ``make metal-eco`` lays it out on the base's routed database. Release
-1.5.1 is the first such release (section Release 1.5.1 below).
+1.5.1 was the first such release (section Release 1.5.1 below). Release 1.6 is a new base layer with metal
+revision 0, and a metal-only fix of it takes its final netlist and routed database as the base.
 
 The partition holds 20 spare groups and the top 27, each of two reset registers, NAND2, NOR2 and inverter pairs,
 a multiplexer, an XNOR2, an AOI21 and OAI21, a buffer and an antenna diode, with every input tied low through
@@ -318,13 +319,15 @@ stops if a pair is incomplete.
 Release 1.5.1
 ~~~~~~~~~~~~~
 
-Release 1.5.1 adds THROTTLE_SEEN, STATUS bit 5 (Montilla-RDO interface, section Registers), in the metal layers of
-release 1.5's top, and sets metal revision 1, so it reads REVISION 0x0101 and IDCODE 0x1052D001. The partition is
-release 1.5's. ``make all`` rebuilds release 1.5 in ``build/base_1_5`` from this checkout, with release 1.5's
-copies of the two RTL files that changed since (``base/release_1_5/rtl``), builds the partition in ``build``,
-and lays out the top as the patch ``flow/montilla_rdo/metal_eco_1_5_1.patch`` on the base's routed top. ``make
-signoff`` also compares the base's layouts and the partition with the checksums of release 1.5's recorded
-layouts (``base/release_1_5/layouts.sha256``).
+Release 1.5.1 added THROTTLE_SEEN, STATUS bit 5 (Montilla-RDO interface, section Registers), in the metal layers of
+release 1.5's top, and set metal revision 1, so it reads REVISION 0x0101 and IDCODE 0x1052D001. Its partition is
+release 1.5's. At commit 12eb500, ``make all`` rebuilds release 1.5 in ``build/base_1_5`` from the checkout, with
+release 1.5's copies of the two RTL files that had changed (``base/release_1_5/rtl``), and lays out the top as the
+patch ``flow/montilla_rdo/metal_eco_1_5_1.patch`` on the base's routed top, and ``make signoff`` compares the
+base's layouts with the checksums of release 1.5's recorded layouts (``base/release_1_5/layouts.sha256``). The
+patch and the base's files stay in the tree as the worked example of a metal-only release. Release 1.6 carries
+THROTTLE_SEEN in its base layers as an ordinary scan register, and its group g17 is whole again, so nothing below
+on test applies to it.
 
 .. list-table::
    :header-rows: 1
@@ -384,5 +387,5 @@ Known limits
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).
 * The spare cells serve a fix of about two registers and ten gates a group within 250 um. A change to every
   region window entry, a new signal across a partition's edge or a change on the window's compare path needs a
-  base-layer release (Montilla-RDO specification, section ECO provisions). Release 1.5.1 is the first functional
+  base-layer release (Montilla-RDO specification, section ECO provisions). Release 1.5.1 was the first functional
   metal-only change.

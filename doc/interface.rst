@@ -466,7 +466,7 @@ Registers are 16 bits wide and lie in the ``clk_core`` domain. Reads of an unlis
    * - 0x0E
      - REVISION
      - RO
-     - 0x0101
+     - 0x0200
      - Bits 15 to 8: base-layer revision; bits 7 to 0: metal revision (below)
    * - 0x10 to 0x1F
      - CLUSTERS r
@@ -529,10 +529,16 @@ cycle after the core's reset.
      - 0x0101
      - 0x1052D001
      - THROTTLE_SEEN in STATUS bit 5, in the metal layers of release 1.5
-   * - 2.0 (planned)
+   * - 1.6
      - 2
      - 0
      - 0x0200
+     - 0x0052D001
+     - The orbit table's lead of strobes over the open frame (section Timing commands), on a new layout of the top
+   * - 2.0 (planned)
+     - 3
+     - 0
+     - 0x0300
      - 0x0052D001
      - ``clk_core`` at 150 MHz on a new layout (Montilla-RDO specification, section Speed grade 150 MHz)
 
@@ -558,7 +564,7 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 000
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1052D001 in release 1.5.1: bits 31 to 28 the metal revision's low four bits, bits 27 to 12 the
+     - 32 bits, 0x0052D001 in release 1.6: bits 31 to 28 the metal revision's low four bits, bits 27 to 12 the
        part number 0x052D, bits 11 to 1 the manufacturer field 0x000, bit 0 one
    * - MBIST_CTRL
      - 1000
@@ -572,8 +578,9 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 000
 
 Until release 1.4 the IDCODE was 0x1052D001. From release 1.5 its version field is the metal revision's low four
 bits from the same tie cells as REVISION, so a board reads the metal revision without the register port: a
-release with metal revision 1 on base revision 1, such as release 1.5.1, reads 0x1052D001 again, and release 2.0
-(base revision 2, metal revision 0) will read release 1.5's 0x0052D001. REVISION tells such releases apart.
+release with metal revision 1 on base revision 1, such as release 1.5.1, reads 0x1052D001 again, and releases 1.6
+and 2.0 (metal revision 0 on base revisions 2 and 3) read release 1.5's 0x0052D001. REVISION tells such releases
+apart.
 
 SRAMs 0 to 15 are the region FIFOs in region order, and SRAMs 16 to 19 the packet buffer's banks 0 to 3.
 

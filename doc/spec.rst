@@ -556,7 +556,8 @@ REVISION (address 0x0E) reads the base-layer revision in bits 15 to 8 and the me
 bit comes from a ``revision_bit`` wrapper, which places a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` side by side with
 the bit's net on one of them: a metal-only release flips a bit by moving the net's Metal1 and Metal2 connection
 from one tie's output to the other's. The TAP's IDCODE version field (bits 31 to 28) takes the low four bits from
-the same nets. Release 1.5 is base revision 1, metal revision 0, and release 1.5.1 metal revision 1. The eight pairs stand beside the register file
+the same nets. Release 1.5 is base revision 1, metal revision 0, release 1.5.1 metal revision 1, and release 1.6 base revision 2,
+metal revision 0. The eight pairs stand beside the register file
 (Montilla-RDO floorplan, section Spare cells) and are kept like the spare cells.
 
 Metal-only ECO
@@ -631,8 +632,8 @@ Speed grade 150 MHz
 Release 2.0 is a faster grade of the same block. ``clk_core`` runs at 150 MHz, a period of 6.667 ns at the slow
 corner (1.08 V, 125 C), in every mode that runs on it. The uncertainties (setup 0.23 ns, hold 50 ps) and the port
 delays in nanoseconds stay as in section Constraints, and ``clk_reg`` (40 MHz), ``tck`` (20 MHz) and scan shift
-(25 MHz) are unchanged. The function, the ports and the registers are those of release 1.5.1. The block drops into
-the same die areas: the outline, the pin positions and the abstract are release 1.5.1's. Its layout is new, so it
+(25 MHz) are unchanged. The function, the ports and the registers are those of release 1.6. The block drops into
+the same die areas: the outline, the pin positions and the abstract are release 1.6's. Its layout is new, so it
 is a base-layer release:
 
 .. list-table::
@@ -650,20 +651,24 @@ is a base-layer release:
      - 1
      - 0x0101
      - 0x1052D001
-   * - 2.0
-     - 150 MHz
+   * - 1.6
+     - 130 MHz
      - 2
      - 0
      - 0x0200
      - 0x0052D001
+   * - 2.0
+     - 150 MHz
+     - 3
+     - 0
+     - 0x0300
+     - 0x0052D001
 
-Release 2.0 is synthesized from release 1.5.1's RTL, which carries THROTTLE_SEEN in the register file. The flag is
-then an ordinary register in the scan chains, group g17 is a whole spare group again, and release 1.5.1's patch is
-retired. Release 1.5.1 stays buildable from the commit that last carries it, where ``make signoff`` rebuilds it
-and checks its layouts against release 1.5's.
+Release 2.0 is synthesized from release 1.6's RTL, which already carries THROTTLE_SEEN in the register file and the
+orbit table's 32-bit lead count, and keeps release 1.6's spare groups whole.
 
 The IDCODE's version field carries only the metal revision (Montilla-RDO interface, section Test access port), so
-release 2.0 reads the same IDCODE as release 1.5, and a JTAG read alone can't tell the two grades apart. REVISION
+release 2.0 reads the same IDCODE as releases 1.5 and 1.6, and a JTAG read alone can't tell the two grades apart. REVISION
 does. A part number of its own for the grade would, but the interface fixes the part number, so that is left to
 the customer and the plan keeps the interface's rule.
 
@@ -918,7 +923,7 @@ the specification's 32 cycles, and must measure the same on release 2.0's RTL an
 Verification of the fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench is release 1.5.1's and takes the period, the base revision and the metal revision as plusargs
+The testbench is release 1.6's and takes the period, the base revision and the metal revision as plusargs
 (Montilla-RDO testbench). Each fix also has a check of its own that can fail:
 
 .. list-table::
@@ -932,12 +937,12 @@ The testbench is release 1.5.1's and takes the period, the base revision and the
        slew at every pin of the tree at the slow and fast corners; the gate-level BIST check, which must find a stuck
        bit in each bank
    * - Registered bank enables and level count
-     - A proof that ``packet_buffer`` equals release 1.5.1's at its ports in every cycle, but for the level,
+     - A proof that ``packet_buffer`` equals release 1.6's at its ports in every cycle, but for the level,
        ``free_words`` and throttle, which must differ only in the cycle after a pop; unit tests of a level of 0, 1
        and 0 with a write and a read in one cycle, the step from one bank to the next, the wrap at 2,047 and the
        bypass while the busy lines toggle
    * - Frame builder
-     - A proof that ``frame_builder`` equals release 1.5.1's at its ports in every cycle from any reachable state,
+     - A proof that ``frame_builder`` equals release 1.6's at its ports in every cycle from any reachable state,
        as the clock gating proofs are run (section Clock gating); unit tests of each of the four next heads
    * - BIST compare
      - The gate-level BIST check with a stuck bit at the last word of each bank on port B, read at done; the BIST
@@ -957,7 +962,7 @@ cells from the link words, under 2,500 um2 in all. The trial's utilization was 5
 without spares), so the top stays near 58.5% in its fixed strip, under the specification's 60%. The partition
 keeps the trial's 62.4% (62.1% without spares), 0.1 point over release 1.5.1's, inside its locked die area. The
 spare groups (20 in the partition and 27 at the top) and the revision ties stay where they are, with the ties set
-for base revision 2 and metal revision 0. With 0.17 ns over the margin in the partition, a metal-only fix on its
+for base revision 3 and metal revision 0. With 0.17 ns over the margin in the partition, a metal-only fix on its
 critical paths has less room than section What one group serves assumes for release 1.5.1, so those figures are
 measured again on release 2.0.
 
