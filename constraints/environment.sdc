@@ -31,7 +31,8 @@ if {$mode in {func mbist capture}} {
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
-# Hold test_mode, which forces the clock gates on and takes the resets straight from their ports
+# Hold test_mode. It opens the BIST engines' clock gate and takes the resets straight from their ports. The
+# functional clock gates take scan_en as their test enable instead.
 set_case_analysis $test_enable [get_ports test_mode]
 
 # Drive every input, clocks too, unless a timing view is being written
