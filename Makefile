@@ -296,8 +296,9 @@ trial-signoff: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(PARTITION)/final.odb
 	    --out $(BUILD)/trial_signoff/$$level.rst || exit 1; \
 	done
 
-# Partition views for the top: abstract and one timing view per corner, each corner in a session of its own and
-# from constraints without input drivers, whose delay the views would otherwise count into every arc
+# Partition views for the top: abstract and one timing view per corner, each corner in a session of its own. A
+# timing view takes the flow mode's constraints without input drivers, whose delay it would otherwise count into
+# every arc, and without the setup false paths on the scan ports, so that it keeps their setup arcs.
 $(BUILD)/$(PARTITION)/abstract.sum: $(BUILD)/$(PARTITION)/$(ABSTRACT_FROM).sum FORCE
 	$(call digest,$< $($(PARTITION)_FLOW) flow/$(PARTITION)/abstract.tcl,$(ABSTRACT_FROM) $(PARTITION_VIEWS))
 
@@ -305,7 +306,7 @@ $(PARTITION_LEF): $(BUILD)/$(PARTITION)/abstract.sum | $(BUILD)/$(PARTITION)/$(A
 	@echo "layout: $(PARTITION) abstract"
 	@mkdir -p $(PARTITION_VIEWS)
 	@for corner in $(CORNERS); do \
-	  $(layout_lock) env $($(PARTITION)_ENV) STAGE_FROM=$(ABSTRACT_FROM) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=$$corner SDC_NO_DRIVERS=1 \
+	  $(layout_lock) env $($(PARTITION)_ENV) STAGE_FROM=$(ABSTRACT_FROM) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=$$corner SDC_TIMING_VIEW=1 \
 	    $(PNR_RUN) -log $(BUILD)/$(PARTITION)/logs/abstract_$$corner.log \
 	    flow/$(PARTITION)/abstract.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(PARTITION)/logs/abstract_$$corner.log; exit 1; }; \
 	done
@@ -332,7 +333,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF)/views.sum | $(BUILD)/$(TOP)/final.gds $(BUILD)/$
 	@echo "handoff: $(TOP)"
 	@rm -rf $(HANDOFF)/views && mkdir -p $(HANDOFF)/views $(BUILD)/$(TOP)/logs
 	@for corner in $(CORNERS); do \
-	  $(layout_lock) env $($(TOP)_ENV) HANDOFF_DIR=$(HANDOFF)/views HANDOFF_VIEW=timing CORNERS=$$corner SDC_NO_DRIVERS=1 \
+	  $(layout_lock) env $($(TOP)_ENV) HANDOFF_DIR=$(HANDOFF)/views HANDOFF_VIEW=timing CORNERS=$$corner SDC_TIMING_VIEW=1 \
 	    $(PNR_RUN) -log $(BUILD)/$(TOP)/logs/handoff_$$corner.log flow/$(TOP)/handoff.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(BUILD)/$(TOP)/logs/handoff_$$corner.log; exit 1; }; \
 	done

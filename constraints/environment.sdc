@@ -18,8 +18,11 @@ if {$scan_enable ne "free"} {
   set_case_analysis $scan_enable [get_ports scan_en]
 }
 # Leave the scan ports' setup to shift mode, where sign-off times them at 40 ns. The flow mode keeps only their
-# hold, so that layout does not buffer the scan_en tree for the functional period.
-if {$mode eq "flow"} {
+# hold, so that layout does not buffer the scan_en tree for the functional period. A timing view is written
+# without these false paths, because it would otherwise carry no setup arc on scan_en and scan_in, and the top
+# and the chip could not time those ports in shift.
+set timing_view [info exists ::env(SDC_TIMING_VIEW)]
+if {$mode eq "flow" && !$timing_view} {
   set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
@@ -36,7 +39,7 @@ if {$mode in {func mbist capture}} {
 set_case_analysis $test_enable [get_ports test_mode]
 
 # Drive every input, clocks too, unless a timing view is being written
-if {![info exists ::env(SDC_NO_DRIVERS)]} {
+if {!$timing_view} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
