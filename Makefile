@@ -544,19 +544,53 @@ check-bist-gates:
 	  --code-table tests/cases/code_8b10b.hex --spec-cycles $(BIST_GATES_CYCLES) --cycle-tolerance $(BIST_GATES_TOLERANCE) \
 	  --base-revision $(BIST_GATES_BASE_REVISION) --metal-revision $(BIST_GATES_METAL_REVISION) --simulator "$(SIM)" $(CHECK_SIM_OPTIONS) --jobs 1 --out $(CHECKS)/bist_gates)
 
-# Hand-off views loaded as an integrator loads them, with the block timed in a wrapper at the slow corner
+# Hand-off views loaded as an integrator loads them, with the block timed in a wrapper and the partition in the
+# block's netlist, both at the slow corner in func and shift
 HANDOFF_WRAPPER := tests/cases/handoff_wrapper.v
+HANDOFF_CHECK_ARGS = --top $(TOP) --partition $(PARTITION) --partition-count 4 \
+  --sram $(SRAM_$(PARTITION))=16 --sram $(SRAM_$(TOP))=4 --modes $(HANDOFF_MODES) --corners $(CORNERS) \
+  --spef-scale $(foreach corner,$(CORNERS),$(corner)=$(SPEF_SCALE_$(corner))) \
+  --timing-corner slow --timing-modes func shift --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --cell-lib $(CELL_LIB_slow) \
+  --macro-lef $(call sram_lef,$(SRAM_$(TOP))) --macro-lib $(call sram_lib,$(SRAM_$(TOP)),slow) \
+  --wrapper $(HANDOFF_WRAPPER) --pnr "$(PNR_RUN)" --timing-script scripts/check_handoff_timing.tcl
 
-.PHONY: check-handoff-views
+.PHONY: check-handoff-views check-handoff-views-fault
 check-handoff-views: THREADS := 2
 check-handoff-views: $(HANDOFF)/MANIFEST
 	$(call run_check,handoff_views,$(GDS_PYTHON) scripts/check_handoff_views.py --handoff $(HANDOFF) \
-	  --top $(TOP) --partition $(PARTITION) --partition-count 4 \
-	  --sram $(SRAM_$(PARTITION))=16 --sram $(SRAM_$(TOP))=4 --modes $(HANDOFF_MODES) --corners $(CORNERS) \
-	  --spef-scale $(foreach corner,$(CORNERS),$(corner)=$(SPEF_SCALE_$(corner))) \
-	  --timing-corner slow --timing-mode func --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --cell-lib $(CELL_LIB_slow) \
-	  --wrapper $(HANDOFF_WRAPPER) --pnr "$(PNR_RUN)" --timing-script scripts/check_handoff_timing.tcl \
-	  --out $(BUILD)/handoff_check/views)
+	  $(HANDOFF_CHECK_ARGS) --out $(BUILD)/handoff_check/views)
+
+# The check must fail on timing views written with the flow mode's setup false paths on the scan ports, as they
+# were before the views kept the scan ports' setup: both levels' views again, the other views taken from the
+# hand-off
+HANDOFF_FAULT := $(BUILD)/handoff_fault
+HANDOFF_FAULT_SDC := tests/cases/handoff_scan_false_paths.sdc
+handoff_fault_libs = $(CELL_LIB_$(1)) $(call sram_lib,$(SRAM_$(TOP)),$(1)) $(HANDOFF_FAULT)/$(PARTITION)/$(PARTITION)_$(1).lib
+
+check-handoff-views-fault: $(HANDOFF)/MANIFEST
+	@echo "handoff_views_fault: timing views with $(HANDOFF_FAULT_SDC) in $(HANDOFF_FAULT)"
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(addprefix $(HANDOFF_FAULT)/,views logs $(LEVELS))
+	@$(foreach corner,$(CORNERS),\
+	  $(layout_lock) env $($(PARTITION)_ENV) SDC_FILES="$(SDC_$(PARTITION)) $(HANDOFF_FAULT_SDC)" STAGE_FROM=$(ABSTRACT_FROM) \
+	    VIEWS_DIR=$(HANDOFF_FAULT)/$(PARTITION) CORNERS=$(corner) SDC_TIMING_VIEW=1 \
+	    $(PNR_RUN) -log $(HANDOFF_FAULT)/logs/$(PARTITION)_$(corner).log flow/$(PARTITION)/abstract.tcl > /dev/null 2>&1 \
+	  && $(layout_lock) env $($(TOP)_ENV) SDC_FILES="$(SDC_$(TOP)) $(HANDOFF_FAULT_SDC)" \
+	    LIBS_$(corner)="$(call handoff_fault_libs,$(corner))" HANDOFF_DIR=$(HANDOFF_FAULT)/$(TOP) HANDOFF_VIEW=timing \
+	    CORNERS=$(corner) SDC_TIMING_VIEW=1 \
+	    $(PNR_RUN) -log $(HANDOFF_FAULT)/logs/$(TOP)_$(corner).log flow/$(TOP)/handoff.tcl > /dev/null 2>&1 \
+	  && echo "handoff_views_fault: wrote the $(corner) views" &&) true \
+	  || { echo "handoff_views_fault: FAILED, a view was not written (logs in $(HANDOFF_FAULT)/logs)"; exit 1; }
+	@for file in $$(ls $(HANDOFF)/views | grep -v '\.lib$$'); do ln -s $(abspath $(HANDOFF))/views/$$file $(HANDOFF_FAULT)/views/; done
+	@cp $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(HANDOFF_FAULT)/$(level)/$(level)_$(corner).lib)) $(HANDOFF_FAULT)/views/
+	@(head -1 $(HANDOFF)/MANIFEST && tail -n +2 $(HANDOFF)/MANIFEST | grep -v '\.lib$$' && cd $(HANDOFF_FAULT)/views && sha256sum *.lib) \
+	  > $(HANDOFF_FAULT)/MANIFEST
+	@$(GDS_PYTHON) scripts/check_handoff_views.py --handoff $(HANDOFF_FAULT) $(HANDOFF_CHECK_ARGS) --out $(HANDOFF_FAULT)/check \
+	  > $(HANDOFF_FAULT)/check.log 2>&1; status=$$?; \
+	  grep -E '^handoff_views: ([a-z_]+: (PASSED|FAIL)|FAILED|PASSED)' $(HANDOFF_FAULT)/check.log | cut -c 1-300; \
+	  if [ $$status -eq 1 ] && grep -q 'parts (timing, partition_timing) in' $(HANDOFF_FAULT)/check.log \
+	    && [ $$(grep -c '^handoff_views: [a-z_]*timing: FAIL .*scan inputs without a setup check' $(HANDOFF_FAULT)/check.log) -eq 2 ]; then \
+	    echo "handoff_views_fault: PASSED, the check fails on both levels' scan inputs without a setup check"; \
+	  else echo "handoff_views_fault: FAILED, the check did not fail on the scan inputs alone (exit $$status)"; exit 1; fi
 
 # Clock insertion delay and skew of the final layouts, flat with the partitions' netlists and parasitics
 CLOCK_INSERTION_RUNS := $(addprefix check-clock-insertion-,$(CLOSING_CORNERS))

@@ -266,7 +266,9 @@ def check_netlists(args, views, found):
     top_ports = module_ports(texts[args.top], args.top)
     if "lef_pins" in found and top_ports != found["lef_pins"]:
         raise Fault(f"{args.top}.v ports differ from the LEF pins: {sorted(top_ports ^ found['lef_pins'])[:10]}")
-    copies = len(re.findall(rf"^\s*{re.escape(args.partition)}\s+\S+\s*\(", texts[args.top], re.M))
+    instances = re.findall(rf"^\s*{re.escape(args.partition)}\s+(\S+)\s*\(", texts[args.top], re.M)
+    copies = len(instances)
+    found["partition_instances"] = instances
     if copies != args.partition_count:
         raise Fault(f"{args.top}.v instantiates {args.partition} {copies} times, not {args.partition_count}")
     cells = len(re.findall(r"^\s*sg13g2_\w+\s", texts[args.top], re.M))
@@ -450,7 +452,31 @@ def clock_insertion(clock_pin):
     return early, late
 
 
-def adapt_sdc(source, target, ports, latencies):
+CASE_ANALYSIS = re.compile(r"set_case_analysis \S+ \[get_ports \{(\w+)\}\]")
+
+
+def port_rules(command, constants, unchecked):
+    """Add a command's ports held by case analysis to the constants, and the ports that a maximum delay bounds from
+    them and the instance pins that it bounds to them to the unchecked."""
+    case = CASE_ANALYSIS.match(command)
+    if case:
+        constants.add(case.group(1))
+    if command.startswith("set_max_delay"):
+        if "-from" in command:
+            bounded = command.split("-from", 1)[1].split("-to", 1)[0]
+            unchecked.update(re.findall(r"get_ports \{(\w+)\}", bounded))
+        if "-to" in command:
+            bounded = command.split("-to", 1)[1]
+            unchecked.update(pin.rsplit("/", 1)[-1] for pin in re.findall(r"get_pins \{([^}]*)\}", bounded))
+
+
+def free_ports(command, free):
+    """Whether a command is the case analysis of a port that is to be left free."""
+    case = CASE_ANALYSIS.match(command)
+    return bool(case) and case.group(1) in free
+
+
+def adapt_sdc(source, target, ports, latencies, free=()):
     """The block's constraints for the wrapper, and the ports that are held constant or left unchecked."""
     adapted = []
     dropped = []
@@ -459,7 +485,7 @@ def adapt_sdc(source, target, ports, latencies):
     referenced = 0
     inside = 0
     for command in sdc_commands(source):
-        if command.startswith("current_design"):
+        if command.startswith("current_design") or free_ports(command, free):
             continue
 
         # Take out the ports that stand behind the wrapper's registers
@@ -484,16 +510,71 @@ def adapt_sdc(source, target, ports, latencies):
         if "get_pins" in command:
             dropped.append(command)
             continue
-        case = re.match(r"set_case_analysis \S+ \[get_ports \{(\w+)\}\]", command)
-        if case:
-            constants.add(case.group(1))
-        bound = re.match(r"set_max_delay .*-from \[get_ports \{(\w+)\}\]", command)
-        if bound:
-            unchecked.add(bound.group(1))
+        port_rules(command, constants, unchecked)
         adapted.append(command)
     with open(target, "w") as handle:
         handle.write("\n".join(adapted) + "\n")
     return referenced, inside, dropped, sorted(constants), sorted(unchecked)
+
+
+def free_sdc(source, target, free=()):
+    """The block's own constraints, with the free ports' case analysis left out, and the ports that are held
+    constant or left unchecked."""
+    kept = []
+    constants = set()
+    unchecked = set()
+    for command in sdc_commands(source):
+        if free_ports(command, free):
+            continue
+        port_rules(command, constants, unchecked)
+        kept.append(command)
+    with open(target, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    return sorted(constants), sorted(unchecked)
+
+
+def run_timing(args, label, log, settings):
+    """One timing session; its PASSED line, or a Fault with its FAILED line."""
+    environment = dict(os.environ, HANDOFF_CORNER=args.timing_corner, **settings)
+    command = shlex.split(args.pnr) + ["-log", log, args.timing_script]
+    start = time.monotonic()
+    run = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    lines = [line for line in run.stdout.splitlines() if line.startswith("handoff_timing:")]
+    for line in lines:
+        say(line)
+    if run.returncode != 0:
+        raise Fault(f"{label}: timing session ended with {run.returncode}, log {log}: "
+                    + (lines[-1] if lines else run.stdout.strip()[-300:]))
+    say(f"{label}: session took {time.monotonic() - start:.1f} s")
+    return lines[-1].split("PASSED", 1)[-1].strip()
+
+
+def free_inputs(args, mode):
+    """Scan inputs whose case analysis is left out. In the scan mode they are left free, as in a chip's shift run
+    that times its scan_en tree, because the block's own shift constraints hold scan_en at 1 and leave its setup
+    untimed."""
+    return args.scan_inputs if mode == args.scan_mode else ()
+
+
+def scan_settings(args, mode):
+    """Scan ports that must have a setup check or a late arc, in the scan mode only."""
+    if mode != args.scan_mode:
+        return {"HANDOFF_SCAN_INPUTS": "-", "HANDOFF_SCAN_OUTPUTS": "-"}
+    return {"HANDOFF_SCAN_INPUTS": " ".join(args.scan_inputs), "HANDOFF_SCAN_OUTPUTS": " ".join(args.scan_outputs)}
+
+
+def each_mode(args, run):
+    """Run every timing mode, each even when another fails."""
+    results = []
+    faults = []
+    for mode in args.timing_modes:
+        try:
+            results.append(run(mode))
+        except Fault as fault:
+            faults.append(str(fault))
+    if faults:
+        raise Fault("; ".join(faults))
+    return "; ".join(results)
 
 
 def check_timing(args, views, found):
@@ -506,37 +587,67 @@ def check_timing(args, views, found):
 
     # Take the mid-point as the mean arrival that the port budgets are counted from
     latencies = {name: (early + late) / 2 for name, (early, late) in insertion.items()}
-    source = os.path.join(views, f"{args.top}_{args.timing_mode}.sdc")
-    adapted = os.path.join(args.out, f"{args.top}_{args.timing_mode}_wrapper.sdc")
     with open(args.wrapper) as handle:
         ports = module_ports(handle.read(), args.wrapper_top)
     if not ports:
         raise Fault(f"{args.wrapper}: no module {args.wrapper_top}")
-    referenced, inside, dropped, constants, unchecked = adapt_sdc(source, adapted, ports, latencies)
-    say(f"timing: {referenced} port delays moved from their reference register to the clock port, "
-        f"{inside} commands on pins behind the wrapper's registers and {len(dropped)} on internal pins dropped, "
-        f"constants {constants}, ports bounded by a maximum delay alone {unchecked}")
-    for command in dropped:
-        say(f"timing: dropped {command[:150]}")
 
-    log = os.path.join(args.out, f"timing_{args.timing_corner}.log")
-    environment = dict(os.environ,
-                       HANDOFF_BLOCK=args.top, HANDOFF_INSTANCE=args.instance, HANDOFF_WRAPPER_TOP=args.wrapper_top,
-                       HANDOFF_CORNER=args.timing_corner, HANDOFF_TECH_LEF=args.tech_lef,
-                       HANDOFF_CELL_LEF=args.cell_lef, HANDOFF_BLOCK_LEF=os.path.join(views, f"{args.top}.lef"),
-                       HANDOFF_LIBS=f"{args.cell_lib} {os.path.join(views, f'{args.top}_{args.timing_corner}.lib')}",
-                       HANDOFF_NETLIST=args.wrapper, HANDOFF_SDC=adapted,
-                       HANDOFF_LATENCIES=" ".join(f"{name} {value:.4f}" for name, value in latencies.items()),
-                       HANDOFF_CONSTANTS=" ".join(constants) or "-", HANDOFF_UNCHECKED=" ".join(unchecked) or "-")
-    command = shlex.split(args.pnr) + ["-log", log, args.timing_script]
-    run = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    lines = [line for line in run.stdout.splitlines() if line.startswith("handoff_timing:")]
-    for line in lines:
-        say(line)
-    if run.returncode != 0:
-        raise Fault(f"timing session ended with {run.returncode}, log {log}: "
-                    + (lines[-1] if lines else run.stdout.strip()[-300:]))
-    return lines[-1].split("PASSED", 1)[-1].strip()
+    def run(mode):
+        source = os.path.join(views, f"{args.top}_{mode}.sdc")
+        adapted = os.path.join(args.out, f"{args.top}_{mode}_wrapper.sdc")
+        referenced, inside, dropped, constants, unchecked = adapt_sdc(source, adapted, ports, latencies,
+                                                                      free_inputs(args, mode))
+        say(f"timing {mode}: {referenced} port delays moved from their reference register to the clock port, "
+            f"{inside} commands on pins behind the wrapper's registers and {len(dropped)} on internal pins dropped, "
+            f"constants {constants}, ports bounded by a maximum delay alone {unchecked}")
+        for command in dropped:
+            say(f"timing {mode}: dropped {command[:150]}")
+        settings = {
+            "HANDOFF_BLOCK": args.top, "HANDOFF_INSTANCES": args.instance, "HANDOFF_WRAPPER_TOP": args.wrapper_top,
+            "HANDOFF_MODE": mode,
+            "HANDOFF_LEFS": f"{args.tech_lef} {args.cell_lef} {os.path.join(views, f'{args.top}.lef')}",
+            "HANDOFF_LIBS": f"{args.cell_lib} {os.path.join(views, f'{args.top}_{args.timing_corner}.lib')}",
+            "HANDOFF_NETLIST": args.wrapper, "HANDOFF_SPEF": "-", "HANDOFF_SDC": adapted,
+            "HANDOFF_LATENCIES": " ".join(f"{name} {value:.4f}" for name, value in latencies.items()),
+            "HANDOFF_CONSTANTS": " ".join(constants) or "-", "HANDOFF_UNCHECKED": " ".join(unchecked) or "-",
+            "HANDOFF_ENDPOINTS": "all", **scan_settings(args, mode)}
+        log = os.path.join(args.out, f"timing_{args.top}_{mode}_{args.timing_corner}.log")
+        return run_timing(args, f"{args.top} {mode}", log, settings)
+
+    return each_mode(args, run)
+
+
+def check_partition_timing(args, views, found):
+    """The partition's view in the block's own netlist and wires, with the block's constraints of each mode."""
+    instances = found.get("partition_instances")
+    if not instances:
+        raise Fault(f"no instances of {args.partition} read from {args.top}.v")
+    os.makedirs(args.out, exist_ok=True)
+
+    def run(mode):
+        source = os.path.join(views, f"{args.top}_{mode}.sdc")
+        kept = os.path.join(args.out, f"{args.top}_{mode}_block.sdc")
+        constants, unchecked = free_sdc(source, kept, free_inputs(args, mode))
+        say(f"partition timing {mode}: {len(instances)} instances, constants {constants}, "
+            f"ports and pins bounded by a maximum delay alone {unchecked}")
+        corner = args.timing_corner
+        settings = {
+            "HANDOFF_BLOCK": args.partition, "HANDOFF_INSTANCES": " ".join(instances),
+            "HANDOFF_WRAPPER_TOP": args.top,
+            "HANDOFF_MODE": mode,
+            "HANDOFF_LEFS": " ".join([args.tech_lef, args.cell_lef, *args.macro_lef,
+                                      os.path.join(views, f"{args.partition}.lef")]),
+            "HANDOFF_LIBS": " ".join([args.cell_lib, *args.macro_lib,
+                                      os.path.join(views, f"{args.partition}_{corner}.lib")]),
+            "HANDOFF_NETLIST": os.path.join(views, f"{args.top}.v"),
+            "HANDOFF_SPEF": os.path.join(views, f"{args.top}_{corner}.spef"), "HANDOFF_SDC": kept,
+            "HANDOFF_LATENCIES": "-", "HANDOFF_CONSTANTS": " ".join(constants) or "-",
+            "HANDOFF_UNCHECKED": " ".join(unchecked) or "-", "HANDOFF_ENDPOINTS": "instances",
+            **scan_settings(args, mode)}
+        log = os.path.join(args.out, f"timing_{args.partition}_{mode}_{corner}.log")
+        return run_timing(args, f"{args.partition} {mode}", log, settings)
+
+    return each_mode(args, run)
 
 
 def main():
@@ -551,10 +662,18 @@ def main():
     parser.add_argument("--spef-scale", dest="spef_scale_list", nargs="+", required=True,
                         help="capacitance factor of each corner's SPEF, CORNER=FACTOR")
     parser.add_argument("--timing-corner", default="slow")
-    parser.add_argument("--timing-mode", default="func")
+    parser.add_argument("--timing-modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--scan-mode", default="shift",
+                        help="mode in which every scan input needs a setup check and every scan output a late arc")
+    parser.add_argument("--scan-inputs", nargs="+", default=["scan_en", "scan_in"],
+                        help="scan input ports, left free in the scan mode")
+    parser.add_argument("--scan-outputs", nargs="+", default=["scan_out"])
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--cell-lib", required=True, help="cell Liberty at the timing corner")
+    parser.add_argument("--macro-lef", action="append", default=[], help="abstract of a macro of the block")
+    parser.add_argument("--macro-lib", action="append", default=[],
+                        help="Liberty of a macro of the block at the timing corner")
     parser.add_argument("--wrapper", required=True, help="netlist that instantiates the block")
     parser.add_argument("--wrapper-top", default="handoff_wrapper")
     parser.add_argument("--instance", default="u_block")
@@ -575,7 +694,8 @@ def main():
     if sorted(args.spef_scale) != sorted(args.corners):
         say(f"FAILED no capacitance factor for every corner: {args.spef_scale_list}")
         return 1
-    for path in (args.tech_lef, args.cell_lef, args.cell_lib, args.wrapper, args.timing_script):
+    for path in (args.tech_lef, args.cell_lef, args.cell_lib, *args.macro_lef, *args.macro_lib, args.wrapper,
+                 args.timing_script):
         if not os.path.isfile(path):
             say(f"FAILED missing file {path}")
             return 1
@@ -592,7 +712,11 @@ def main():
         ("sdc", lambda found: check_sdc(args, views, found), [f"{args.top}_{mode}.sdc" for mode in args.modes]),
         ("gds", lambda found: check_gds(args, views, found), [f"{args.top}.gds"]),
         ("timing", lambda found: check_timing(args, views, found),
-         [f"{args.top}.lef", f"{args.top}_{args.timing_corner}.lib", f"{args.top}_{args.timing_mode}.sdc"]),
+         [f"{args.top}.lef", f"{args.top}_{args.timing_corner}.lib"]
+         + [f"{args.top}_{mode}.sdc" for mode in args.timing_modes]),
+        ("partition_timing", lambda found: check_partition_timing(args, views, found),
+         [f"{args.top}.v", f"{args.partition}.lef", f"{args.partition}_{args.timing_corner}.lib",
+          f"{args.top}_{args.timing_corner}.spef"] + [f"{args.top}_{mode}.sdc" for mode in args.timing_modes]),
     ]
     found = {}
     failed = []
