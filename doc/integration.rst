@@ -19,7 +19,7 @@ their checksums in ``build/handoff/MANIFEST`` whose first line names the commit 
    * - Abstract
      - ``montilla_rdo.lef`` and ``readout_group.lef``
    * - Timing
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib`` and ``LEVEL_fast.lib`` for both levels, each written in a session of its own, the block's with the partitions timed by their own views
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib`` and ``LEVEL_fast.lib`` for both levels, each written in a session of its own, the block's with the partitions timed by their own views. Each holds the early and late clock-to-output arcs of the level's outputs and the setup and hold checks of its inputs, ``scan_en`` and ``scan_in`` included. ``test_mode`` is held low in the layout's constraints and has none
    * - Netlists
      - ``montilla_rdo.v`` and ``readout_group.v``, the final routed netlists
    * - Parasitics
@@ -27,7 +27,69 @@ their checksums in ``build/handoff/MANIFEST`` whose first line names the commit 
    * - Constraints
      - ``montilla_rdo_func.sdc``, ``_mbist.sdc``, ``_shift.sdc`` and ``_capture.sdc``, with the port budgets resolved against the built clock tree
 
-Each view is built from the committed sources, and none of them is committed. ``make check-handoff-views`` loads them as you would: it reads every file against the manifest, reads both levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above), links the block's LEF and slow Liberty view into a small wrapper with registers on its link, ready, register-port and TAP pins, times the wrapper against the func constraints (439 block pins timed, setup +0.966 ns and hold +0.267 ns at slow in release 1.5.1, as in release 1.5), and checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline.
+Each view is built from the committed sources, and none of them is committed.
+
+The timing views are written from the layout's constraints without input drivers, and without the layout's setup
+false paths on ``scan_en``, ``scan_in`` and ``scan_out``. Those false paths keep the layout from buffering the
+``scan_en`` tree for the functional period, but a view written with them carries hold checks alone on ``scan_en``
+and ``scan_in``, and a shift run on it passes your scan routing and ``scan_en`` tree into the block unchecked. The
+views therefore carry the setup of ``scan_en`` and ``scan_in[19:0]`` at the block and of ``scan_en`` and
+``scan_in[3:0]`` at the partition, for your shift run at 40 ns. ``scan_out`` has its late clock-to-output arc with
+or without the false paths. Note that the block's own ``shift`` constraints hold ``scan_en`` at 1, so its setup is
+only timed where your shift run leaves it free.
+
+``make check-handoff-views`` loads the views as you would. It reads every file against the manifest, reads both
+levels' Liberty views and every SPEF (whose capacitance must stand between the corners as the factors above),
+checks that the GDS has one top cell, unique cell names, the partition four times and the LEF's outline, and times
+both levels' slow views in ``func`` and ``shift``:
+
+* The block's LEF and view are linked into a small wrapper (``tests/cases/handoff_wrapper.v``) with registers on
+  its link, ready, register-port and TAP pins, and timed against the block's constraints of the mode, with the
+  port budgets moved to the clock ports.
+* The partition's LEF and view are linked into the block's netlist with its slow SPEF, and timed against the
+  block's constraints of the mode.
+
+In ``shift`` the check leaves ``scan_en`` free, as a shift run that times the ``scan_en`` tree does. It fails where
+a scan input of either level has no setup check or a scan output no late arc in ``shift``, and in both modes where
+a pin of the view has no check, an endpoint is unconstrained or slack is negative. These are its results in a build
+of release 1.6's RTL with the top laid out from its synthesis (``make METAL_ECO_LEVELS=``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Pins timed
+     - Setup
+     - Hold
+   * - ``montilla_rdo_slow.lib``
+     - ``func``
+     - 439
+     - +1.274 ns
+     - +0.250 ns
+   * - ``montilla_rdo_slow.lib``
+     - ``shift``
+     - 440
+     - +4.730 ns
+     - +0.250 ns
+   * - ``readout_group_slow.lib``
+     - ``func``
+     - 560 (four instances)
+     - +0.514 ns
+     - +0.287 ns
+   * - ``readout_group_slow.lib``
+     - ``shift``
+     - 564 (four instances)
+     - +4.013 ns
+     - +0.287 ns
+
+In ``shift`` the worst setup at the partitions is at ``u_group0/scan_en``, which the top's ``scan_en`` tree reaches
+9.1 ns after the port at slow. Release 1.5.1's layouts gave 439 block pins timed in ``func``, setup +0.966 ns and
+hold +0.267 ns.
+
+``make check-handoff-views-fault`` writes both levels' timing views again with the setup false paths on the scan
+ports (``tests/cases/handoff_scan_false_paths.sdc``), into ``build/handoff_fault`` with the other views of
+``build/handoff``, and passes only if the check then fails on the scan inputs of both levels.
 
 Pins and supply
 ---------------
