@@ -560,9 +560,9 @@ check-handoff-views: $(HANDOFF)/MANIFEST
 	$(call run_check,handoff_views,$(GDS_PYTHON) scripts/check_handoff_views.py --handoff $(HANDOFF) \
 	  $(HANDOFF_CHECK_ARGS) --out $(BUILD)/handoff_check/views)
 
-# The check must fail on timing views written with the flow mode's setup false paths on the scan ports, as they
-# were before the views kept the scan ports' setup: both levels' views again, the other views taken from the
-# hand-off
+# The check must fail on timing views written with the flow mode's setup false paths on the scan ports, as the
+# views were written before. Both levels' timing views are written again, and the other views are linked from the
+# hand-off.
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 HANDOFF_FAULT_SDC := tests/cases/handoff_scan_false_paths.sdc
 handoff_fault_libs = $(CELL_LIB_$(1)) $(call sram_lib,$(SRAM_$(TOP)),$(1)) $(HANDOFF_FAULT)/$(PARTITION)/$(PARTITION)_$(1).lib
