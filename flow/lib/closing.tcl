@@ -292,8 +292,9 @@ proc buffer_bare_ports {cell} {
       }
     }
     if {$bare} {
-      set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_[$bterm getName] \
-        -net_name port_[$bterm getName]]
+      # Keep brackets of a bus port out of the names, where the parasitics' instance names would not match them
+      regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+      set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_$name -net_name port_$name]
       set_dont_touch $buffer
       puts "port buffers: [$bterm getName] met logic, buffered"
       incr added
