@@ -610,8 +610,13 @@ $(CLOCK_INSERTION_RUNS): check-clock-insertion-%:
 	  $(PNR_RUN) scripts/clock_insertion.tcl)
 
 # The clock figures and the hand-off views join the own checks of make signoff
-CHECK_TARGETS += $(CLOCK_INSERTION_RUNS) check-handoff-views
-CHECK_LOGS += $(addprefix clock_insertion_,$(CLOSING_CORNERS)) handoff_views
+CHECK_TARGETS += $(CLOCK_INSERTION_RUNS) check-handoff-views check-handoff-views-fault-log
+CHECK_LOGS += $(addprefix clock_insertion_,$(CLOSING_CORNERS)) handoff_views handoff_views_fault
+
+# The hand-off check's failing case, logged among the own checks
+.PHONY: check-handoff-views-fault-log
+check-handoff-views-fault-log:
+	$(call run_check,handoff_views_fault,$(MAKE) --no-print-directory check-handoff-views-fault)
 
 # Every check, each run even when another fails, then their result lines for the runs table
 checks:
