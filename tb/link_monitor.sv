@@ -496,6 +496,7 @@ module link_monitor
           state = WAIT_HEADER;
           return;
         end
+        header_orbit_word[frame_number % HISTORY] = word;
         check_header(frame_number, first_header, word, frame_header_cycle);
         state = BODY;
       end

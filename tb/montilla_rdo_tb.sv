@@ -308,6 +308,17 @@ module montilla_rdo_tb;
     send_command(command_code(1, 0, 0), 1);
   endtask
 
+  // One command in each of count cycles, with the heartbeat bit added in every heartbeat_every-th
+  task automatic command_burst(logic [3:0] code, int count, int heartbeat_every = 0);
+    wait (!timing_command.busy);
+    timing_command.code = code;
+    timing_command.release_frame = 0;
+    timing_command.count = count;
+    timing_command.heartbeat_every = heartbeat_every;
+    timing_command.busy = 1;
+    wait (!timing_command.busy);
+  endtask
+
   task automatic region_op(int region, region_op_t op);
     wait (!region_command[region].busy);
     region_command[region].op = op;

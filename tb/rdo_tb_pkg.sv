@@ -9,7 +9,7 @@ package rdo_tb_pkg;
   localparam int REGIONS = 16;
   localparam int CASE_WORDS = 131072;
   localparam int HISTORY = 1024;
-  localparam int MAX_STROBES = 8192;
+  localparam int MAX_STROBES = 131072;
   localparam logic [19:0] RESET_IDLE_WORD = 20'h3EAAA;
 
   // Stream entry kinds
@@ -114,6 +114,8 @@ package rdo_tb_pkg;
     bit busy;
     logic [3:0] code;
     bit release_frame;
+    int count;
+    int heartbeat_every;
   } timing_command_t;
   timing_command_t timing_command;
 
@@ -187,6 +189,7 @@ package rdo_tb_pkg;
   longint header_cycle [HISTORY];
   longint trailer_cycle [HISTORY];
   bit [31:0] header_word [HISTORY];
+  bit [31:0] header_orbit_word [HISTORY];
   bit [31:0] trailer_word [HISTORY];
   int frame_words [HISTORY];
   bit [15:0] clusters_sum [REGIONS];

@@ -34,13 +34,26 @@ module timing_bfm
     end
   endfunction
 
+  // Play a command for count cycles, one cycle when count is 0 or 1
+  int played = 0;
+
   always @(posedge clk) begin
+    logic [3:0] code;
     if (timing_command.busy) begin
-      timing_cmd <= timing_command.code;
-      record(timing_command.code, cycle + 1);
+      code = timing_command.code;
+      played++;
+      if (timing_command.heartbeat_every > 0 && played % timing_command.heartbeat_every == 0)
+        code = command_code(code[0], 1'b1, code[2]);
+      timing_cmd <= code;
+      record(code, cycle + 1);
       if (timing_command.release_frame)
         frames_released++;
-      timing_command.busy = 0;
+      if (played >= timing_command.count) begin
+        played = 0;
+        timing_command.count = 0;
+        timing_command.heartbeat_every = 0;
+        timing_command.busy = 0;
+      end
     end else begin
       timing_cmd <= 4'b0000;
     end
