@@ -736,7 +736,7 @@ endtask
 
 task automatic run_strobes();
   logic [15:0] data;
-  watchdog_cycles = 60000;
+  watchdog_cycles = 100000;
   orbit_tight = 1;
   start_traffic("strobes");
   pacer_on = 0;
@@ -824,6 +824,100 @@ task automatic run_strobes();
   check(header_word[57][15:0] == 57, "frame 57 not seen");
   reg_expect(REG_STATUS, 16'h0000, "orbit suspect after the orbit reset", 16'h0002);
   check_counters();
+
+  long_lead();
+endtask
+
+// Lead of strobes over the open frame in the long burst
+localparam int LEAD_MIDDLE = 33000;
+localparam int LEAD_WRAP = 65536;
+localparam int LEAD_FIRST_WRAPPED = 3;
+localparam int LEAD_BURST = LEAD_WRAP + 8 + LEAD_FIRST_WRAPPED - 1;
+
+// Strobes sent up to a cycle, from the bench's record
+function automatic int strobes_by(longint at);
+  int low = 0;
+  int high = strobe_count;
+  int middle;
+  while (low < high) begin
+    middle = (low + high) / 2;
+    if (strobe_cycle[middle % MAX_STROBES] <= at)
+      low = middle + 1;
+    else
+      high = middle;
+  end
+  return low;
+endfunction
+
+// Header words that a frame opened with a given lead must carry, with no parity error sent
+function automatic logic [63:0] lead_header(int frame, int lead);
+  logic [31:0] first = {3'b100, 10'd0, 1'b0, lead > 8, 1'b0, 16'(frame)};
+  logic [31:0] second = {3'b101, 5'd0, lead > 8 ? 24'd0 : strobe_orbit[frame % MAX_STROBES][23:0]};
+  return {first, second};
+endfunction
+
+task automatic check_lead_header(int frame, int lead, string what);
+  logic [63:0] want = lead_header(frame, lead);
+  logic [63:0] seen = {header_word[frame % HISTORY], header_orbit_word[frame % HISTORY]};
+  note($sformatf("strobes: frame %0d opened %s, header %08h %08h", frame, what, seen[63:32], seen[31:0]));
+  check(seen == want, $sformatf("frame %0d opened %s: header %08h %08h, expected %08h %08h", frame, what,
+                                seen[63:32], seen[31:0], want[63:32], want[31:0]));
+endtask
+
+// Strobes far ahead of the open frame: frame 2 opens 33,000 or more behind, frames 3 to 10 open
+// 65,536 + 8 down to 65,536 + 1 behind, all in one burst of a strobe a cycle
+task automatic long_lead();
+  int lead;
+  int lead_high;
+  longint released_at;
+  bit [8:1] wrapped_met = '0;
+
+  // Start empty frames from a core reset
+  apply_resets(CORE_RESET_NS, 0.0, 0.0);
+  cycles(8);
+  for (int r = 0; r < REGIONS; r++)
+    stimulus[32 + r] = 0;
+  case_frames = 0;
+  regions_restart();
+  wait (region_ready == 16'hFFFF);
+
+  // Open and close frame 0 on its strobe
+  strobe();
+  wait_frames(1, 2000);
+
+  // Send the burst, ending frame 1 in its middle
+  note($sformatf("strobes: %0d strobes, one a cycle", LEAD_BURST));
+  fork
+    command_burst(command_code(1, 0, 0), LEAD_BURST, 7);
+    begin
+      wait (strobe_count >= 2 + LEAD_MIDDLE);
+      frames_released = 2;
+    end
+  join
+  check(next_frame == 2, $sformatf("%0d frames out after the burst, expected 2", next_frame));
+
+  // End frames 2 to 10 once the strobes are counted
+  cycles(16);
+  released_at = cycle;
+  frames_released = LEAD_FIRST_WRAPPED + 8;
+  wait_frames(frames_released, 4000);
+  cycles(200);
+
+  // Check frame 2, opened in the burst
+  lead_high = strobes_by(header_cycle[2]) - 2;
+  check(lead_high < LEAD_WRAP, $sformatf("frame 2 opened as late as %0d strobes behind", lead_high));
+  check_lead_header(2, LEAD_MIDDLE, $sformatf("%0d to %0d strobes behind", LEAD_MIDDLE, lead_high));
+
+  // Check the frames after the burst, each 65,536 + k behind
+  for (int frame = LEAD_FIRST_WRAPPED; frame < frames_released; frame++) begin
+    lead = strobe_count - frame;
+    check(header_cycle[frame % HISTORY] > released_at, $sformatf("frame %0d opened before frame 2 ended", frame));
+    if (lead > LEAD_WRAP && lead <= LEAD_WRAP + 8)
+      wrapped_met[lead - LEAD_WRAP] = 1'b1;
+    check_lead_header(frame, lead, $sformatf("%0d strobes behind, 65536 + %0d", lead, lead - LEAD_WRAP));
+  end
+  check(wrapped_met == '1, $sformatf("leads of 65536 + 1 to 8 met %08b", wrapped_met));
+  check_counters(0);
 endtask
 
 // Reset values and access of every register
