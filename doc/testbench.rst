@@ -61,8 +61,8 @@ and ``make -C tb sim-random`` runs ``resets`` and ``workload`` from a random two
 writes its logs to ``BUILD`` (``build/tb`` by default) and fails if a run fails.
 
 Three plusargs describe the layout under test, and the makefile passes them to every run that it starts, the
-planted faults' included, from make variables. Their defaults are release 1.5.1's, so the sign-off command, which
-gives each run ``+test=NAME`` alone, judges release 1.5.1.
+planted faults' included, from make variables. Their defaults are release 1.6's, so the sign-off command, which
+gives each run ``+test=NAME`` alone, judges release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +78,11 @@ gives each run ``+test=NAME`` alone, judges release 1.5.1.
      - ``clk_core`` period in ns; ``clk_reg`` stays at 25 ns and ``tck`` at 50 ns
    * - ``+base_revision=N``
      - ``BASE_REVISION``
-     - 1
+     - 2
      - Base-layer revision, 0 to 255
    * - ``+metal_revision=N``
      - ``METAL_REVISION``
-     - 1
+     - 0
      - Metal revision, 0 to 255
    * - ``+test=NAME``
      - ``RUNS``
@@ -98,11 +98,10 @@ begins with a line that gives the period, the revisions and what it expects of t
 
       0.0 ns cycle 0 bench: clk_core period 6.667 ns, base revision 2, metal revision 0, expecting REVISION 0x0200 and IDCODE 0x0052d001
 
-The bench and its cases are fixed for the 150 MHz grade: ``tb/`` and the stimulus, expected sections, code table
-and plants list in ``tests/cases/`` stay as they are, so that the grade is judged by the files that judged
-release 1.5.1, through the plusargs alone. For the 150 MHz base-layer release (base revision 2, metal revision 0)
-you run ``make -C tb runs sim sim-random plants PERIOD_NS=6.667 BASE_REVISION=2 METAL_REVISION=0``, and for the sign-off
-command you add ``+period_ns=6.667 +base_revision=2 +metal_revision=0`` to each run's plusargs in ``design.json``.
+The 150 MHz grade is judged by the same runs and cases through the plusargs alone. For it you run
+``make -C tb runs sim sim-random plants PERIOD_NS=6.667``, with ``BASE_REVISION`` and ``METAL_REVISION`` where its
+revisions differ from the defaults, and for the sign-off command you add the same plusargs to each run's entry in
+``design.json``.
 
 Runs
 ----
@@ -125,7 +124,10 @@ Runs
      - Region enables: a dead region, words in flight, disables in mid-frame, realignment 64 frames behind,
        then enables set inside a burst of frame ends (section Enables).
    * - ``strobes``
-     - Frames waiting for strobes, overwritten and missing strobes, parity errors, combined commands.
+     - Frames waiting for strobes, overwritten and missing strobes, parity errors, combined commands. Then a
+       burst of 65,546 strobes, one a cycle, over empty frames, in which frame 2 opens 33,000 or more strobes
+       behind the count and frames 3 to 10 open 65,536 + 8 down to 65,536 + 1 behind. Each of their headers must
+       be marked overwritten with the orbit zero.
    * - ``registers``
      - Reset values and access of every register, REVISION among them (section Identification), counters, every
        data byte on both links at both disparities.
@@ -291,10 +293,10 @@ Identification
 
 REVISION carries the base-layer revision and the metal revision, and the IDCODE the metal revision's low four
 bits (Montilla-RDO interface, sections Registers and Test access port), so what the bench expects depends on the
-layout under test. It expects base revision 1 and metal revision 1, which the RTL of release 1.5.1 and its
-netlists give: REVISION 0x0101 and IDCODE 0x1052D001. For another release you give each run its revisions
-(section Running the bench). ``+metal_revision=0`` expects release 1.5's REVISION 0x0100 and IDCODE 0x0052D001,
-and ``+base_revision=2 +metal_revision=0`` expects REVISION 0x0200 and IDCODE 0x0052D001.
+layout under test. By default it expects base revision 2 and metal revision 0, which the RTL of release 1.6
+gives: REVISION 0x0200 and IDCODE 0x0052D001. For another release you give each run its revisions (section Running
+the bench). ``+base_revision=1 +metal_revision=1`` expects release 1.5.1's REVISION 0x0101 and IDCODE 0x1052D001,
+and ``+base_revision=1 +metal_revision=0`` expects release 1.5's REVISION 0x0100 and IDCODE 0x0052D001.
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +323,9 @@ and ``+base_revision=2 +metal_revision=0`` expects REVISION 0x0200 and IDCODE 0x
      - ``resets``
      - "IDCODE after trst_n in capture mode reads V, expected E"
 
-You can see the checks fail by running the RTL with ``+metal_revision=0``: ``registers`` then fails with
-"REVISION: register 0x0e reads 0x0101, expected 0x0100", and ``tap`` with "IDCODE after trst_n reads 1052d001,
-expected 0052d001".
+You can see the checks fail by running the RTL with ``+metal_revision=1``: ``registers`` then fails with
+"REVISION: register 0x0e reads 0x0200, expected 0x0201", and ``tap`` with "IDCODE after trst_n reads 0052d001,
+expected 1052d001".
 
 A base revision that the layout doesn't carry fails ``registers`` in the same way. On release 1.5.1's RTL,
 ``make -C tb run-registers BASE_REVISION=2`` ended with BENCH FAIL and these errors::
@@ -335,8 +337,9 @@ A base revision that the layout doesn't carry fails ``registers`` in the same wa
 The IDCODE doesn't carry the base revision, so ``make -C tb run-tap BASE_REVISION=2`` passed.
 
 The BIST check on the final netlists (``make check-bist-gates``) reads REVISION through the register port and the
-IDCODE through the TAP in every scenario. It takes the metal revision from ``BIST_GATES_METAL_REVISION`` (1 by
-default), and a mismatch fails the scenario. On release 1.5's final netlists, as rebuilt in ``build/base_1_5``
+IDCODE through the TAP in every scenario. It takes the revisions from ``BIST_GATES_BASE_REVISION`` and
+``BIST_GATES_METAL_REVISION`` (2 and 0 by default), and a mismatch fails the scenario. On release 1.5's final
+netlists, as rebuilt in ``build/base_1_5`` and checked for release 1.5.1's metal revision 1
 (``make check-bist-gates BUILD=build/base_1_5``), every scenario failed with "ERROR IDCODE 0052d001, expected
 1052d001 for metal revision 1" and "ERROR REVISION register 0100, expected 0101 for metal revision 1".
 
@@ -436,7 +439,7 @@ time or cycles is listed below with what it does at another period.
    * - Watchdog (``watchdog_cycles``)
      - ``clk_core`` cycles, set at 7.692 ns
      - Stretched by 7.692 ns over the period where that is shorter, since register and TAP accesses then take
-       more cycles. At 6.667 ns ``bist`` used the largest share, 120,462 of 230,760 cycles.
+       more cycles. At 6.667 ns ``strobes`` used the largest share, 76,206 of 115,374 cycles.
    * - Register port model and pin accesses (``timeout_cycles``, ``wait_ack``)
      - ``clk_reg`` cycles, 4,000 and 100
      - Unchanged, since the handshake runs on ``clk_reg``
