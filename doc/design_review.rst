@@ -1137,6 +1137,34 @@ mixing its two ports' passes) by ``test=bist``; partition, seed 3, 21 (a region'
 frame end) by ``test=enables``. A fourth, top, seed 3, 21 (the TAP's reset synchronizer never asserting its
 output), was found by its proof from reset to be visible, and ``test=tap`` now kills it.
 
+Mutant survivors of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check ran with the default draw and with ``--seed 2`` and ``--seed 3`` on release 1.6's RTL and
+bench, whose orbit table counts the lead of strobes in 32 bits and whose ``strobes`` run takes a lead of over
+65,536 (Runs, Release 1.6). Every draw meets the bars: the default 26 of 30 and 20 of 20 in control logic, seed 2
+27 of 30 and 20 of 20, seed 3 29 of 30 and 19 of 20. The default draw of the partition, whose RTL is unchanged,
+caught 29 of 30 and 16 of 20 as before; its seeds 2 and 3 were not run again. Every survivor but one is answered
+in the table above. The new one is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - Level, draw, number
+     - Mutant
+     - Answer
+   * - top, default, 16
+     - rtl/orbit_table.sv:60, the lost state's next value stuck at 0, so the lost state is never set
+     - Killed by the unit test ``lead`` (``tests/unit/frame_builder``, in ``make ci``), which runs the orbit table
+       with a 5-bit lead through its bound: with the same change in a copy of the RTL it fails with "frame 798,
+       lead 52 (lost): strobe_arrived 1 entry_overwritten 0, expected 1 1". The sign-off command's draw still
+       counts it as a survivor, since its bench can't reach a lead of 2^32 - 1 (33 s of a strobe in every cycle).
+
+The earlier seed 2 survivor 12 (entry 6's bit 23 of the orbit table) is not in release 1.6's seed 2 draw, which
+holds a mutant of the lost state instead (number 7, the lost state set when a frame opens on a missing strobe)
+that ``test=strobes`` kills.
+
 Limits of the testbench
 -----------------------
 

@@ -103,6 +103,9 @@ maps the partition's logic at synthesis's high effort (Runs, Partition area), wh
   of its 237 rows (820,845 um2), and the top at 58.4% of its own area (977,182 um2); ``make outline`` on these
   layouts gives the top's own area 59.0% with passages of 50 um in all and 58.7% with 60 um, so about 58.9% at
   the wires' least width.
+- Release 1.6 lays the top out again with the same outline. It routes at 58.0% of its own area (970,430 um2), and
+  ``make outline`` gives 58.6% with passages of 50 um in all and 58.2% with 60 um, so about 58.5% at the wires'
+  least width.
 
 The passages stay at 22 um, which keeps the 174 crossing nets at 59.2% of the passages' tracks (``make check`` on
 release 1.4's layout).
@@ -609,9 +612,9 @@ stops when the count differs from the plan's.
   every later stage place around them. Every spare cell and tie and every tie net is marked dont_touch by name at
   each stage, and each stage's log counts the groups and their cells.
 - The spare registers' clock pins are tied, so the clock tree does not see them.
-- Release 1.5.1 takes eight cells of the top's group g17, at x 2,699 um and y 147 um in the middle band, beside the
-  register file, for THROTTLE_SEEN (Montilla-RDO specification, section ECO provisions). Its layout keeps every
-  cell of release 1.5 in place, so the groups and the utilization figures below are release 1.5's.
+- Release 1.5.1 took eight cells of the top's group g17, beside the register file, for THROTTLE_SEEN
+  (Montilla-RDO specification, section ECO provisions). Release 1.6 lays the top out again with THROTTLE_SEEN in
+  its logic, so every group is whole.
 
 .. list-table::
    :header-rows: 1
@@ -633,10 +636,10 @@ stops when the count differs from the plan's.
      - 27
      - 486
      - 6,271
-     - 58.4% of its own area
-     - 58.1%
+     - 58.0% of its own area
+     - 57.7%
 
-The utilization figures are ``make utilization`` on the final DEFs of release 1.5 (Runs, Release 1.5). The
+The utilization figures are ``make utilization`` on the final DEFs of release 1.6 (Runs, Release 1.6). The
 partition's, with the spare cells, is within half a point of the specification's 62% inside its locked die; the
 top's stays in the sign-off pending list with both figures. The spare count is the plan's and was not changed to
 move either figure.
@@ -644,8 +647,8 @@ move either figure.
 The eight metal revision pairs (``u_top_control.g_metal_revision[b].u_bit``) stand in one row beside the register
 file: after the first global placement, the top's placement stage takes the centre of the register file's cells
 and places the 16 tie cells there, bit 0 at the left, each pair's TIEHI then TIELO, at the nearest free run of 16
-cells, with the status FIRM. In release 1.5 the row starts at x = 2,511.36 um, y = 128.52 um, in the middle of the
-strip beside the register file's 659 cells. A metal-only release flips a bit by moving the bit's net from one tie's output pin to
+cells, with the status FIRM. In release 1.6 the row starts at x = 3,240.96 um, y = 98.28 um, in the middle of the
+strip beside the register file's 661 cells. A metal-only release flips a bit by moving the bit's net from one tie's output pin to
 the other's, 1.92 um away in the same row: Metal1 pins, Via1 and the Metal2 and higher wires of that net change,
 and no layer below Metal1.
 

@@ -51,8 +51,8 @@ both levels' slow views in ``func`` and ``shift``:
 
 In ``shift`` the check leaves ``scan_en`` free, as a shift run that times the ``scan_en`` tree does. It fails where
 a scan input of either level has no setup check or a scan output no late arc in ``shift``, and in both modes where
-a pin of the view has no check, an endpoint is unconstrained or slack is negative. These are its results in a build
-of release 1.6's RTL with the top laid out from its synthesis (``make METAL_ECO_LEVELS=``):
+a pin of the view has no check, an endpoint is unconstrained or slack is negative. These are its results on release 1.6's layouts
+(Runs, Release 1.6):
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,7 @@ of release 1.6's RTL with the top laid out from its synthesis (``make METAL_ECO_
      - +0.287 ns
 
 In ``shift`` the worst setup at the partitions is at ``u_group0/scan_en``, which the top's ``scan_en`` tree reaches
-9.1 ns after the port at slow. Release 1.5.1's layouts gave 439 block pins timed in ``func``, setup +0.966 ns and
-hold +0.267 ns.
+9.1 ns after the port at slow.
 
 ``make check-handoff-views-fault`` writes both levels' timing views again with the setup false paths on the scan
 ports (``tests/cases/handoff_scan_false_paths.sdc``), into ``build/handoff_fault`` with the other views of
@@ -107,19 +106,19 @@ Supply enters on five ``VDD`` and five ``VSS`` block pins on TopMetal2, 20 x 25 
      - Value
      - Run
    * - Power at peak, the workload's central-collision burst (515 to 15,899 ns)
-     - 77.6 mW: 14.9 mW in each partition, 17.9 mW in the top's own cells and the packet buffer (release 1.4: 79.5 mW; release 1.2: 144.7 mW)
+     - 77.0 mW: 14.9 mW in each partition, 17.3 mW in the top's own cells and the packet buffer (release 1.5.1: 77.6 mW; release 1.2: 144.7 mW)
      - Full sign-off
    * - Power at idle, clocks running, no hits, the links sending idle words (34,200 to 35,600 ns of the workload run)
-     - 47.1 mW: 8.5 mW in each partition, 13.1 mW in the top's own cells. Most of it is the clock tree above the gates and the registers on the free-running clock (release 1.4: 49.0 mW; release 1.2 on the same window: 134.1 mW)
-     - ``make idle-power`` (Runs, Clock gating)
+     - 46.7 mW: 8.5 mW in each partition, 12.7 mW in the top's own cells. Most of it is the clock tree above the gates and the registers on the free-running clock (release 1.5.1: 47.1 mW; release 1.2 on the same window: 134.1 mW)
+     - ``make idle-power`` (Runs, Release 1.6)
    * - Static IR drop at peak
-     - 0.137% at the top, 0.044% in each partition
+     - 0.134% at the top (VSS; VDD 0.123%), 0.044% in each partition
      - Full sign-off
    * - IR drop at 1.25 times peak, both levels added up
-     - 0.217% on VDD and 0.226% on VSS, against 2%
+     - 0.210% on VDD and 0.221% on VSS, against 2%
      - ``make checks``
    * - Current density at 1.25 times peak
-     - worst 22.3% of the technology LEF's limit at the top and 13.1% in a partition, both on Metal1 rails, against 70%
+     - worst 17.5% of the technology LEF's limit at the top and 13.1% in a partition, both on Metal1 rails, against 70%
      - ``make checks``
 
 Power comes from activity without cell delays, so glitch power is left out.
@@ -443,7 +442,7 @@ For test, the change means:
 Known limits
 ------------
 
-* The block is 5.05 times as wide as it is tall, against the specification's strip of about six, with the outline of release 1.2 (Montilla-RDO floorplan, section Outline). The partition routes at 62.3% of its core with its spare cells, against the specification's 62%, and the top's own area at 58.4% (58.1% without its spare cells), against 60%: its content fell below what its strip holds at 60% with clock gating, and it stands in the sign-off pending list.
+* The block is 5.05 times as wide as it is tall, against the specification's strip of about six, with the outline of release 1.2 (Montilla-RDO floorplan, section Outline). The partition routes at 62.3% of its core with its spare cells, against the specification's 62%, and the top's own area at 58.0% (57.7% without its spare cells), against 60%: its content fell below what its strip holds at 60% with clock gating, and it stands in the sign-off pending list.
 * The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells; the partition's runs with them.
 * The BIST check runs without delays and injects stuck read data bits (in all 20 memories) and stuck address pins (in two); coupling and write-path faults and faults in the BIST engines were not injected.
 * The testbench's power-up reset passes through the reset synchronizers' test bypass, so the functional power-up path from a random start is not simulated (Montilla-RDO design review, section Limits of the testbench).

@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the top on base revision 2, metal revision 0, so it reads REVISION 0x0200 and
+IDCODE 0x0052D001. The partition is release 1.5's, checked against its recorded layout. Release 1.5.1 stays
+buildable from commit 12eb500 (Runs, Release 1.6).
+
+Function:
+
+* The orbit table counts the lead of strobes over the open frame in 32 bits. A lead of 65,536 or more no longer
+  wraps, so every header follows the rules for strobes far ahead of the open frame, and beyond a lead of 2^32 - 1
+  every header is marked orbit overwritten until a core reset (Montilla-RDO interface, section Timing commands).
+  The orbit table's assertion on the lead no longer fires on a legal lead of 32,768.
+* THROTTLE_SEEN, STATUS bit 5, is part of the top's logic, an ordinary register in the scan chains. Group g17 is
+  a whole spare group again, and scan patterns come from release 1.6's final netlist.
+* The interface states several rules that a reader had to guess, and corrects two statements: the count of
+  unexplained parity errors stays at 255 until an orbit reset, and the header of a frame whose strobe is missing
+  carries the count from before that strobe takes one off. The design behaves as before in each.
+
+Hand-off:
+
+* The timing views of the block and the partition carry setup arcs on ``scan_en`` and ``scan_in``, which the
+  views of earlier releases left out, so a chip-level run in shift mode times them. The hand-off check times func
+  and shift and fails on views without those arcs (Montilla-RDO integration notes, section Views).
+* The integration notes give the rule for changing the reset ports during scan test.
+
+Verification:
+
+* The testbench's ``strobes`` run ends with leads of 33,000 and of 65,536 + 1 to 8 strobes, each header checked
+  against its own strobe; it fails on release 1.5.1's orbit table. The unit test ``lead`` runs the orbit table
+  with a 5-bit lead through its bound and lost state.
+* The top's mutant draws meet the bars with one new survivor, killed by the unit test ``lead`` (Montilla-RDO
+  design review, section Mutant survivors of release 1.6).
+
+Figures against release 1.5.1 (full sign-off, ``make checks`` and ``make idle-power`` in the working tree, recorded
+in runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5.1
+     - 1.6
+   * - Setup, worst mode and corner, partition / top
+     - +0.788 / +0.577 ns
+     - +0.788 / +0.612 ns
+   * - Hold, partition / top
+     - +0.082 / +0.0989 ns
+     - +0.082 / +0.106 ns
+   * - Top's synthesis, cells
+     - 9,972
+     - 10,159
+   * - Top's own utilization, with the spare groups
+     - 58.4%
+     - 58.0%
+   * - Power at peak, block
+     - 77.6 mW
+     - 77.0 mW
+   * - Power at idle, block
+     - 47.1 mW
+     - 46.7 mW
+   * - IR drop at 1.25 times peak, VDD / VSS
+     - 0.217% / 0.226%
+     - 0.210% / 0.221%
+   * - Current density, top / partition
+     - 22.3% / 13.1%
+     - 17.5% / 13.1%
+
 Release 1.5.1
 -------------
 

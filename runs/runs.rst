@@ -958,11 +958,31 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,779 / 374,581
      - Release 1.5.1
+   * - First layout of release 1.6's top (orbit table's 32-bit lead, THROTTLE_SEEN in the logic), make signoff in the working tree
+     - both
+     - partition SIGNOFF PASS, equal to release 1.5's; top fails parasitics, power and IR on two port buffers named with brackets
+     - +0.788 / +0.612
+     - 0
+     - +0.082 / +0.106
+     - 
+     - 0
+     - 435,779 / 367,830
+     - Release 1.6
+   * - Release 1.6 with the port buffer names fixed and the views keeping the scan setup, full sign-off with --record, make checks
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, hand-off check fails on the old views as it must
+     - +0.788 / +0.612
+     - 0
+     - +0.082 / +0.106
+     - 
+     - 0
+     - 435,779 / 367,830
+     - Release 1.6
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
 The pictures ``montilla_rdo_routed.png`` and ``readout_group_routed.png`` are copies of ``build/LEVEL/routed.png``,
 which ``make pictures`` draws from each level's final DEF with ``scripts/render_layout.py``; ``montilla_rdo_small.png``
-is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of release 1.5.1 from the
-working tree at commit 3c1c3fa: the partition is release 1.5's, and the top is release 1.5's with the patch, whose
-area ``metal_eco_1_5_1.png`` shows (Runs, Patch of release 1.5.1).
+is the same drawing of the top at 1,200 pixels (``--width 1200``). They show the layouts of release 1.6 from the
+working tree at commit e6d8c61: the partition is release 1.5's, and the top
+is laid out anew. ``metal_eco_1_5_1.png`` shows the area of release 1.5.1's patch (Runs, Patch of release 1.5.1).

@@ -4,19 +4,19 @@ montilla_rdo,bench_peak_end_ns,15899
 montilla_rdo,bench_peak_start_ns,515
 montilla_rdo,bench_region_hit_rate,1
 montilla_rdo,bench_trailer_latency_cycles,30
-montilla_rdo,cell_area_um2,374581
+montilla_rdo,cell_area_um2,367830
 montilla_rdo,core_area_um2,7.01116e+06
 montilla_rdo,die_area_um2,7.05244e+06
-montilla_rdo,excepted_endpoints,6386
+montilla_rdo,excepted_endpoints,6454
 montilla_rdo,exceptions,11
-montilla_rdo,hold_slack_ns,0.098942
+montilla_rdo,hold_slack_ns,0.10621
 montilla_rdo,max_delays_ns,109.038
 montilla_rdo,period_ns,7.692
-montilla_rdo,power_mw,77.5702
-montilla_rdo,setup_slack_ns,0.577079
-montilla_rdo,synth_cells,9972
-montilla_rdo,timed_endpoints,37274
-montilla_rdo,wire_length_um,2.07414e+06
+montilla_rdo,power_mw,76.9886
+montilla_rdo,setup_slack_ns,0.612071
+montilla_rdo,synth_cells,10159
+montilla_rdo,timed_endpoints,37498
+montilla_rdo,wire_length_um,2.11762e+06
 readout_group,bench_cycles,4627
 readout_group,bench_peak_end_ns,15899
 readout_group,bench_peak_start_ns,515
