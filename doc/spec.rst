@@ -134,8 +134,8 @@ Every enable below is formed in the cycle of the load, from registers or from si
      - 8
      - a strobe records its orbit at that entry
    * - ``orbit_table``
-     - strobe count and strobes ahead, with their flags
-     - 34
+     - strobe count, strobes ahead and the lost state, with their flags
+     - 51
      - 1
      - a strobe, a frame advance or a missing strobe counted
    * - ``register_file``
@@ -305,7 +305,7 @@ It takes a word from the groups only while the packet buffer has room for it, fo
 Timing command decoder and orbit table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decoder registers ``timing_cmd``, checks its parity and decodes strobe, heartbeat and orbit reset, with orbit reset taking priority over heartbeat and a strobe recording the resulting orbit. Each strobe writes the orbit into an eight-entry table indexed by the strobe count modulo 8. A frame reads its own entry, so the pairing of frames and strobes follows the frame number and not a queue position (review finding DR-6). Missing, overwritten and suspect entries are flagged in the header as the interface states.
+The decoder registers ``timing_cmd``, checks its parity and decodes strobe, heartbeat and orbit reset, with orbit reset taking priority over heartbeat and a strobe recording the resulting orbit. Each strobe writes the orbit into an eight-entry table indexed by the strobe count modulo 8. A frame reads its own entry, so the pairing of frames and strobes follows the frame number and not a queue position (review finding DR-6). Missing, overwritten and suspect entries are flagged in the header as the interface states. The lead of the strobe count over the frame number is kept in a 32-bit register of its own, with both flags prepared in registers, so the frame decision starts from flops. The lead has no bound at the ports, so a strobe beyond 2^32 - 1 sets a lost state that holds both flags until a core reset (Montilla-RDO interface, section Timing commands).
 
 Packet buffer
 ~~~~~~~~~~~~~
