@@ -27,9 +27,9 @@ module tb_register_port;
   localparam logic [7:0] ORBIT = 8'h0D;
   localparam logic [7:0] REVISION = 8'h0E;
 
-  // Base-layer revision 1, metal revision 1 as the top of release 1.5.1 sets it
+  // Base-layer revision 2 of release 1.6, with metal revision 1 so that one tie pair gives its other value
   localparam logic [7:0] METAL_REVISION = 8'd1;
-  localparam logic [15:0] REVISION_VALUE = {8'd1, METAL_REVISION};
+  localparam logic [15:0] REVISION_VALUE = {8'd2, METAL_REVISION};
   localparam logic [15:0] THROTTLE_SEEN = 16'h0020;
 
   logic clk_core = 1'b0;

@@ -18,7 +18,7 @@ module tb_tap;
   localparam logic [7:0] CONTROL = 8'h04;
   localparam logic [7:0] STATUS = 8'h09;
 
-  // IDCODE with metal revision 1 in bits 31 to 28, as the top of release 1.5.1 sets it
+  // IDCODE with metal revision 1 in bits 31 to 28, so that one tie pair gives its other value
   localparam logic [7:0] METAL_REVISION = 8'd1;
   localparam logic [31:0] IDCODE_VALUE = {METAL_REVISION[3:0], 28'h052_D001};
 
