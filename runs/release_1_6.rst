@@ -155,3 +155,28 @@ The top's mutant check ran with the default draw (in the sign-off above) and wit
 next value stuck at 0 (default, 16), is killed by the unit test ``lead`` and listed in the design review (section
 Mutant survivors of release 1.6), since the sign-off command's bench can't reach a lead of 2^32 - 1. The
 partition's default draw caught 29 of 30 and 16 of 20, as before.
+
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` ran in a clean checkout of commit 405fd00 with an empty build folder, in 24 min 44 s. It
+rebuilt both levels, checked the partition against release 1.5's recorded layout, ran the sign-off command on
+each level and the project's own checks. Both levels' final DEF, netlist, GDS and database are identical to the
+working tree's, whose figures are recorded, and every own check gave the working tree's lines. ``signoff run
+signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the partition first (output
+``build/release/LEVEL``):
+
+.. code-block:: text
+
+   partition_layout: PASSED, build/readout_group equals the partition of base/release_1_5
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   handoff_views_fault: PASSED, the check fails on both levels' scan inputs without a setup check
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS readout_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 527 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS montilla_rdo: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The release build's checksums are kept in ``base/release_1_6/layouts.sha256``, the base of any metal-only release
+on release 1.6. The later commits change documents, records and the top control unit tests' expected revision.
