@@ -180,3 +180,22 @@ signoff/LEVEL.toml --release`` then ran on both levels in the same checkout, the
 
 The release build's checksums are kept in ``base/release_1_6/layouts.sha256``, the base of any metal-only release
 on release 1.6. The later commits change documents, records and the top control unit tests' expected revision.
+
+Continuous integration
+----------------------
+
+A CI dry run on a clean clone of commit 405fd00, with no HOME, failed the top control unit tests, which still
+expected base revision 1 ("ERROR 3313000: register 0e reads 0201, expected 0101"), and was stopped. Commit fe02a7b
+mended the tests' expectation. The dry run on a clean clone of fe02a7b, beside the release's sign-off runs, passed
+every step in 36 min 22 s:
+
+.. code-block:: text
+
+   ci: unit tests frame_builder: pass in 124 s
+   ci: unit tests top_control: pass in 70 s
+   ci: layout flow: pass in 284 s
+   ci: testbench checks on planted faults: pass in 444 s
+   ci: testbench runs at 6.667 ns: pass in 210 s
+   ci: sign-off function montilla_rdo: pass in 330 s
+   ci: BIST and TAP on the final netlists: pass in 24 s
+   26 passed, 0 failed

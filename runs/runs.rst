@@ -978,6 +978,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 435,779 / 367,830
      - Release 1.6
+   * - make signoff from a clean checkout of commit 405fd00, then --release; CI on commit fe02a7b
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release passes; layouts identical to the working tree's; CI 26 of 26
+     - +0.788 / +0.612
+     - 0
+     - +0.082 / +0.106
+     - 
+     - 0
+     - 435,779 / 367,830
+     - Release 1.6
 
 The sign-off command writes runs/signoff.csv itself when it runs with ``--record``.
 
