@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Montilla-RDO is delivered as one hard block (``montilla_rdo``), 5,969.76 x 1,181.36 um (6,186.72 x 1,139.78 um in release 1.1), that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from the full sign-off of both levels recorded in runs/signoff.csv for release 1.5 (Runs, Spare cells and the metal revision) and the project's own checks on the same layouts (``make checks``), unless it names another run.
+Montilla-RDO is delivered as one hard block (``montilla_rdo``), 5,969.76 x 1,181.36 um (6,186.72 x 1,139.78 um in release 1.1), that contains four copies of the hardened partition ``readout_group``. You place it under the pixel matrix, with its top edge against the matrix's region outputs and its bottom edge towards the serializers and the chip's supply pads. Every figure below comes from release 1.6's full sign-off of both levels, recorded in runs/signoff.csv, and the project's own checks on the same layouts (``make checks``), as Runs, Release 1.6 records them, unless it names another run.
 
 Views
 -----
@@ -156,7 +156,7 @@ All ports are registered inside the block. The block was closed with the externa
      - shift clock
      - half the period, checked in ``shift`` only
 
-In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off of release 1.5.1 the block meets setup by +0.577 ns and hold by +0.099 ns in every mode, and flat across the hierarchy by +0.577 ns and +0.082 ns (Runs, Release 1.5.1).
+In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` high, in ``capture`` ``test_mode`` is high and ``scan_en`` low, and in ``func`` and ``mbist`` both are low. The drivers are assumed to be ``sg13g2_buf_4`` and each output drives 10 fF. At sign-off of release 1.6 the block meets setup by +0.612 ns and hold by +0.106 ns in every mode, and flat across the hierarchy by +0.611 ns and +0.082 ns (Runs, Release 1.6).
 
 Clock insertion
 ---------------
@@ -173,31 +173,31 @@ Each clock's insertion delay from its port to the register and SRAM clock pins, 
      - Fast, min to max (mean)
    * - ``clk_core``
      - top's own
-     - 3,349
-     - 3.059 to 4.055 ns (3.232)
-     - 1.231 to 1.643 ns (1.325)
+     - 3,367
+     - 2.721 to 3.650 ns (2.958)
+     - 1.119 to 1.511 ns (1.215)
    * - ``clk_core``
      - partitions
      - 13,664
-     - 2.406 to 3.290 ns (3.093)
-     - 0.993 to 1.341 ns (1.288)
+     - 2.281 to 3.147 ns (2.952)
+     - 0.931 to 1.288 ns (1.232)
    * - ``clk_core``
      - all
-     - 17,013
-     - 2.406 to 4.055 ns (3.120)
-     - 0.993 to 1.643 ns (1.295)
+     - 17,031
+     - 2.281 to 3.650 ns (2.953)
+     - 0.931 to 1.511 ns (1.229)
    * - ``clk_reg``
      - all
      - 51
-     - 0.454 to 0.469 ns (0.464)
-     - 0.188 to 0.197 ns (0.194)
+     - 0.391 to 0.399 ns (0.396)
+     - 0.172 to 0.179 ns (0.175)
    * - ``tck``
      - all
      - 92
-     - 0.587 to 0.597 ns (0.592)
-     - 0.235 to 0.244 ns (0.241)
+     - 0.448 to 0.460 ns (0.453)
+     - 0.195 to 0.206 ns (0.199)
 
-The spread of ``clk_core`` includes the SRAMs' clock pins, which are planned about 0.3 ns ahead of their output registers, and at the top's packet buffer 0.4 ns ahead as setup takes the registers' clock under the 5% derates (the top's latest registers, at 4.055 ns, are DOUT registers behind their lead buffers). Of the registers, 12,441 of 17,013 are behind the 425 clock gates; at slow they see 2.962 to 3.290 ns in the partitions and 3.080 to 3.290 ns in the top, within the free registers' spread (Montilla-RDO floorplan, section Clock tree). Release 1.4 had 3.386 to 3.712 ns and 3.528 to 3.684 ns. The 214 spare registers' clock pins are tied and reach no clock. These figures are ``make checks`` on release 1.5's layouts.
+The ``clk_core`` sinks are 16,991 registers and 40 SRAM clock pins. Their spread includes the SRAMs' clock pins, which the tree clocks ahead of their output registers, and the packet buffer's DOUT registers, which are clocked after their banks behind lead buffers: at slow the earliest sink, at 2.281 ns, is an SRAM clock pin in a partition, and the latest, at 3.650 ns, a DOUT register of the packet buffer's bank 0. Of the registers, 12,457 are behind the 425 clock gates; at slow they see 2.837 to 3.147 ns in the partitions and 2.757 to 3.045 ns in the top, within the 2.721 to 3.650 ns of the registers on the free-running tree, so no path between a gated and a free register sees more skew than two free registers could (Montilla-RDO floorplan, section Clock tree). The 214 spare registers' clock pins are tied and reach no clock. These figures are release 1.6's: ``make checks`` at slow and fast on its final layouts.
 
 Resets
 ------

@@ -98,8 +98,30 @@ check's failing case failed as it must:
    flat_timing: mode func corner slow_1p08V_125C setup 0.611 top 0.612 hold 0.270 top 0.309 PASS
    flat_timing: mode func corner fast_1p32V_m40C setup 2.546 top 2.547 hold 0.082 top 0.106 PASS
    bist_gates: PASSED 10 scenarios: REVISION and IDCODE give base revision 2 and metal revision 0, ...
+   clock_insertion: PASSED corner slow_1p08V_125C: clk_core 2.281-3.650 ns skew 1.370 ns (17031 sinks), ... 425 clock gates over 12457 registers, enable setup slack 0.787 ns, hold 0.598 ns
+   clock_insertion: PASSED corner fast_1p32V_m40C: clk_core 0.931-1.511 ns skew 0.580 ns (17031 sinks), ... 425 clock gates over 12457 registers, enable setup slack 4.876 ns, hold 0.207 ns
    handoff_views: PASSED: 9 parts, 22 views of montilla_rdo in build/handoff
    handoff_views_fault: PASSED, the check fails on both levels' scan inputs without a setup check
+
+The clock check's figures at slow, which the Montilla-RDO integration notes give in section Clock insertion with the fast ones:
+
+.. code-block:: text
+
+   clock_insertion: clk_core: earliest 2.281 ns at u_group1/u_region2.u_fifo.u_sram.u_macro/B_CLK, latest 3.650 ns at u_packet_buffer.g_bank[0].u_sram.read_data[27]$_DFF_P_/CLK
+   corner slow_1p08V_125C, from the clock port to the register and macro clock pins
+   clock     sinks        count    min ns    max ns   mean ns   skew ns
+   clk_core  top           3367     2.721     3.650     2.958     0.930
+   clk_core  partitions   13664     2.281     3.147     2.952     0.866
+   clk_core  all          17031     2.281     3.650     2.953     1.370
+   clk_reg   all             51     0.391     0.399     0.396     0.008
+   tck       all             92     0.448     0.460     0.453     0.012
+
+   corner slow_1p08V_125C, registers behind clock gates and on the free-running tree, macros left out
+   clock     level       sinks   gates  count    min ns    max ns   mean ns   skew ns
+   clk_core  top         gated      65   2141     2.757     3.045     2.920     0.288
+   clk_core  top         free        -   1218     2.721     3.650     3.026     0.930
+   clk_core  partitions  gated     360  10316     2.837     3.147     2.951     0.310
+   clk_core  partitions  free        -   3316     2.837     3.100     2.958     0.263
 
 .. list-table::
    :header-rows: 1
